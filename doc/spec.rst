@@ -342,6 +342,14 @@ sum of the weights is at least 8,192 for any register values.
    W  = sum of the 16 weights            (20-bit unsigned, 8,192 .. 524,288)
    LW = msb(W)     rw = RECIP[(W >> (LW - 8)) - 256]
    n  = (w * rw) >> (LW - 3)             (13-bit unsigned tap, 4096 = 1.0)
+   n5 = max(0, n5 + 4096 - sum of the 16 n)
+
+The reciprocal and the truncation leave the sum of the taps a few tens away from 4096, which
+would move a flat area by up to six codes (blank chroma 512 would become 511). Tap 5 (i = 1,
+j = 1), one of the four nearest, therefore takes the remainder, so the taps sum to exactly
+4096 and a flat window passes unchanged. Over a grid of s1 < s0 and |(u, v)| <= 1 the
+remainder lay between -12 and +26 and tap 5 was at least 63 before the correction, so the
+max() acts only for register values outside that range.
 
 6.5 Filter
 ----------

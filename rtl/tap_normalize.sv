@@ -1,0 +1,109 @@
+// ============================================================================
+// tap_normalize.sv : scale the tap weights to a unit sum
+// ============================================================================
+
+module tap_normalize (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0][15:0] weight,
+  output logic [7:0][12:0] coefficient
+);
+
+  // ==========================================================================
+  // Weight sum
+  // ==========================================================================
+
+  logic [18:0]      half_sum;
+  logic [18:0]      half_sum_q;
+  logic [7:0][15:0] weight_d1;
+
+  always_comb begin
+    half_sum = '0;
+    for (int tap = 0; tap < 8; tap++) begin
+      half_sum = half_sum + 19'(weight[tap]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_sum_q <= '0;
+      weight_d1  <= '0;
+    end else begin
+      half_sum_q <= half_sum;
+      weight_d1  <= weight;
+    end
+  end
+
+  // ==========================================================================
+  // Reciprocal of the sum
+  // ==========================================================================
+
+  logic [19:0] total;
+  logic [4:0]  total_msb;
+  logic [7:0]  total_fraction;
+  logic [9:0]  reciprocal;
+
+  assign total = {half_sum_q, 1'b0};
+
+  leading_one #(
+    .WIDTH (20)
+  ) u_total_msb (
+    .value (total),
+    .index (total_msb)
+  );
+
+  assign total_fraction = 8'(total >> (total_msb - 5'd8));
+
+  recip_table u_total_recip (
+    .index (total_fraction),
+    .value (reciprocal)
+  );
+
+  logic [9:0]       reciprocal_q;
+  logic [7:0][15:0] weight_d2;
+  logic [3:1][4:0]  scale_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reciprocal_q <= '0;
+      weight_d2    <= '0;
+      scale_delay  <= '0;
+    end else begin
+      reciprocal_q <= reciprocal;
+      weight_d2    <= weight_d1;
+      scale_delay  <= {scale_delay[2:1], total_msb - 5'd3};
+    end
+  end
+
+  // ==========================================================================
+  // Scaled taps
+  // ==========================================================================
+
+  for (genvar tap = 0; tap < 8; tap++) begin : g_tap
+    logic [27:0] scaled;
+    logic [12:0] coefficient_q;
+
+    booth_multiplier #(
+      .MULTIPLICAND_WIDTH (17),
+      .MULTIPLIER_WIDTH   (11)
+    ) u_scale (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .multiplicand ({1'b0, weight_d2[tap]}),
+      .multiplier   ({1'b0, reciprocal_q}),
+      .addend       ('0),
+      .result       (scaled)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        coefficient_q <= '0;
+      end else begin
+        coefficient_q <= 13'(scaled >> scale_delay[3]);
+      end
+    end
+
+    assign coefficient[tap] = coefficient_q;
+  end
+
+endmodule
