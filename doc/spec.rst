@@ -1,6 +1,6 @@
-==========================================
-ladyfish_dnc steered-kernel downconverter
-==========================================
+===========================
+ladyfish_dnc specification
+===========================
 
 1. Design
 =========
@@ -16,18 +16,21 @@ and plays it out on vout_clk as an interlaced raster.
 
 The block is one flat level on IHP SG13G2 with ten 1024 x 64 single-port SRAMs.
 The parameter LANES (1 or 2, default 2) sets the number of filter lanes. With one lane the
-input is limited to 2160p30.
+input is limited to 2160p30. The ports, their timing and the registers are specified in the
+ladyfish_dnc interface specification.
 
 1.1 Frames, fields and lines
 ----------------------------
 
 Frame k of the input becomes field k of the output. Its parity is p = k mod 2, where k counts
-the frames that the core has started since its last reset. Parity 0 is the top field and
-parity 1 the bottom field. FRAME_ROWS (a multiple of 4, from 4 to 2160) is the number of rows
-in an input frame, so a field has L = FRAME_ROWS / 4 lines. An input row has 3,840 pixels, and
-an output line 1,920.
+the frames that the core has seen start since its last reset (section 8.2). Parity 0 is the
+top field and parity 1 the bottom field. FRAME_ROWS (a multiple of 4, from 4 to 2160) is the
+number of rows in an input frame, so a field has L = FRAME_ROWS / 4 lines. An input row has
+3,840 pixels, and an output line 1,920.
 
 Field line n of a field of parity p is made from the four input rows
+
+::
 
    R(j) = min(4n + 2p + j, FRAME_ROWS - 1),   j = 0 .. 3.
 
@@ -35,36 +38,46 @@ The clamp applies only to the last line of a bottom field, whose window is rows
 FRAME_ROWS - 2, FRAME_ROWS - 1, FRAME_ROWS - 1 and FRAME_ROWS - 1.
 
 Output pixel x (0 .. 1919) lies at input column 2x + 0.5. It carries luma Y and one chroma
-sample: Cb for even x and Cr for odd x, both from chroma sample m = x >> 1 of the half-band
+sample, Cb for even x and Cr for odd x, both from chroma sample m = x >> 1 of the half-band
 output. With LANES = 2, lane 0 makes the even pixels and lane 1 the odd pixels.
 
 1.2 Pixel formats
 -----------------
 
-Every sample is 10-bit unsigned. An input pixel in vin_data is {C[9:0], Y[9:0]}, pixel i at
+Samples are 10-bit unsigned. An input pixel in vin_data is {C[9:0], Y[9:0]}, pixel i at
 bits 20i + 19 .. 20i (i = 0 .. 7, leftmost pixel first). C is Cb on even and Cr on odd pixels.
 Output pixels on vout_data and in DRAM use the same {C, Y} layout. The blank level is
 Y = 64 and C = 512.
 
+1.3 Throughput
+--------------
+
+At 2160p59.94 an input row lasts 800.8 core_clk cycles, so the four rows of a field line
+give 3,203 cycles. With LANES = 2 the lanes together make one output pixel a cycle, and a
+line takes 1,920 cycles. With LANES = 1 a line takes 3,840 cycles, which fits the 6,406
+cycles of a field line at 2160p30. The remaining cycles of a line are the margin that the
+row store gives for stalls (section 13.1).
+
 2. Clocks and modes
 ===================
 
-All five clocks are mutually asynchronous.
+All five clocks are mutually asynchronous. Their rates and stop conditions are listed in
+the table below.
 
 .. table:: Clocks
 
-   ========  ==================  ===========  ======================  ===========
+   ========  ==================  ===========  ======================  ======
    Clock     Frequency           Period (ns)  Stops                   Domain
-   ========  ==================  ===========  ======================  ===========
+   ========  ==================  ===========  ======================  ======
    core_clk  108 MHz             9.259        at its root gate        core
    vin_clk   74.25 / 74.176 MHz  13.468       on loss of signal       vin
    vout_clk  74.25 / 74.176 MHz  13.468       never                   vout
    mem_clk   100 MHz             10.000       during recalibration    mem
    cfg_clk   25 MHz              40.000       never                   cfg
-   ========  ==================  ===========  ======================  ===========
+   ========  ==================  ===========  ======================  ======
 
 There are two modes. In func every clock runs at its own rate, with test_mode = 0 and
-scan_en = 0. In shift, test_mode = 1 and scan_en = 1: every domain root selects cfg_clk
+scan_en = 0. In shift, test_mode = 1 and scan_en = 1. Every domain root then selects cfg_clk
 through its test clock mux, the core root gate is held open, the reset synchronizers pass
 rst_cfg_n, every SRAM is disabled, and all flops shift at 40 ns through 16 scan chains.
 
@@ -77,21 +90,24 @@ rst_cfg_n, every SRAM is disabled, and all flops shift at 40 ns through 16 scan 
 Each domain has an active-low reset port: rst_core_n, rst_vin_n, rst_vout_n, rst_mem_n and
 rst_cfg_n. A reset asserts asynchronously and is released by a two-stage synchronizer in
 its own domain, so every flop of the domain leaves reset on the same clock edge. No port
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset. Resets may be asserted and
+released in any order, and the effect of each one alone is given in the table below.
 
 .. table:: What a reset of one domain alone does
 
    ==========  ===================================================================================
    Reset       Effect
    ==========  ===================================================================================
-   rst_vin_n   The input is dropped until the first vin_sof after release. The frame in
-               progress is cut, so its field is not marked complete.
-   rst_core_n  The field in progress is cut, including the open write burst, and the core
-               restarts with the next vin_sof. The field record is kept on the output side
-               (section 10), so the output keeps repeating its last complete fields.
+   rst_vin_n   The input is dropped until the first vin_sof after release. The input FIFO flush
+               cuts the active field and drops a frame that waits to start (section 8.2).
+   rst_core_n  The field in progress is cut, including the open write burst. A burst that the
+               mem side has already started is completed with stale data (section 9.3). The
+               frame parity restarts at 0, and frames are skipped until the output side's field
+               record has arrived (section 8.3). The output keeps repeating its last complete
+               fields.
    rst_mem_n   This is also the AXI link's ARESETn, and the DRAM controller's port must be
                reset with it. Outstanding bursts are abandoned. The core and the output side
-               treat the mem flush as a break: the field in progress is cut, and lines that the
+               treat the mem flush as a break. The field in progress is cut, and lines that the
                output could not fetch are sent at blank level. DRAM contents are kept, so the
                output returns to the last complete field once fetches resume.
    rst_vout_n  The raster restarts at the first line of a top field. The record of complete and
@@ -117,9 +133,9 @@ A side that sees the other side's request completes only the transfers it has al
 committed (a write burst whose address has been issued, for example), returns its
 pointers to zero and raises its acknowledge. It lowers the acknowledge when the request
 falls. A side that was reset clears its request once it sees the acknowledge, and starts
-only after the acknowledge has fallen again. Each handshake holds back only its own FIFO,
-so, for example, output reads restart after a mem reset even while the core side of the
-write FIFO cannot acknowledge because core_clk is stopped.
+only after the acknowledge has fallen again. Each handshake holds back only its own FIFO.
+Output reads therefore restart after a mem reset even while the core side of the write
+FIFO cannot acknowledge because core_clk is stopped.
 
 3.3 Input clock monitor
 -----------------------
@@ -138,28 +154,39 @@ sets STATUS.VIN_LOST.
 The core root gate is an enable-latch clock gate behind core_clk's test clock mux. Its
 enable is CTRL.CORE_RUN, synchronized by two flops on the ungated core_clk, so the gate
 opens or closes on the third core_clk edge after the cfg_clk edge that writes CTRL. The
-requirement allows five. The monitor, the enable synchronizer and the root gate are the
-only core_clk logic that the gate does not stop.
+requirement allows five. The enable synchronizer resets to open, matching the reset value
+of CTRL.CORE_RUN. The monitor, the enable synchronizer and the root gate are the only
+core_clk logic that the gate does not stop.
 
 3.5 Breaks and complete fields
 ------------------------------
 
 A field is complete when all of its lines have been written to DRAM and every write burst
-of the field has had an OKAY response. A break is any of: a reset of the vin, core or mem
-domain, a vin monitor reset, an input frame that ends early (a vin_sof before all
-FRAME_ROWS rows have arrived, which also follows a vin FIFO overflow or a core stop long
-enough to overflow it), a row-store overrun (section 6.4) or an AXI error response. A field
-cut by a break is never marked complete. The first field after a break is produced without
-temporal blending. A core clock stop that loses no input word is not a break.
+of the field has had an OKAY response. A break is any of these events:
 
-While the input or the core is stopped, no field completes, and at each output field start
-the output side takes the newest complete field of that field's parity, so the output
-repeats the last complete top and bottom fields.
+* a reset of the vin, core or mem domain, or a vin monitor reset,
+* an input frame that ends early, which also follows a vin FIFO overflow or a core stop long
+  enough to overflow the FIFO (section 8.2),
+* a row-store overrun (section 5.4),
+* the start of the second frame after the frame of a field that is still running.
+
+A field cut by a break is never marked complete, and neither is a field that had a write
+error response (section 9.5). The first field after a break, or after a field that did not
+complete, is written without temporal blending (section 7.2). A core clock stop that loses
+no input word is not a break.
+
+While the input or the core is stopped, no field completes. At each output field start the
+output side takes the newest complete field of that field's parity, so the output repeats
+the last complete top and bottom fields.
+
+3.6 mem_clk stop
+----------------
 
 A mem_clk stop freezes the AXI master between handshakes, so no transaction is lost or
 repeated. A write burst is issued only when its sixteen beats are in the write FIFO, and a
 read burst only when its FIFO has room for all of its beats. A stop of up to 2 us loses no
-pixel. A longer one can overrun the row store, which drops the field in progress.
+pixel (section 13.4). A longer one can overrun the row store, which drops the field in
+progress.
 
 4. Input path
 =============
@@ -168,11 +195,20 @@ pixel. A longer one can overrun the row store, which drops the field in progress
 -----------
 
 vin_data, vin_valid, vin_sof and vin_sol are registered on vin_clk at the pins. A word is
-a cycle with vin_valid = 1. vin_sof marks the first word of a frame and vin_sol the first
-word of every row, so the first word of a frame has both. A row has exactly 480 words.
-After any vin reset, and after an overflow, words are dropped until a word with vin_sof.
-Words of a frame after its FRAME_ROWS-th row are not expected. The vin domain does not know
-FRAME_ROWS; it forwards every accepted word with its row and frame start marks.
+a cycle with vin_valid = 1, and vin_sof and vin_sol count only on words. vin_sof marks the
+first word of a frame and vin_sol the first word of every row. A word with vin_sof starts a
+row whether or not vin_sol is set. A row has 480 words, numbered 0 to 479 from its row
+start.
+
+The vin domain does not know FRAME_ROWS. It forwards each accepted word with its row and
+frame start marks, and treats a row that departs from the normal one as follows:
+
+* words past word 479 of a row are dropped,
+* a row start that comes before word 479 completes the waiting word with the right-hand
+  clamp of section 4.2 (its own s[4w+3] in place of s[4w+5]),
+* after any vin reset, words are dropped until a word with vin_sof,
+* while the write side of the input FIFO is not active or is flushing, words are dropped
+  until a word with vin_sof, as after an overflow but without the status bit.
 
 4.2 Chroma half-band filter
 ---------------------------
@@ -181,14 +217,18 @@ Within a row, the Cb samples are cb[i] = C of pixel 2i and the Cr samples cr[i] 
 2i + 1 (i = 0 .. 1919). Each component is filtered and decimated by two with the fixed
 half-band taps (-1, 0, 9, 16, 9, 0, -1) / 32:
 
+::
+
    h[m] = clip((-s[2m-3] + 9 s[2m-1] + 16 s[2m] + 9 s[2m+1] - s[2m+3] + 16) >> 5),   m = 0 .. 959
 
 where s[i] is taken at clamp(i, 0, 1919), >> is an arithmetic shift (floor), and clip limits
 to 0 .. 1023. Word w of a row (pixels 8w .. 8w+7) gives the row-store word
 
+::
+
    {cr_h[2w+1], cr_h[2w], cb_h[2w+1], cb_h[2w], Y[8w+7], ..., Y[8w]}
 
-with Y[8w] in bits 9 .. 0, each field 10 bits wide: 120 bits in all. Because h[2w+1] needs
+with Y[8w] in bits 9 .. 0, each field 10 bits wide, 120 bits in all. Because h[2w+1] needs
 s[4w+5], word w is complete when word w+1 arrives. Word 479 is completed, with the clamp, in
 the vin_clk cycle after it arrives.
 
@@ -196,11 +236,11 @@ the vin_clk cycle after it arrives.
 --------------
 
 Each row-store word goes to the core through an asynchronous FIFO of 8 entries of 122
-bits: the 120 data bits, a frame start bit (set on word 0 of row 0) and a row start bit (set
-on word 0 of every row). The storage is clocked by vin_clk and placed at the row store. The
-core aligns its row and word counters only on these bits. If the FIFO is full when a word
-must be written, the word is dropped, STATUS.VIN_OVERFLOW is set, and words are dropped until
-the next vin_sof.
+bits. An entry holds the 120 data bits, a frame start bit (set on word 0 of row 0) and a row
+start bit (set on word 0 of every row). The storage is clocked by vin_clk and placed at the
+row store. If the FIFO is full when a word must be written, the word is dropped,
+STATUS.VIN_OVERFLOW is set, and words are dropped until the next vin_sof. A word with
+vin_sof that arrives in the cycle of the overflow itself is accepted.
 
 5. Row store and window feed
 ============================
@@ -210,84 +250,131 @@ the next vin_sof.
 
 The row store holds six input rows. Row r is held in ring slot r mod 6. The slots are
 paired, and each pair is two SRAMs side by side, giving 128-bit words of which 120 are used
-(bits 63 .. 0 in the low memory, bits 119 .. 64 in bits 55 .. 0 of the high one).
+(bits 63 .. 0 in the low memory, bits 119 .. 64 in bits 55 .. 0 of the high one). The
+pairs and their addresses are listed in the table below.
 
 .. table:: Row-store pairs
 
-   ====  =====  ===================  ================================
-   Pair  Slots  Address of word w    Instances
-   ====  =====  ===================  ================================
-   a     5, 0   slot 5: w, slot 0: 512 + w     u_ram_a_lo, u_ram_a_hi
-   b     1, 2   slot 1: w, slot 2: 512 + w     u_ram_b_lo, u_ram_b_hi
-   c     3, 4   slot 3: w, slot 4: 512 + w     u_ram_c_lo, u_ram_c_hi
-   ====  =====  ===================  ================================
+   ====  ===================  ==========================  ========================
+   Pair  Odd slot, address w  Even slot, address 512 + w  Memories
+   ====  ===================  ==========================  ========================
+   a     5                    0                           u_ram_a_lo, u_ram_a_hi
+   b     1                    2                           u_ram_b_lo, u_ram_b_hi
+   c     3                    4                           u_ram_c_lo, u_ram_c_hi
+   ====  ===================  ==========================  ========================
 
 Each pair holds an odd row and the even row after it, so the window of any field line has
 its middle two rows in one pair and its first and last rows in the other two.
 
-5.2 Reading a line
+A read of the row store fetches word w of one even slot and word w of one odd slot in the
+same cycle, always from two different pairs. The 240-bit read bus carries the even-slot
+row on bits 119 .. 0 and the odd-slot row on bits 239 .. 120, and each half is selected
+from the three pairs.
+
+5.2 Row writer
+--------------
+
+The core takes words from the input FIFO and aligns its row and word counters on the frame
+and row start bits only. The row writer discards these words:
+
+* words before the first frame start after a core reset or an input FIFO flush,
+* a row start beyond FRAME_ROWS rows, and every word after it up to the next frame start,
+* words past word 479 of a row.
+
+A short row is not detected, and its missing words keep the data of the row held there
+before. A frame is complete in the core when word 479 of row FRAME_ROWS - 1 has been
+written.
+
+Reads have the memory port first. A write waits for a cycle in which its pair is not read,
+and the input FIFO absorbs the wait (section 13.2).
+
+5.3 Reading a line
 ------------------
 
 The window feed issues output pixels in order of x. With LANES = 2 it issues a pixel pair
-(x = 2m to lane 0, x = 2m + 1 to lane 1) at most once every two cycles; with LANES = 1 it issues
-one pixel at most once every two cycles to lane 0. A pixel x gets:
+(x = 2m to lane 0, x = 2m + 1 to lane 1) at most once every two cycles. With LANES = 1 it
+issues one pixel to lane 0 at most once every two cycles. Pixel x gets two windows:
 
-* the luma window Y[i][j] = Y of row R(i) at column clamp(2x - 1 + j, 0, 3839), i, j = 0 .. 3;
+* the luma window Y[i][j] = Y of row R(i) at column clamp(2x - 1 + j, 0, 3839), i, j = 0 .. 3,
 * the chroma window C[i][j] = h of row R(i) at chroma column clamp(m - 1 + j, 0, 959), from
   cb_h for even x and cr_h for odd x.
 
-Each distinct window row is read once every four cycles into a sliding register of three
-words (w - 1, w, w + 1). In the clamped last bottom line the three copies of row
-FRAME_ROWS - 1 are read once and shared. The read port of a pair serves at most one read
-every four cycles for each window row it holds, and the row writer on top of that, so no
-pair is asked for more than 0.94 of its port.
+Window rows 0 and 1 form one read group and rows 2 and 3 the other. The two rows of a group
+are consecutive, so one is in an even slot and the other in an odd slot of a different
+pair, and one read gives word w of both. Each group keeps at most three words held or in flight. At a
+line start and after a stall, reads can come every cycle. In the steady state each group
+reads one word every four cycles with LANES = 2 and every eight with LANES = 1. A word of
+the row being written is read only after the row writer has written it, so a row that is
+still arriving is not overtaken. This applies to both read groups. In the clamped last line of a
+bottom field the three copies of row FRAME_ROWS - 1 are read once, with group 0, and shared.
 
 A line n may start when all of these hold:
 
 1. the first word of its last window row R(3) has been written, or, for the clamped last
-   line of a bottom field, row FRAME_ROWS - 1 has begun and the line before has finished
-   reading;
-2. the previous line of the field has been issued completely;
-3. when the field is blended, the two previous-field lines that it needs are present in the
-   previous-field store (section 7.2).
+   line of a bottom field, row FRAME_ROWS - 1 has begun,
+2. the previous line of the field has been issued completely,
+3. when the field is blended, the previous-field lines that it needs are present in the
+   previous-field store (section 7.3).
 
-While a line is in progress, a pixel pair is issued only when all of these hold:
+While a line is in progress, a pixel pair is issued when the window words it needs have
+arrived and the write FIFO has room for every pixel in flight (section 8.1).
 
-4. the write FIFO and the field writer have room for every pixel in flight (section 8.1);
-5. every word of row R(3) that the pair reads has been written to the row store (a row that
-   is still arriving is never overtaken);
-6. for blended fields, the previous-field words that the temporal stage will need are present.
+5.4 Row-store overrun
+---------------------
 
-Reading line n ends 1,920 cycles after its first pixel when nothing stalls. Row R(0) + 6,
-which overwrites the first window row, starts 2,402 cycles after row R(3) begins at the full
-input rate, which leaves 480 cycles for stalls.
+The row writer checks each new row against the lines still to be read. A six-entry slot
+table holds, for each ring slot, the number of the row in it and whether that row belongs to
+the frame being written or to the frame before it. The unfinished line of the active field
+is the line being issued, or else the next line to start. If a new row would be written into
+a slot that holds a row of the active field's frame at or after the first window row of the
+unfinished line, the field is cut (a break), STATUS.FIELD_DROPPED is set, and the core waits
+for the next frame. Because the table keeps the frame of each row, the check also catches
+the next frame's rows overwriting the last lines of a field that is still being read.
 
-5.3 Row-store overrun and vertical blanking
--------------------------------------------
-
-The row writer checks each new row against the lines still to be read. If row r would be
-written into a slot that an unfinished line of the current field still needs, the field is
-cut (a break), STATUS.FIELD_DROPPED is set, and the core waits for the next vin_sof.
+5.5 Least input vertical blanking
+---------------------------------
 
 The last line of a bottom field starts when row FRAME_ROWS - 1 has begun and the line before
-has finished, and must finish before the next frame's rows reach its slots. The least input
-vertical blanking is therefore stated in core cycles: the first word of the next frame must
-arrive at least 2,560 core_clk cycles after the first word of row FRAME_ROWS - 1, for every
-FRAME_ROWS. At 2160p59.94 this is 3.2 rows, well inside the 90 rows of standard blanking.
-A frame that comes earlier overruns the row store and its field is dropped.
+has finished, and it must finish before the next frame's rows reach its slots. The first
+word of the next frame must therefore arrive a least number of core_clk cycles after the
+first word of row FRAME_ROWS - 1, for every FRAME_ROWS, as the table below gives. A frame
+that comes earlier overruns the row store, and its field is dropped.
+
+.. table:: Least gap from the first word of row FRAME_ROWS - 1 to the next vin_sof
+
+   =====  ==================  =================  ===============================
+   LANES  Line (core cycles)  Input rate         Least gap (core_clk cycles)
+   =====  ==================  =================  ===============================
+   2      1,920               2160p59.94         2,560
+   1      3,840               2160p30            about 4,600
+   =====  ==================  =================  ===============================
+
+With LANES = 2, the line before the last starts with row FRAME_ROWS - 3 and ends 1,920
+cycles later, which at the full input rate is 319 cycles after row FRAME_ROWS - 1 begins.
+The last line then ends 2,239 cycles after that row begins, and the gap of 2,560 cycles
+leaves about 320 cycles for stalls. At 2160p59.94 this is 3.2 row periods from the start of
+the last row, or 2.2 rows of blanking, well inside the 90 rows of standard blanking.
+
+With LANES = 1 the figure is derived in the same way from a 3,840-cycle line and rows of
+1,601.6 cycles. The line before the last ends 637 cycles after row FRAME_ROWS - 1 begins,
+and the last line about 4,500 cycles after it, so the least gap is about 4,600 cycles, or
+2.9 row periods.
 
 6. Steered filter lane
 ======================
 
 A lane takes one pixel's luma and chroma windows and returns its output Y and C. It makes
-one coefficient derivation a clock: the luma taps in one cycle, the chroma taps in the next.
-Everything below is integer arithmetic. ">>" on a signed value is an arithmetic shift (floor
-division by a power of two); "msb(v)" is the index of the highest set bit of v > 0.
+one coefficient derivation a clock, the luma taps in one cycle and the chroma taps in the
+next. Everything below is integer arithmetic. ">>" on a signed value is an arithmetic shift
+(floor division by a power of two), and "msb(v)" is the index of the highest set bit of
+v > 0.
 
 6.1 Gradients and structure tensor
 ----------------------------------
 
 For i, j = 0 .. 2:
+
+::
 
    gx[i][j] = Y[i][j+1] - Y[i][j]        gy[i][j] = Y[i+1][j] - Y[i][j]     (11-bit signed)
 
@@ -298,10 +385,14 @@ Jxx and Jyy fit 24 bits unsigned and Jxy 25 bits signed.
 6.2 Steering vector
 -------------------
 
+::
+
    c = Jxx + Jyy     a = Jxx - Jyy     b = 2 * Jxy
 
 If c < 256, then u = v = 0. Otherwise, with L = msb(c) (8 .. 24), cm = c >> (L - 8)
 (256 .. 511) and r = RECIP[cm - 256]:
+
+::
 
    u = clamp((a * r) >> (L + 1), -256, 256)
    v = clamp((b * r) >> (L + 1), -256, 256)
@@ -317,9 +408,13 @@ The luma derivation uses s0 = STEER_Y.S0 and s1 = STEER_Y.S1, the chroma derivat
 STEER_C.S0 and STEER_C.S1 (8-bit unsigned each). Tap t = 4i + j sits at the half-sample
 offset dx = 2j - 3, dy = 2i - 3 from the output sample, and has the constants
 
+::
+
    d = dx*dx + dy*dy  (2, 10, 18)    e = dx*dx - dy*dy  (-8, 0, 8)    f = 2*dx*dy  (+-2, +-6, +-18)
 
 For each tap:
+
+::
 
    p  = u * e + v * f                                   (14-bit signed)
    qr = s0 * d * 256 + s1 * p                           (23-bit signed)
@@ -331,13 +426,21 @@ For each tap:
 so that w is 32768 * 2^(-qx/64) by a 16-entry table with linear interpolation. EXP[k] =
 round(32768 * 2^(-k/16)):
 
+::
+
    32768 31379 30048 28774 27554 26386 25268 24196 23170 22188 21247 20347 19484 18658 17867 17109 16384
 
 With s1 < s0 the kernel is positive definite. The four nearest taps have qx <= 255, so the
 sum of the weights is at least 8,192 for any register values.
 
+Taps t and 15 - t sit at opposite offsets and have the same d, e and f, so they always get
+the same weight. The lane derives exponents, weights and normalized taps for taps 0 to 7
+only, and uses each for both taps of its pair.
+
 6.4 Normalization
 -----------------
+
+::
 
    W  = sum of the 16 weights            (20-bit unsigned, 8,192 .. 524,288)
    LW = msb(W)     rw = RECIP[(W >> (LW - 8)) - 256]
@@ -346,24 +449,37 @@ sum of the weights is at least 8,192 for any register values.
 
 The reciprocal and the truncation leave the sum of the taps a few tens away from 4096, which
 would move a flat area by up to six codes (blank chroma 512 would become 511). Tap 5 (i = 1,
-j = 1), one of the four nearest, therefore takes the remainder, so the taps sum to exactly
-4096 and a flat window passes unchanged. Over a grid of s1 < s0 and |(u, v)| <= 1 the
-remainder lay between -12 and +26 and tap 5 was at least 63 before the correction, so the
-max() acts only for register values outside that range.
+j = 1), one of the four nearest, therefore takes the remainder, so the taps sum to 4096 and a
+flat window passes unchanged. The max() never acts. For any register values, tap 5 is at
+least 16 before the correction and the remainder is at least -15. Over 200,000 random pixels
+the remainder ranged from -14 to +26.
 
 6.5 Filter
 ----------
 
+::
+
    acc = sum over the 16 taps of n * P      (P = Y[i][j] for luma, C[i][j] for chroma)
    out = min((acc + 2048) >> 12, 1023)
+
+Because taps t and 15 - t are equal and the max() never acts, the lane forms the same sum
+from the pair sums P[t] + P[15 - t] and the taps before the tap-5 correction:
+
+::
+
+   acc = 4096 * P5 + sum over k = 0 .. 7 of n[k] * (P[k] + P[15 - k] - 2 * P5)
+
+where P5 is the window sample of tap 5.
 
 6.6 Multipliers and pipeline
 ----------------------------
 
 Signed multiplies use radix-4 (modified) Booth recoding with two pipeline stages each
 (partial products and a carry-save tree in the first, the final addition in the second).
-The lane accepts a new pixel at most every second cycle and returns Y and C together after a
-fixed latency. A tag field travels with each pixel unchanged.
+The lane accepts a new pixel at most every second cycle and returns Y and C together 23
+cycles after it takes the pixel. A 16-bit tag travels with each pixel unchanged. It is
+{first, last, index[10:0], 3'b000}, where first marks the line's first issue, last its last
+issue, and index is the pair number m with LANES = 2 and the pixel x with LANES = 1.
 
 7. Temporal stage
 =================
@@ -375,49 +491,83 @@ The temporal stage blends each output line of field k with the previous field k 
 has the other parity. For line n of a field of parity p, the two previous-field lines on
 either side are
 
+::
+
    p = 0:  A = max(n - 1, 0),  B = n
    p = 1:  A = n,              B = min(n + 1, L - 1)
 
 and the interpolated previous line is, for x = 0 .. 1919,
 
+::
+
    PY[x] = (YA[x] + YB[x] + 1) >> 1        PC[x] = (CA[x] + CB[x] + 1) >> 1
 
-A position outside the line is clamped: for luma to clamp(x, 0, 1919), for chroma to the
-nearest position of the same parity (0 or 1 below the line, 1918 or 1919 above it), so that
-Cb stays Cb and Cr stays Cr.
+A position outside the line is clamped. For luma it is taken at clamp(x, 0, 1919), and for
+chroma at the nearest position of the same parity (0 or 1 below the line, 1918 or 1919 above
+it), so that Cb stays Cb and Cr stays Cr.
 
 The line is matched in blocks of eight pixels, block b covering x = 8b .. 8b + 7. For each
 offset o from -8 to +8:
+
+::
 
    SAD(o) = sum over x in the block of |Y[x] - PY[x + o]|
 
 The chosen offset o* has the least SAD. Ties go to the offset that comes first in the order
 0, -1, +1, -2, +2, ..., -8, +8. The blend factor is
 
+::
+
    a = 16 - min(16, SAD(o*) >> 5)     when the field is blended, else 0
 
 and the chroma offset oc is o* with its magnitude rounded down to an even number. Then
 
+::
+
    Yout[x] = (Y[x] * (32 - a) + PY[x + o*] * a + 16) >> 5
    Cout[x] = (C[x] * (32 - a) + PC[x + oc] * a + 16) >> 5
+
+The search limits each SAD to 512 before it compares them. The result is unchanged,
+because a SAD of 512 or more gives a = 0, and below 512 the order is kept. The stage
+searches one pixel pair a step, twice the rate at which pixels arrive, so it catches up
+after a gap in its input.
 
 7.2 Which fields are blended
 ----------------------------
 
-Field k is blended when CTRL.BLEND_EN is 1 in the core's configuration, the core has seen
-field k - 1 marked complete (by the field complete notice of section 9.4) before the first
-line of field k starts, and no break has happened since field k - 1 ended. The first field
-after a break, and every field while BLEND_EN is 0, is written without blending, and no
-previous-field line is read for it.
+Field k is blended when all of these hold:
+
+* CTRL.BLEND_EN was 1 in the core's configuration when frame k started,
+* field k - 1 was written from the frame just before frame k and ended without a cut,
+* the field complete notice of field k - 1 (section 9.3) has arrived by the time the first
+  line of field k could start (condition 1 of section 5.3).
+
+A skipped frame, a cut, any flush or an early end clears the core's record of field k - 1.
+When the notice has already arrived, field k starts at once as blended, so that its
+previous-field lines are fetched early. Otherwise the core waits for the notice until the
+first line could start, and then starts the field without blending. The start of a field
+also waits until the field writer is idle. A field that is not blended reads no
+previous-field line.
 
 7.3 Previous-field store
 ------------------------
 
-The previous-field store holds three lines of field k - 1 in a ring: line l in slot l mod 3.
+The previous-field store holds three lines of field k - 1 in a ring, line l in slot l mod 3.
 A line is 640 words of three pixels. Even words are in u_ram_even and odd words in u_ram_odd,
-word j of slot s at address s * 320 + (j >> 1). The core requests each line it needs from
-the mem domain in order, one line ahead of use, and marks it present when all 640 words have
-arrived. A slot is reused only when no remaining line of the field needs it.
+word j of slot s at address s * 320 + (j >> 1). A line is present when its 640th word is in
+the SRAM. Reads of the temporal stage win over writes, and an arriving word waits in a write
+register while they run.
+
+For a blended field the store requests lines 0 to 2 from the mem domain at the field start.
+After that it requests line r once r <= D + 1 + p, where D is the number of lines that the
+temporal stage has released and p is the field's parity, so that a slot is reused only when
+no remaining line of the field needs it. Line n of the field may start once its line B is
+present. For a field that is not blended the store is ready from the cycle after the field
+start.
+
+A requested line always arrives in full. The words of a cut field are counted and dropped as
+they arrive. A mem flush during a blended field clears the store and holds it not ready
+until the next field start.
 
 8. Field writer and field control
 =================================
@@ -426,42 +576,82 @@ arrived. A slot is reused only when no remaining line of the field needs it.
 ------------------------------
 
 Output pixels leave the temporal stage in order of x and are packed three to a 64-bit
-word: pixel 3j in bits 19 .. 0, 3j + 1 in bits 39 .. 20, 3j + 2 in bits 59 .. 40, bits 63 .. 60
-zero. A line is 640 words, or 40 bursts of 16 words. The packer is cleared at every line
-start.
+word, pixel 3j in bits 19 .. 0, 3j + 1 in bits 39 .. 20, 3j + 2 in bits 59 .. 40 and bits
+63 .. 60 zero. A line is 640 words, or 40 bursts of 16 words. Because a line is a whole
+number of words, the packer is empty at every line start. A cut empties it.
 
-The write FIFO has 32 words of 64 bits (96 pixels), with its storage clocked by core_clk.
-The field writer makes words visible to the mem side sixteen at a time: the write pointer
-that the mem side sees advances only when a burst's sixteen words are in the FIFO, and
-together with it the writer sends a burst command (buffer, line, burst index). At a cut
-the writer discards the words of the open burst. The window feed counts every pixel in
-flight from issue to packing, and issues a pair only when the FIFO's free words times three,
-less the packer's pixels and the pixels in flight, is at least two.
+The write FIFO has 64 words of 64 bits (192 pixels), with its storage clocked by core_clk.
+Its size is derived in section 13.3. The field writer makes words visible to the mem side
+sixteen at a time. The write pointer that the mem side sees advances only when a burst's
+sixteen words are in the FIFO, and in the same cycle the writer sends the burst command.
 
-8.2 Buffer choice
------------------
+The window feed counts the pixels in flight from issue until the temporal stage hands it
+to the writer. A registered room flag allows the next issue when
 
-Fields are kept in six DRAM buffers, three for each parity: buffer 3p + i (i = 0 .. 2) for
-parity p. At the start of each frame the core writes into the buffer of its parity that is
-neither the newest complete one nor the one on display. The output side keeps the record of
-the newest complete and the displayed buffer for each parity, and sends it to the core
-whenever it changes and at every output line start. After either side's reset the core
-waits for a record before it chooses a buffer, so a core reset never overwrites a field that
-the output side still uses. After a vout reset the record is empty, and the core may choose
-any buffer of the parity.
+::
 
-8.3 Field sequence in the core
-------------------------------
+   3 * (free words - word being written) - packer pixels - pixels in flight - LANES * issue >= LANES
 
-The core counts rows and words from the frame and row start bits of the input FIFO. A word
-with the frame start bit begins frame k + 1: if frame k had not received all FRAME_ROWS rows,
-its field is cut. Configuration loaded into the core (section 11) takes effect at the next
-frame start. When CTRL.ENABLE is 0 in the core's configuration, words are written to the row
-store but no line is issued and no field is written.
+where the word written and the pixels issued in the current cycle are taken off because
+the free count and the count in flight do not show them yet.
 
 After the last line of a field has been packed and its last burst made visible, the writer
-sends a field end command (buffer, parity). The mem side answers with a field complete
-notice once every burst of the field has had its response (section 9.4).
+sends a field end command. It is written only when the command FIFO has room for two
+entries, so a burst command never waits.
+
+8.2 Field sequence in the core
+------------------------------
+
+The core counts rows and words from the frame and row start bits of the input FIFO. Every
+frame start that the core sees toggles the parity, also for a frame that is skipped,
+disabled or cut. The core's configuration (section 11) is sampled at each frame start and
+applies to that frame.
+
+A frame is skipped when CTRL.ENABLE is 0 in the core's configuration, or when no field
+record has arrived from the output side since the core's reset (section 8.3). Its words are
+still written to the row store, but no line is issued and no field is written.
+
+A frame's field is activated when no other field is active. A frame that starts while the
+previous field is still issuing is held pending and activated when that field ends. The
+field's buffer is chosen at activation (section 8.3). A field that is still running when
+the second frame after its own starts is cut.
+
+A frame start that comes before the frame before it is complete (section 5.2) is an early
+end. It is a break, and it cuts that frame's field if the field is running.
+STATUS.FIELD_DROPPED is set for row-store overruns only, not for early ends.
+
+The core cuts the active field on these breaks:
+
+* a flush of the write FIFO or the write command FIFO, which also cuts any field
+  activated while the flush lasts,
+* a flush of the input FIFO (a vin reset or a monitor reset), which also drops a frame that
+  is held pending,
+* an early end of the field's own frame, a row-store overrun, or the start of the second
+  frame after its own.
+
+A break after the last pixel pair of a field has been issued does not cut that field. A
+mem flush at that point still stops its writes, so the field does not complete.
+
+8.3 Buffer choice
+-----------------
+
+Fields are kept in six DRAM buffers, three for each parity, buffer 3p + i (i = 0 .. 2) for
+parity p. When a field is activated, the core takes the lowest buffer 3p + i of its parity
+that is neither the valid newest complete buffer nor the valid displayed buffer of that
+parity. The output side keeps the record of the newest complete and the displayed buffer
+for each parity, and sends it to the core whenever it changes and at every output line
+start. A frame that starts before any record has arrived since the core's reset is
+skipped, so a core reset never overwrites a field that the output side still uses. After a
+vout reset the record is empty, and the core may choose any buffer of the parity.
+
+8.4 Cuts in the pipeline
+------------------------
+
+At a cut the temporal stage drops the pixels that it holds at once, and drops the cut
+field's pixels still in the lanes by count as they come out. The field writer treats a
+flush request on the write FIFO or the write command FIFO as a cut. It discards the open
+burst and its waiting line descriptors, and sends no field end. A burst already made
+visible is kept and written.
 
 9. DRAM layout and AXI master
 =============================
@@ -471,46 +661,85 @@ notice once every burst of the field has had its response (section 9.4).
 
 Word j of line n of buffer b lies at byte address
 
+::
+
    FB_BASE + b * FB_STRIDE + n * 8192 + 8 * j
 
-FB_BASE and FB_STRIDE are multiples of 8 KiB. Bursts are INCR, 16 beats of 8 bytes, and
-128-byte aligned, so none crosses a 4 KiB boundary.
+computed modulo 2^32. FB_BASE and FB_STRIDE are multiples of 8 KiB. Bursts are INCR, 16
+beats of 8 bytes, and 128-byte aligned, so none crosses a 4 KiB boundary.
 
-9.2 Streams
------------
+9.2 Streams and commands
+------------------------
+
+The AXI master serves three streams, each fed by its own command FIFO, as the table below
+shows.
 
 .. table:: AXI streams
 
-   ===================  ====  ====================================  ===============================
+   ===================  ====  ====================================  ================================
    Stream               ID    Source of requests                    Data
-   ===================  ====  ====================================  ===============================
+   ===================  ====  ====================================  ================================
    Field write          0     burst commands from the field writer  write FIFO, core to mem
    Previous-field read  0     line requests from the core           previous-field FIFO, mem to core
    Output read          1     line requests from the output side    output FIFO, mem to vout
-   ===================  ====  ====================================  ===============================
+   ===================  ====  ====================================  ================================
 
-Fixed AXI fields: AxLEN = 15, AxSIZE = 3, AxBURST = INCR, AxCACHE = 0011, AxPROT = 000, WSTRB =
-all ones. A write burst is issued when its burst command and its sixteen words are present.
-Each read stream keeps at most two bursts outstanding into a 32-word FIFO whose room was
-reserved when the AR handshake was made, so RREADY stays high whenever the mem domain is out
-of reset, and neither read stream can block the other. Read data is routed by RID. The two
-read streams take turns for the AR channel when both have a burst ready. A previous-field
-line is requested only for a field whose predecessor is complete, so every write burst of
-that line has had its response before the read.
+The command FIFOs have four entries. Their words are laid out as in the table below.
 
-9.3 Errors
+.. table:: Command words
+
+   ==================  =====  ================================================================
+   Command             Width  Fields
+   ==================  =====  ================================================================
+   Write burst         24     [23] 0, [22] parity, [21:19] 0, [18:16] buffer, [15:6] line,
+                              [5:0] burst
+   Field end           24     [23] 1, [22] parity, [21:19] 0, [18:16] buffer, [15:6] last line
+                              of the field, [5:0] 0
+   Line read           16     [15:13] 0, [12:10] buffer, [9:0] line
+   ==================  =====  ================================================================
+
+9.3 Writes and field accounting
+-------------------------------
+
+A write burst is issued when its burst command and its sixteen words are present and fewer
+than 8 writes are outstanding. The next burst is issued once the previous burst's address
+has been accepted and its last beat has been placed on the W channel. All writes use ID 0, so B responses
+return in burst order.
+
+The mem side counts the bursts of the open field and their responses. A field ends at a
+field end command, or at a burst of line 0, burst 0 while a field is open, which marks a
+field that was cut without a field end. Every field starts with line 0, burst 0, so an error
+response in a cut field is charged to that field and does not make the next field
+incomplete. A field end is taken only after the responses of cut fields have returned. When
+every burst of an ended field has had an OKAY response, the mem side sends a field complete
+notice (buffer, parity) to the output side and to the core, and counts it in FIELD_COUNT.
+
+A burst is completed on the bus once it has been issued. If the core is reset while the mem
+side sends a burst, the remaining beats are still sent, but they carry stale data because
+the core side of the write FIFO is reset with the core. They land in the buffer of a cut
+field, which is never shown.
+
+9.4 Reads
+---------
+
+A read stream takes a line command only when its command FIFO and its data FIFO are both
+active, and reads the line as 40 bursts. It keeps at most two bursts outstanding into its
+32-word data FIFO, and reserves room for all sixteen beats of a burst when the burst is
+granted the AR channel. RREADY therefore stays high whenever the mem domain is out of
+reset, and neither read stream can block the other. BREADY and RREADY are high from the
+first mem_clk edge after the mem reset is released. Read data is routed by RID. The two read
+streams take turns on the AR channel when both have a burst ready.
+
+A flush of either FIFO of a stream abandons its line, and beats that arrive during the flush
+are dropped with RREADY still high. A previous-field line is requested only for a field
+whose predecessor is complete, so every write burst of that line has had its response
+before the read.
+
+9.5 Errors
 ----------
 
-A BRESP or RRESP other than OKAY sets STATUS.AXI_ERROR. A write error makes the field
+A BRESP or RRESP other than OKAY sets STATUS.AXI_ERROR. A write error makes its field
 incomplete. Read data with an error is used as it comes.
-
-9.4 Field complete
-------------------
-
-The mem side counts the write bursts of each field and their responses. When it takes a
-field end command and every earlier burst has had an OKAY response, it sends a field
-complete notice (buffer, parity) to the output side and to the core, and counts it in
-FIELD_COUNT.
 
 10. Output side
 ===============
@@ -518,33 +747,40 @@ FIELD_COUNT.
 10.1 Raster
 -----------
 
-The output is an interlaced raster on vout_clk. A line has 2,200 clocks: clocks 0 .. 1919
-carry pixels on active lines, and vout_hsync is high for clocks 2008 .. 2051. A field has
-VBLANK blanking lines followed by L active lines, where VBLANK and L come from the vout
-configuration taken at the field's first line. vout_vsync is high for the whole first line
-of each field, vout_field gives the field's parity for the whole field, and vout_de is high
-on active lines for clocks 0 .. 1919. Fields alternate top and bottom, starting with a top
-field after reset. vout_data is the blank level whenever vout_de is low. All outputs are
-registered.
+The output is an interlaced raster on vout_clk with 2,200 clocks a line, of which 1,920
+carry pixels on active lines. A field has VBLANK blanking lines followed by L active lines.
+VBLANK and L come from the vout configuration, and are sampled at the first clock of each
+field together with the field choice. VBLANK = 0 in the vout copy gives a field with no
+blanking line, but the register clamps VBLANK to at least 1 at COMMIT. Fields alternate top
+and bottom, and the first vout_clk edge after the vout reset is released starts a top
+field. All outputs are registered and follow the internal raster by three clocks. The
+timing at the pins is given in the interface specification, section 2.2.
 
 10.2 Field choice and fetch
 ---------------------------
 
 At the first clock of each field the output side takes the newest complete field of the
-field's parity and records it as displayed. With no complete field of that parity it sends
-blank level for the whole field. It fetches line n + 2 while line n plays, and lines 0 and
-1 during the blanking lines, into the output buffer of three lines (line l in slot l mod 3,
-even words in u_ram_even and odd words in u_ram_odd, as in section 7.3). A pixel whose word
-has not arrived when it is due is sent at blank level and sets STATUS.OUT_UNDERRUN.
+field's parity, from the record as it stood before that clock, and records it as displayed.
+With no complete field of that parity it sends blank level for the whole field, which does
+not count as an underrun.
+
+The output buffer holds three lines, line l in slot l mod 3, with even words in u_ram_even
+and odd words in u_ram_odd as in section 7.3. All three slots are cleared at each field
+start. Lines 0 and 1 are requested at the field start (and line 2 as well when the field has
+no blanking line), and line n + 2 at the start of line n. A request is skipped, and its line
+sent at blank level, when the line command FIFO has no room or four lines are already in
+flight. A flush of either output FIFO loses the lines in flight. A display read wins over
+a buffer write, and the word waits for the next free cycle. A pixel whose word has not
+arrived when it is due is sent at blank level and sets STATUS.OUT_UNDERRUN.
 
 11. Configuration
 =================
 
-The registers are in the cfg domain (Interface specification, section 3). The core, mem and
+The registers are in the cfg domain (interface specification, section 5). The core, mem and
 vout domains each keep their own copy of the registers they use. rst_cfg_n does not touch
 these copies. A domain's own reset returns its copy to the reset values and requests a
 reload, which arrives a few cycles later whenever the cfg domain holds a valid committed
-set.
+set. Each copy takes effect at a point of its own domain, as the table below shows.
 
 .. table:: Configuration copies
 
@@ -560,23 +796,106 @@ A write of 1 to COMMIT copies the written registers into a committed set, which 
 stable, marks the set valid, and raises a load request to each domain. A request is also
 raised to a domain whose synchronized loaded flag is low while the set is valid, which is how
 a domain reloads after its own reset. rst_cfg_n clears the valid mark, so nothing is loaded
-after a cfg reset until the host writes COMMIT again. Each domain, through a two-flop
-synchronizer, captures the committed set when it sees the request rise, and makes the capture
-its configuration only if the request is still high four cycles later. This keeps a cfg
-reset in the middle of a load from being taken as new values. The domain then raises its
-acknowledge, and the request falls once all three have acknowledged. While a load is pending,
-a further COMMIT is ignored and sets STATUS.COMMIT_IGNORED. A domain whose clock is stopped
-keeps the load pending until it runs. CTRL.CORE_RUN is not part of this: it goes straight to
-the root gate's enable synchronizer.
+after a cfg reset until the host writes COMMIT again.
 
-12. Memories
+Each domain captures the committed set when it sees the request rise through a two-flop
+synchronizer, and makes the capture its configuration only if the request is still high four
+cycles later. This keeps a cfg reset in the middle of a load from being taken as new values.
+The domain then raises its acknowledge, and each request falls once its domain has
+acknowledged. While any load or reload is pending, a further COMMIT is ignored and sets
+STATUS.COMMIT_IGNORED. A domain whose clock is stopped keeps its load pending until it runs.
+CTRL.CORE_RUN is not part of this, and goes straight to the root gate's enable synchronizer.
+
+12. Pipeline latencies
+======================
+
+The latencies below hold when nothing stalls, and are counted in edges or cycles of the
+clock named.
+
+.. table:: Latencies
+
+   ==================================================  ===============================  ========
+   From and to                                         Latency                          Clock
+   ==================================================  ===============================  ========
+   Reset port release to the first active edge         3 edges                          own
+   Input word sampled to input FIFO write              4 edges, with the next word of   vin_clk
+                                                       the row one edge later
+   Last toggle change seen to vin reset (monitor)      32 cycles                        core_clk
+   CTRL write to root gate change                      3 edges after the cfg_clk edge   core_clk
+   Configuration request rise to new copy              7 edges                          own
+   Row-store read decision to data                     3 cycles                         core_clk
+   line_start to first issue                           9 cycles                         core_clk
+   First to last issue of a line, LANES = 2            1,918 cycles                     core_clk
+   First to last issue of a line, LANES = 1            3,838 cycles                     core_clk
+   Issue to lane input                                 1 cycle                          core_clk
+   Lane input to lane output                           23 cycles                        core_clk
+   Lane output to field writer, steady rate            16 cycles                        core_clk
+   Output buffer read to data                          2 cycles                         vout_clk
+   Internal raster to output pins                      3 cycles                         vout_clk
+   ==================================================  ===============================  ========
+
+A synchronized edge can take one cycle more when the source changes close to the
+receiving clock's edge.
+
+13. Sizes and margins
+=====================
+
+13.1 Row-store margin
+---------------------
+
+Row R(0) + 6 reuses the slot of the first window row of a line. At the full input rate it
+starts 3 x 800.8 = 2,402 core cycles after row R(3) begins, which is when the line may
+start. A line takes 1,920 cycles with LANES = 2, which leaves 480 cycles for stalls. With
+LANES = 1 at 2160p30 the same reckoning gives 3 x 1,601.6 - 3,840 = 965 cycles. A stall
+that uses up the margin overruns the row store and drops the field (section 5.4).
+
+13.2 Input FIFO
+---------------
+
+The input delivers at most 0.69 words a core cycle (74.25 against 108 MHz) while a row is
+active. In the steady state the pairs that are written during a line are each read once
+every four cycles, so no pair is asked for more than 0.94 of its port. The pair that holds
+the middle two window rows is read twice every four cycles and is not written during the
+line.
+
+At a line start the reads can hold the port of a pair for up to six cycles in a row, three
+words for each read group, and a word takes up to about four core cycles to cross from
+vin_clk. About seven words can arrive in that time, and the FIFO has 8 entries to hold
+them.
+
+13.3 Write FIFO
+---------------
+
+The lanes and the temporal stage hold about 40 pixels in flight, which cannot stall once
+issued, and the credit rule of section 8.1 counts them against the write FIFO. The FIFO must
+also hold the burst being packed (16 words, 48 pixels) and the bursts that are visible but
+not yet taken by the mem side. With 32 words (96 pixels) that left too little room, and
+full-rate lines took about 2,500 core cycles (up to 2,800), beyond the 1,920 + 480 of
+section 13.1. With 64 words (192 pixels) a line takes about 1,970 cycles, and up to about
+2,250 with stalls on the mem side.
+
+13.4 Read FIFOs and mem_clk stop
+--------------------------------
+
+The previous-field and output FIFOs have 32 words, room for two bursts. One burst can then
+be requested while the other is still being drained, and room for all of its beats can be
+reserved at AR, so RREADY never falls.
+
+A mem_clk stop of 2 us is 216 core cycles. During the stop the write FIFO fills and the
+window feed stops issuing, so the line in progress takes up to 216 cycles longer. A line of
+about 1,970 cycles then ends by about 2,190 cycles, inside the 2,402 of section 13.1. A stop
+that delays a previous-field line delays the next line start by at most the same time. The
+output side fetches two lines ahead, which is 4,400 vout_clk cycles (59 us), so a 2 us stop
+does not starve it.
+
+14. Memories
 ============
 
 All ten memories are RM_IHPSG13_1P_1024x64_c2_bm_bist behind the wrapper sram_1024x64, which
 ties A_DLY high, the BIST inputs low and the bit mask high, and holds A_MEN low while scan_en
 is high. Read data is registered at the wrapper's output with no logic in between, because
 clock to A_DOUT is 7.44 ns at the slow corner. The inputs need up to 1.05 ns of hold at the
-slow corner.
+slow corner. The memories are used as the table below shows.
 
 .. table:: Memories
 
@@ -588,31 +907,59 @@ slow corner.
    Output buffer           2      vout_clk  three output lines
    ======================  =====  ========  ================================================
 
-13. Floorplan
+15. Floorplan
 =============
 
-The die is an L: a bounding box W x H with its north-east quarter (W/2 x H/2) notched out
+15.1 Outline
+------------
+
+The die is an L, a bounding box W x H with its north-east quarter (W/2 x H/2) notched out
 for the DRAM controller. The notch is a hard placement blockage and a routing obstruction on
 Metal1 to TopMetal1, and rows, straps and fill stop at its edges. The outline is set for a
-utilization of 62% over the L (cells and macros over row area), from the first synthesis's
-Liberty area. The south-east quarter must stay at least 2.45 x 0.98 mm to hold the row store
-and the band above it. No quarter's standard-cell region is planned above 65%.
+utilization of 62% over the L (cells and macros over row area) and fixed at RTL freeze. The
+trial figures in the table below are derived from estimates, and the first synthesis's
+Liberty area replaces them.
+
+.. table:: Trial outline
+
+   ==========================  ===========  ===================================================
+   Figure                      Value        Derivation
+   ==========================  ===========  ===================================================
+   SRAM area                   2.64 mm2     10 x 784.48 x 336.46 um
+   Standard-cell area          2.35 mm2     110,000 instances, about 17,000 of them scan flops
+                                            at 69 um2, plus 15% for the clock tree and repair
+   Area over the L at 62%      8.05 mm2     (2.64 + 2.35) / 0.62
+   W                           5.0 mm       trial
+   H                           2.15 mm      L area 3/4 x W x H = 8.06 mm2
+   Utilization                 62%          4.99 / 8.06
+   ==========================  ===========  ===================================================
+
+Whatever the cell area, the south-east quarter must stay at least 2.45 x 0.98 mm. It holds
+three memory columns of 784.48 um (2.35 mm), and in height two memories of 336.46 um with
+the 210 um channel between them and the 60 um band above them (0.94 mm), each plus spacing
+at the quarter's edges. A larger cell area therefore moves H and the west arm first. No quarter's standard-cell
+region is planned above 65%.
+
+15.2 Quarters and pins
+----------------------
+
+The three quarters are used as the table below shows.
 
 .. table:: Use of the quarters
 
    ==========  =======================================================================================
    Quarter     Contents
    ==========  =======================================================================================
-   South-east  Row store: three columns, one per pair, each an R0 memory above an MX memory, their pins
+   South-east  Row store in three columns, one per pair, each an R0 memory above an MX memory, their pins
                facing a shared 210 um channel that opens west to the window feed and the input FIFO. The
-               256-bit read bus is formed in the channel, and no Metal5 strap runs in it. A 60 um band
+               240-bit read bus is formed in the channel, and no Metal5 strap runs in it. A 60 um band
                under the notch carries the AXI write-channel pins west.
    South-west  Window feed at the east side, lane 0 and lane 1 to its west, the temporal stage and
                field writer toward the notch corner, output registers and registers along the south edge.
    North-west  Video-in logic along the west edge. A 2 x 2 memory block against the north edge with a
-               shared west-east channel: the output buffer pair in the west column, the previous-field
-               pair in the east column. The AXI master and the mem-domain FIFOs between that block and
-               the notch.
+               shared west-east channel, the output buffer pair in the west column and the
+               previous-field pair in the east column. The AXI master and the mem-domain FIFOs between
+               that block and the notch.
    ==========  =======================================================================================
 
 Video in is on the west edge of the north-west quarter. AXI pins lie on both notch edges
@@ -622,7 +969,7 @@ south edge of the south-west quarter. Signals route on Metal1 to Metal5. Metal5 
 west to east and TopMetal1 straps south to north, and the block's supply pins are its
 TopMetal1 straps. TopMetal2 belongs to the chip.
 
-14. Test
+16. Test
 ========
 
 All flops are scan flops (sg13g2_sdfrbp_1) in 16 chains, balanced to within 10% of each other
@@ -633,8 +980,10 @@ behind a lockup latch. In test mode the reset synchronizers pass rst_cfg_n, the 
 held open and the memories are disabled. Functional ports carry no test data in shift.
 scan_out is 0 in func.
 
-15. Units
+17. Units
 =========
+
+The design is divided into the units of the table below.
 
 .. table:: Units
 
@@ -644,15 +993,16 @@ scan_out is 0 in func.
    vin_capture       vin     input registers, frame and row marks, overflow drop
    chroma_halfband   vin     half-band filter on Cb and Cr
    row_store         core    six-slot ring in three SRAM pairs, write and read ports
-   window_feed       core    line start, read schedule, windows for the lanes
-   field_control     core    row, line and field counters, buffer choice, blend decision
+   window_feed       core    read schedule, windows and issue for the lanes
+   field_control     core    frame and line sequence, overrun check, buffer choice, blend
+                             decision
    steer_lane        core    gradients, tensor, steering, taps, filter (LANES copies)
    temporal_blend    core    interpolated previous line, match, blend
    prev_field_store  core    three previous-field lines and their requests
    field_writer      core    packing, write FIFO commit, burst and field end commands
    axi_master        mem     three streams, bursts, credits, responses, field complete
    output_fetch      vout    line requests, output buffer
-   output_timing     vout    interlaced raster and output registers
+   output_timing     vout    interlaced raster, field record and output registers
    cfg_regs          cfg     register file, status, configuration loads
    clock_control     core    input clock monitor, root gate enable
    ================  ======  ===============================================================

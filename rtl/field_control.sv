@@ -10,6 +10,10 @@ module field_control (
   input  logic        cfg_enable,
   input  logic        cfg_blend_en,
   input  logic [11:0] cfg_frame_rows,
+  input  logic [15:0] cfg_steer_y,
+  input  logic [15:0] cfg_steer_c,
+  output logic [15:0] steer_y,
+  output logic [15:0] steer_c,
 
   // row store write side
   input  logic        frame_begin,
@@ -70,6 +74,10 @@ module field_control (
   logic       wframe_open;
   logic       wframe_whole;
   logic       wframe_enable;
+  logic [15:0] wframe_steer_y;
+  logic [15:0] wframe_steer_c;
+  logic [15:0] field_steer_y;
+  logic [15:0] field_steer_c;
   logic       wframe_blend_en;
   logic       wframe_parity;
   logic       frame_pending;
@@ -85,6 +93,8 @@ module field_control (
       wframe_open     <= 1'b0;
       wframe_whole    <= 1'b0;
       wframe_enable   <= 1'b0;
+      wframe_steer_y  <= 16'h3040;
+      wframe_steer_c  <= 16'h2060;
       wframe_blend_en <= 1'b0;
       wframe_parity   <= 1'b0;
       frame_rows      <= 12'd2160;
@@ -107,6 +117,8 @@ module field_control (
         frame_toggle    <= ~frame_toggle;
         wframe_parity   <= frame_toggle;
         wframe_enable   <= cfg_enable;
+        wframe_steer_y  <= cfg_steer_y;
+        wframe_steer_c  <= cfg_steer_c;
         wframe_blend_en <= cfg_blend_en;
         frame_rows      <= cfg_frame_rows;
       end
@@ -271,6 +283,10 @@ module field_control (
       lines          <= '0;
       blend_en       <= 1'b0;
       blend          <= 1'b0;
+      steer_y        <= 16'h3040;
+      steer_c        <= 16'h2060;
+      field_steer_y  <= 16'h3040;
+      field_steer_c  <= 16'h2060;
       buffer         <= '0;
       current        <= 1'b0;
       whole          <= 1'b0;
@@ -314,6 +330,8 @@ module field_control (
         parity         <= wframe_parity;
         lines          <= frame_rows[11:2];
         blend_en       <= wframe_blend_en;
+        field_steer_y  <= wframe_steer_y;
+        field_steer_c  <= wframe_steer_c;
         buffer         <= free_buffer;
         current        <= 1'b1;
         whole          <= wframe_whole | frame_whole;
@@ -324,6 +342,8 @@ module field_control (
         started <= 1'b1;
         blend   <= start_blended;
         settle  <= 2'd3;
+        steer_y <= field_steer_y;
+        steer_c <= field_steer_c;
       end else if (start_line) begin
         line_busy      <= 1'b1;
         first_row_busy <= first_row_next;

@@ -1,0 +1,132 @@
+==========================
+ladyfish_dnc design review
+==========================
+
+1. Result
+=========
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only
+from the requirements and the plan. Each finding below was shown by a concrete failing case,
+and the plan was fixed before the RTL was written. A second reading of the plan added the
+cases of section 2.2. Work that later changed the architecture is listed in section 3 in the
+same form. The last column names the testbench run (plusarg +test=NAME), script or run
+record that covers the fix.
+
+2. Findings
+===========
+
+2.1 First review
+----------------
+
+The findings of the first review are listed in the table below.
+
+.. table:: First review
+
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | #  | Failing case                             | Severity | Fix                                      | Covered by               |
+   +====+==========================================+==========+==========================================+==========================+
+   | 1  | Bottom field at FRAME_ROWS = 2160. Line  | Critical | Rows of FRAME_ROWS or more clamp to      | frame_heights (4, 8 and  |
+   |    | 539 needs rows 2160 and 2161, which      |          | FRAME_ROWS - 1. The last bottom line     | 20 rows, both parities)  |
+   |    | never arrive, so no bottom field ever    |          | starts once row FRAME_ROWS - 1 has       |                          |
+   |    | completes, at any frame height.          |          | begun, and the least input blanking is   |                          |
+   |    |                                          |          | stated (specification, section 5.5).     |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 2  | rst_mem_n pulses with 9 of 16 W beats    | Critical | rst_mem_n is the link's ARESETn, and the | reset_mem                |
+   |    | sent, reads outstanding and a B pending, |          | controller's port is reset with it. The  |                          |
+   |    | and the DRAM controller is not reset.    |          | core and the output side treat the mem   |                          |
+   |    | WLAST falls on the wrong beat and stale  |          | flush as a break.                        |                          |
+   |    | responses are taken as new.              |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 3  | The monitor's vin reset also clears the  | Critical | The toggle flop is reset by rst_vin_n    | clock_stops (two vin_clk |
+   |    | vin_clk toggle flop, so the toggle never |          | alone.                                   | stops)                   |
+   |    | changes again and the reset is never     |          |                                          |                          |
+   |    | released.                                |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 4  | The core stops at output pixel 1,000 of  | Critical | Words become visible to the mem side 16  | clock_stops, reset_core  |
+   |    | a line. 13 words and a pixel stay in the |          | at a time, a cut discards the open       |                          |
+   |    | write FIFO, the next field's words       |          | burst, and the packer is empty at each   |                          |
+   |    | complete that burst, and every later     |          | line start.                              |                          |
+   |    | burst is shifted.                        |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 5  | The clock-stop test at FRAME_ROWS of 8   | Serious  | FRAME_ROWS may be 4, VBLANK goes down to | clock_stops (prints its  |
+   |    | or more needs 58,000 to 93,000 core      |          | one line, and the test stops the clocks  | core cycle count)        |
+   |    | cycles, over the 50,000 allowed.         |          | in two breaks.                           |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 6  | In shift, core chain ends see cfg_clk    | Serious  | Chains start and end on cfg-tree flops   | sign-off in shift mode,  |
+   |    | 2.6 to 3.7 ns late against about 1.0 ns  |          | behind lockup latches. The clock pins    | floorplan and scan       |
+   |    | at the register port, which breaks the   |          | and test muxes sit together, and the     | check, scan shift        |
+   |    | port-register rule.                      |          | core tree is budgeted to 2.6 ns.         | simulation               |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 7  | The standard-cell area was               | Serious  | Trial outline of 8.06 mm2 (5.0 x 2.15    | first synthesis record,  |
+   |    | underestimated. A realistic 2.35 mm2     |          | mm) from Liberty areas, no quarter       | floorplan check          |
+   |    | puts the 7.1 mm2 trial outline at 70%.   |          | planned above 65%, and the first         |                          |
+   |    |                                          |          | synthesis's area replaces the estimate.  |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 8  | The 150 um row-store channel needs about | Serious  | Channel widened to 210 um with no Metal5 | global-route congestion  |
+   |    | 423 to 527 west-east wires against 428   |          | strap in it. Hold is stated as 1.05 ns,  | of the first routed run, |
+   |    | to 481 tracks, and the SRAM input hold   |          | with a delay cell on each input unless   | hold slack at both       |
+   |    | is 1.05 ns, not 0.85.                    |          | the memory clock is early.               | corners                  |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 9  | The FIFO storage was counted in the mem  | Minor    | Storage is placed with its write domain. | first placement picture  |
+   |    | domain, though each FIFO's storage is    |          |                                          |                          |
+   |    | clocked by its write side.               |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+
+2.2 Second reading
+------------------
+
+The cases of the second reading are listed in the table below.
+
+.. table:: Second reading
+
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | #  | Failing case                             | Severity | Fix                                      | Covered by               |
+   +====+==========================================+==========+==========================================+==========================+
+   | 10 | rst_cfg_n alone returns FB_BASE to its   | Critical | The core, mem and vout domains keep      | reset_cfg (FB_BASE away  |
+   |    | reset value while video runs, so writes  |          | their own configuration copies, which    | from its reset value)    |
+   |    | go to the wrong DRAM addresses and the   |          | rst_cfg_n does not touch. Nothing is     |                          |
+   |    | output shows other data.                 |          | reloaded until the host writes COMMIT    |                          |
+   |    |                                          |          | again (specification, section 11).       |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 11 | The flush request, asserted              | Critical | The request is a flop of the reset side  | reset_core, reset_mem    |
+   |    | asynchronously by a reset synchronizer,  |          | and crosses through an ordinary two-flop |                          |
+   |    | reaches a running state machine whose    |          | synchronizer (specification, section     |                          |
+   |    | flops can see it on different edges.     |          | 3.2).                                    |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 12 | A vin_valid gap of 17 to 25 cycles lets  | Serious  | A word of the row being written is read  | frame_heights (vin_valid |
+   |    | the window feed overtake the row being   |          | only after the row writer has written it | gaps in the last window  |
+   |    | written.                                 |          | (specification, section 5.3).            | row)                     |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 13 | A core reset forgets which field is      | Serious  | The output side keeps the field record   | reset_core               |
+   |    | complete, so the writer may overwrite    |          | and sends it to the core, which skips    |                          |
+   |    | the field on display.                    |          | frames until it arrives after a reset.   |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 14 | After an overflow the core cannot tell   | Serious  | Each input FIFO word carries frame and   | clock_stops (core stop   |
+   |    | which queued word begins the new frame.  |          | row start bits, and the core aligns on   | restarted just before    |
+   |    |                                          |          | them only (specification, section 4.3).  | vin_sof)                 |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 15 | A mem reset while core_clk is stopped    | Serious  | Each flush handshake holds back only its | reset_mem (with the core |
+   |    | blocks output reads, because the core    |          | own FIFO (specification, section 3.2).   | stopped)                 |
+   |    | side cannot acknowledge.                 |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+
+3. Changes during design
+========================
+
+The RTL work changed the plan once, in the size of the write FIFO. The change is listed in
+the table below.
+
+.. table:: Changes during design
+
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | #  | Failing case                             | Severity | Fix                                      | Covered by               |
+   +====+==========================================+==========+==========================================+==========================+
+   | 16 | A full-rate line with a 32-word write    | Critical | Write FIFO of 64 words (192 pixels).     | workload                 |
+   |    | FIFO (96 pixels). About 40 pixels in     |          | Lines take about 1,970 cycles, and up to | (field_line_cycles       |
+   |    | flight in the lanes and the temporal     |          | about 2,250 with stalls on the mem side  | figure)                  |
+   |    | stage, which cannot stall, leave too     |          | (specification, section 13.3).           |                          |
+   |    | little room, so lines take about 2,500   |          |                                          |                          |
+   |    | core cycles (up to 2,800) against the    |          |                                          |                          |
+   |    | 1,920 + 480 that the row store allows,   |          |                                          |                          |
+   |    | and fields are dropped.                  |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
