@@ -1,0 +1,21 @@
+// ============================================================================
+// clock_mux.sv : functional or test clock select
+// ============================================================================
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  // The select is static in each mode, so a plain mux cell is sufficient and
+  // no glitch-free switch is needed.
+  sg13g2_mux2_2 u_mux (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (select_test),
+    .X  (clk_out)
+  );
+
+endmodule
