@@ -70,7 +70,7 @@ module axi_master (
   // write data FIFO, read side
   output logic        wdata_rd_en,
   input  logic [63:0] wdata_rd_data,
-  input  logic [5:0]  wdata_rd_count,
+  input  logic [6:0]  wdata_rd_count,
   input  logic        wdata_rd_active,
   input  logic        wdata_rd_flush,
   output logic        wdata_rd_busy,
@@ -296,7 +296,7 @@ module axi_master (
   // burst has left the FIFO.
   assign burst_commit = write_ready & command_valid & ~command_end & (command_settle == SETTLE_LIMIT)
                       & (beats_left == 5'd0) & ~axi_awvalid & (writes_outstanding != WRITE_LIMIT)
-                      & (wdata_rd_count >= 6'd16);
+                      & (wdata_rd_count >= 7'd16);
 
   // A field end waits until the responses of cut fields have returned, so
   // that the responses still due arrive in the order ended field, cut
