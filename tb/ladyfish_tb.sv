@@ -1,0 +1,1254 @@
+// ============================================================================
+// ladyfish_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module ladyfish_tb;
+
+  // ==========================================================================
+  // Register map and fixed figures
+  // ==========================================================================
+
+  localparam bit [7:0]  ADDR_ID          = 8'h00;
+  localparam bit [7:0]  ADDR_CTRL        = 8'h04;
+  localparam bit [7:0]  ADDR_FRAME_ROWS  = 8'h08;
+  localparam bit [7:0]  ADDR_FB_BASE     = 8'h0C;
+  localparam bit [7:0]  ADDR_FB_STRIDE   = 8'h10;
+  localparam bit [7:0]  ADDR_STEER_Y     = 8'h14;
+  localparam bit [7:0]  ADDR_STEER_C     = 8'h18;
+  localparam bit [7:0]  ADDR_VBLANK      = 8'h1C;
+  localparam bit [7:0]  ADDR_STATUS      = 8'h20;
+  localparam bit [7:0]  ADDR_COMMIT      = 8'h24;
+  localparam bit [7:0]  ADDR_FIELD_COUNT = 8'h28;
+
+  localparam bit [31:0] ID_VALUE         = 32'h4C46_0001;
+
+  localparam int        VIN_OVERFLOW     = 0;
+  localparam int        FIELD_DROPPED    = 1;
+  localparam int        AXI_ERROR        = 2;
+  localparam int        OUT_UNDERRUN     = 3;
+  localparam int        VIN_LOST         = 4;
+  localparam int        COMMIT_IGNORED   = 5;
+  localparam int        COMMIT_PENDING   = 8;
+  localparam int        CORE_RUNNING     = 9;
+  localparam int        CONFIG_VALID     = 10;
+
+  // input timing in vin_clk cycles
+  localparam int        ROW_CYCLES       = 550;
+  localparam int        VBLANK_CYCLES    = 1300;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    core_period = 9.259;
+  real    vin_period  = 13.468;
+  real    vout_period = 13.468;
+  real    mem_period  = 10.0;
+  real    cfg_period  = 40.0;
+
+  logic   core_clk    = 0;
+  logic   vin_clk     = 0;
+  logic   vout_clk    = 0;
+  logic   mem_clk     = 0;
+  logic   cfg_clk     = 0;
+  bit     vin_run     = 1;
+  bit     mem_run     = 1;
+  longint core_cycles = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #0.5;
+    forever begin
+      core_clk = 1;
+      #(core_period / 2);
+      core_clk = 0;
+      #(core_period / 2);
+    end
+  end
+
+  // A stopped clock rests low and restarts with a rising edge.
+  initial begin
+    #1.3;
+    forever begin
+      if (vin_run) begin
+        vin_clk = 1;
+        #(vin_period / 2);
+        vin_clk = 0;
+        #(vin_period / 2);
+      end else
+        @(vin_run);
+    end
+  end
+
+  initial begin
+    #2.7;
+    forever begin
+      vout_clk = 1;
+      #(vout_period / 2);
+      vout_clk = 0;
+      #(vout_period / 2);
+    end
+  end
+
+  initial begin
+    #0.9;
+    forever begin
+      if (mem_run) begin
+        mem_clk = 1;
+        #(mem_period / 2);
+        mem_clk = 0;
+        #(mem_period / 2);
+      end else
+        @(mem_run);
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      cfg_clk = 1;
+      #(cfg_period / 2);
+      cfg_clk = 0;
+      #(cfg_period / 2);
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycles++;
+
+  // every reset asserts with an edge at time 0, ahead of the first clock edge
+  initial begin
+    rst_core_n = 0;
+    rst_vin_n  = 0;
+    rst_vout_n = 0;
+    rst_mem_n  = 0;
+    rst_cfg_n  = 0;
+  end
+
+  // ==========================================================================
+  // Design and models
+  // ==========================================================================
+
+  logic         rst_core_n = 1;
+  logic         rst_vin_n  = 1;
+  logic         rst_vout_n = 1;
+  logic         rst_mem_n  = 1;
+  logic         rst_cfg_n  = 1;
+
+  logic [159:0] vin_data;
+  logic         vin_valid;
+  logic         vin_sof;
+  logic         vin_sol;
+  logic [19:0]  vout_data;
+  logic         vout_de;
+  logic         vout_hsync;
+  logic         vout_vsync;
+  logic         vout_field;
+
+  logic [1:0]   axi_awid;
+  logic [31:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic [3:0]   axi_awcache;
+  logic [2:0]   axi_awprot;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [63:0]  axi_wdata;
+  logic [7:0]   axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [1:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_arid;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [1:0]   axi_rid;
+  logic [63:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  logic         cfg_req;
+  logic         cfg_we;
+  logic [7:0]   cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic [31:0]  cfg_rdata;
+
+  logic         test_mode  = 0;
+  logic         scan_en    = 0;
+  logic [15:0]  scan_in    = 16'hA5C3;
+  logic [15:0]  scan_out;
+
+  ladyfish_dnc dut (
+    .core_clk    (core_clk),
+    .vin_clk     (vin_clk),
+    .vout_clk    (vout_clk),
+    .mem_clk     (mem_clk),
+    .cfg_clk     (cfg_clk),
+    .rst_core_n  (rst_core_n),
+    .rst_vin_n   (rst_vin_n),
+    .rst_vout_n  (rst_vout_n),
+    .rst_mem_n   (rst_mem_n),
+    .rst_cfg_n   (rst_cfg_n),
+    .vin_data    (vin_data),
+    .vin_valid   (vin_valid),
+    .vin_sof     (vin_sof),
+    .vin_sol     (vin_sol),
+    .vout_data   (vout_data),
+    .vout_de     (vout_de),
+    .vout_hsync  (vout_hsync),
+    .vout_vsync  (vout_vsync),
+    .vout_field  (vout_field),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awcache (axi_awcache),
+    .axi_awprot  (axi_awprot),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arcache (axi_arcache),
+    .axi_arprot  (axi_arprot),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .cfg_req     (cfg_req),
+    .cfg_we      (cfg_we),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  video_source u_source (
+    .clk   (vin_clk),
+    .data  (vin_data),
+    .valid (vin_valid),
+    .sof   (vin_sof),
+    .sol   (vin_sol)
+  );
+
+  video_sink u_sink (
+    .clk   (vout_clk),
+    .rst_n (rst_vout_n),
+    .data  (vout_data),
+    .de    (vout_de),
+    .hsync (vout_hsync),
+    .vsync (vout_vsync),
+    .field (vout_field)
+  );
+
+  register_host u_host (
+    .clk   (cfg_clk),
+    .rst_n (rst_cfg_n),
+    .req   (cfg_req),
+    .we    (cfg_we),
+    .addr  (cfg_addr),
+    .wdata (cfg_wdata),
+    .ack   (cfg_ack),
+    .rdata (cfg_rdata)
+  );
+
+  axi_slave u_dram (
+    .clk     (mem_clk),
+    .rst_n   (rst_mem_n),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .awcache (axi_awcache),
+    .awprot  (axi_awprot),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .arcache (axi_arcache),
+    .arprot  (axi_arprot),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready)
+  );
+
+  scoreboard board;
+
+  // scan_out stays 0 in functional use
+  bit scan_checked = 0;
+
+  always @(posedge cfg_clk)
+    if (scan_checked && scan_out !== 16'h0)
+      board.error($sformatf("scan_out 0x%04h in functional mode", scan_out));
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  typedef struct {
+    int        rows;
+    int        vblank;
+    bit        enable;
+    bit        blend_en;
+    bit [31:0] fb_base;
+    bit [31:0] fb_stride;
+    int        s0_y;
+    int        s1_y;
+    int        s0_c;
+    int        s1_c;
+  } settings_t;
+
+  settings_t settings;
+  bit        core_run     = 1;
+  int        next_frame   = 0;
+  int        pattern_seed = 1;
+
+  function automatic settings_t default_settings(int rows);
+    settings_t result;
+    result.rows      = rows;
+    result.vblank    = 1;
+    result.enable    = 1;
+    result.blend_en  = 1;
+    result.fb_base   = 32'h0040_0000;
+    result.fb_stride = 32'h0002_0000;
+    result.s0_y      = 80;
+    result.s1_y      = 40;
+    result.s0_c      = 72;
+    result.s1_c      = 24;
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Register helpers
+  // ==========================================================================
+
+  task automatic reg_write(bit [7:0] address, bit [31:0] value);
+    u_host.write(address, value);
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [31:0] value);
+    u_host.read(address, value);
+  endtask
+
+  task automatic expect_reg(bit [7:0] address, bit [31:0] value, bit [31:0] mask, string name);
+    u_host.expect_read(address, value, mask, name);
+  endtask
+
+  task automatic expect_status(int bit_index, bit value, string name);
+    bit [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[bit_index] !== value)
+      board.error($sformatf("STATUS.%s is %b, expected %b (STATUS 0x%08h)", name, status[bit_index], value,
+                            status));
+  endtask
+
+  function automatic bit [31:0] ctrl_value(settings_t s);
+    return {29'h0, core_run, s.blend_en, s.enable};
+  endfunction
+
+  // Write every register of the set and COMMIT. The core copy of the
+  // scoreboard changes only once the load has been seen to finish.
+  task automatic write_settings(settings_t s, int rows_register = -1, int vblank_register = -1);
+    reg_write(ADDR_CTRL, ctrl_value(s));
+    reg_write(ADDR_FRAME_ROWS, (rows_register >= 0) ? rows_register : s.rows);
+    reg_write(ADDR_FB_BASE, s.fb_base);
+    reg_write(ADDR_FB_STRIDE, s.fb_stride);
+    reg_write(ADDR_STEER_Y, {16'h0, s.s1_y[7:0], s.s0_y[7:0]});
+    reg_write(ADDR_STEER_C, {16'h0, s.s1_c[7:0], s.s0_c[7:0]});
+    reg_write(ADDR_VBLANK, (vblank_register >= 0) ? vblank_register : s.vblank);
+    reg_write(ADDR_COMMIT, 1);
+    u_sink.allow(s.vblank, s.rows / 4);
+    board.fb_base   = s.fb_base;
+    board.fb_stride = s.fb_stride;
+    settings        = s;
+  endtask
+
+  task automatic wait_loaded();
+    bit [31:0] status;
+    int        polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[COMMIT_PENDING] && polls < 100);
+    if (status[COMMIT_PENDING])
+      board.error("COMMIT_PENDING stays high");
+    if (!status[CONFIG_VALID])
+      board.error("CONFIG_VALID low after a load");
+    core_loaded(settings);
+  endtask
+
+  function automatic void core_loaded(settings_t s);
+    board.core_enable   = s.enable;
+    board.core_blend_en = s.blend_en;
+    board.core_rows     = (s.rows < 4) ? 4 : s.rows;
+    board.core_s0_y     = s.s0_y;
+    board.core_s1_y     = s.s1_y;
+    board.core_s0_c     = s.s0_c;
+    board.core_s1_c     = s.s1_c;
+  endfunction
+
+  task automatic load_settings(settings_t s);
+    write_settings(s);
+    wait_loaded();
+  endtask
+
+  task automatic set_core_run(bit run);
+    core_run = run;
+    reg_write(ADDR_CTRL, ctrl_value(settings));
+  endtask
+
+  // ==========================================================================
+  // Frame, clock and reset helpers
+  // ==========================================================================
+
+  function automatic video_frame new_frame(int rows);
+    video_frame frame = new(next_frame, rows, pattern_seed);
+    next_frame++;
+    return frame;
+  endfunction
+
+  function automatic void send(video_frame frame);
+    u_source.queue.push_back(frame);
+  endfunction
+
+  function automatic bit source_reached(video_frame frame, int row, int word);
+    if (u_source.frame_id != frame.id)
+      return u_source.frame_id > frame.id;
+    return u_source.row > row || (u_source.row == row && u_source.word >= word);
+  endfunction
+
+  task automatic wait_source(video_frame frame, int row, int word);
+    while (!source_reached(frame, row, word))
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_complete(video_frame frame, int limit = 40000);
+    int waited = 0;
+    while (!scoreboard::frame_complete(frame) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!scoreboard::frame_complete(frame))
+      board.error($sformatf("field of frame %0d not complete after %0d core cycles", frame.id, limit));
+  endtask
+
+  // Stop a clock after a rising edge and restart it so that the gap
+  // between the two rising edges is the given number of core periods.
+  task automatic stop_vin(int cycles);
+    @(posedge vin_clk);
+    vin_run = 0;
+    board.note($sformatf("vin_clk stopped for %0d core cycles", cycles));
+    #(cycles * core_period);
+    vin_run = 1;
+  endtask
+
+  task automatic stop_mem(int cycles);
+    @(posedge mem_clk);
+    mem_run = 0;
+    board.note($sformatf("mem_clk stopped for %0d core cycles", cycles));
+    #(cycles * core_period);
+    mem_run = 1;
+  endtask
+
+  // Assert a reset between edges and release it just after a rising edge,
+  // so the next edge is the first cycle after the reset ends.
+  task automatic pulse_vin_reset(int cycles);
+    #3.3;
+    rst_vin_n = 0;
+    repeat (cycles) @(posedge vin_clk);
+    #1;
+    rst_vin_n = 1;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    #2.1;
+    rst_core_n = 0;
+    repeat (cycles) @(posedge core_clk);
+    #1;
+    rst_core_n = 1;
+    board.core_reset_seen = 1;
+  endtask
+
+  // Lines that the output could not fetch may go blank for one field after
+  // the release.
+  task automatic pulse_mem_reset(int cycles);
+    realtime field_time = (settings.vblank + settings.rows / 4 + 1) * 2200 * vout_period;
+    board.allow_blank($realtime, $realtime + (cycles + 2) * mem_period + field_time);
+    #1.7;
+    rst_mem_n = 0;
+    repeat (cycles) @(posedge mem_clk);
+    #1;
+    rst_mem_n = 1;
+  endtask
+
+  task automatic pulse_vout_reset(int cycles);
+    #4.9;
+    rst_vout_n = 0;
+    repeat (cycles) @(posedge vout_clk);
+    #1;
+    rst_vout_n = 1;
+  endtask
+
+  // ==========================================================================
+  // Start and end of a run
+  // ==========================================================================
+
+  task automatic reset_all();
+    scan_checked = 1;
+    repeat (6) @(posedge cfg_clk);
+    #3.1 rst_cfg_n = 1;
+    #7.3 rst_mem_n = 1;
+    #5.9 rst_core_n = 1;
+    #4.4 rst_vin_n = 1;
+    repeat (3) @(posedge cfg_clk);
+  endtask
+
+  // The output side is released last, once the committed set is valid, so
+  // that its reload follows the release at once.
+  task automatic start_up(settings_t s);
+    reset_all();
+    u_sink.allow_only(s.vblank, s.rows / 4);
+    write_settings(s);
+    @(posedge vout_clk);
+    #1 rst_vout_n = 1;
+    wait_loaded();
+  endtask
+
+  // The first field after a vout reset takes the reset values of VBLANK and
+  // FRAME_ROWS, 562 lines. Runs that check the picture wait for the field
+  // after it, with the core gated and mem_clk and vin_clk stopped so that the
+  // simulation passes the wait quickly. The vin monitor flags the stop.
+  task automatic wait_output_ready();
+    realtime start = $realtime;
+    if (u_sink.output_ready)
+      return;
+    output_cycles = core_cycles;
+    test_start    = 2000000;
+    set_core_run(0);
+    mem_run = 0;
+    vin_run = 0;
+    wait (u_sink.output_ready || core_cycles >= 2000000);
+    if (!u_sink.output_ready)
+      board.error("the output never reached a field with the loaded configuration");
+    mem_run = 1;
+    vin_run = 1;
+    set_core_run(1);
+    reg_write(ADDR_STATUS, 32'h1 << VIN_LOST);
+    test_start    = core_cycles;
+    output_cycles = core_cycles - output_cycles;
+    board.note($sformatf("output runs the loaded configuration after %0.0f us", ($realtime - start) / 1000.0));
+  endtask
+
+  task automatic finish_run();
+    board.final_checks();
+    if (pictures_needed > 0 && u_sink.pictures_seen < pictures_needed)
+      board.error($sformatf("the output showed %0d fields, at least %0d expected", u_sink.pictures_seen,
+                            pictures_needed));
+    $display("output fields shown: %0d", u_sink.pictures_seen);
+    $display("FIGURE cycles %0d", core_cycles - output_cycles);
+    if (board.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", board.errors);
+    $finish;
+  endtask
+
+  int     pictures_needed = 0;
+  longint watchdog_limit = 0;
+  longint test_start     = 0;
+  longint output_cycles  = 0;
+
+  // The limit counts from the end of any wait for the output, and the cycle
+  // figure leaves that wait out.
+  task automatic watchdog(longint core_limit);
+    watchdog_limit = core_limit;
+  endtask
+
+  always @(posedge core_clk)
+    if (watchdog_limit > 0 && core_cycles >= watchdog_limit + test_start) begin
+      board.error($sformatf("watchdog: run not finished after %0d core cycles", watchdog_limit));
+      finish_run();
+    end
+
+  // register read raised at the rst_cfg_n release
+  bit        release_read  = 0;
+  bit [31:0] release_value = 0;
+  int        release_edges = 0;
+
+  initial
+    forever begin
+      wait (release_read);
+      u_host.read_at_release(ADDR_ID, release_value, release_edges);
+      release_read = 0;
+    end
+
+  // back-pressure of 1.5 us on one side at a time
+  bit stressing = 0;
+
+  initial
+    forever begin
+      wait (stressing);
+      repeat ($urandom_range(4000, 2000)) @(posedge mem_clk);
+      if ($urandom_range(1, 0) == 1)
+        u_dram.hold_writes = 1;
+      else
+        u_dram.hold_reads = 1;
+      repeat (150) @(posedge mem_clk);
+      u_dram.hold_writes = 0;
+      u_dram.hold_reads  = 0;
+    end
+
+  // ==========================================================================
+  // Register checks shared by runs
+  // ==========================================================================
+
+  bit [7:0] unused_address[6] = '{8'h2C, 8'h30, 8'h44, 8'h80, 8'hFC, 8'h07};
+
+  task automatic check_reset_values();
+    expect_reg(ADDR_ID, ID_VALUE, '1, "ID");
+    expect_reg(ADDR_CTRL, 32'h0000_0006, '1, "CTRL");
+    expect_reg(ADDR_FRAME_ROWS, 32'h0000_0870, '1, "FRAME_ROWS");
+    expect_reg(ADDR_FB_BASE, 32'h0000_0000, '1, "FB_BASE");
+    expect_reg(ADDR_FB_STRIDE, 32'h0043_8000, '1, "FB_STRIDE");
+    expect_reg(ADDR_STEER_Y, 32'h0000_3040, '1, "STEER_Y");
+    expect_reg(ADDR_STEER_C, 32'h0000_2060, '1, "STEER_C");
+    expect_reg(ADDR_VBLANK, 32'h0000_0016, '1, "VBLANK");
+    expect_reg(ADDR_STATUS, 32'h0000_0200, '1, "STATUS");
+    expect_reg(ADDR_COMMIT, 32'h0000_0000, '1, "COMMIT");
+    expect_reg(ADDR_FIELD_COUNT, 32'h0000_0000, '1, "FIELD_COUNT");
+    foreach (unused_address[i])
+      expect_reg(unused_address[i], 32'h0, '1, "an unused address");
+  endtask
+
+  // ==========================================================================
+  // workload: sustained traffic and the line time
+  // ==========================================================================
+
+  task automatic run_workload();
+    settings_t  s = default_settings(8);
+    video_frame frame[4];
+
+    watchdog(80000);
+    s.vblank = 2;
+    start_up(s);
+    foreach (frame[i]) begin
+      frame[i] = new_frame(8);
+      send(frame[i]);
+    end
+    wait_complete(frame[3]);
+    $display("FIGURE field_line_cycles %0d", int'($ceil(board.slowest_line)));
+    if (board.slowest_line > 1920.0)
+      board.note($sformatf("slowest field line takes %0.1f core cycles, above the 1920 goal", board.slowest_line));
+  endtask
+
+  // ==========================================================================
+  // clock_stops: two stops of each stoppable clock under traffic
+  // ==========================================================================
+
+  task automatic run_clock_stops();
+    settings_t  s = default_settings(4);
+    video_frame frame[9];
+    longint     first_cycle;
+
+    watchdog(60000);
+    start_up(s);
+    wait_output_ready();
+    pictures_needed = 5;
+    first_cycle = core_cycles;
+    foreach (frame[i]) begin
+      frame[i] = new_frame(4);
+      send(frame[i]);
+    end
+    frame[3].outcome = MUST_CUT;
+    frame[5].outcome = MUST_CUT;
+    frame[7].outcome = MUST_CUT;
+
+    // mem_clk stop of 2 us while the first field is written
+    wait_source(frame[0], 3, 300);
+    stop_mem(216);
+
+    // core stop that loses no input word, in the middle of the last line
+    wait_source(frame[1], 4, 20);
+    set_core_run(0);
+    expect_status(CORE_RUNNING, 0, "CORE_RUNNING");
+    wait_core(300);
+    set_core_run(1);
+    expect_status(CORE_RUNNING, 1, "CORE_RUNNING");
+
+    wait_source(frame[2], 3, 200);
+    stop_mem(216);
+
+    // vin_clk stop just above the 216-cycle bound, so the frame must be cut
+    wait_source(frame[3], 1, 200);
+    board.add_break("vin_clk stop");
+    stop_vin(220);
+    expect_status(VIN_LOST, 1, "VIN_LOST");
+    reg_write(ADDR_STATUS, 32'h1 << VIN_LOST);
+
+    // core stop that overflows the input, restarted just before vin_sof
+    wait_source(frame[5], 1, 100);
+    board.add_break("core stop overflows the input");
+    set_core_run(0);
+    wait_source(frame[5], 4, VBLANK_CYCLES - 30);
+    set_core_run(1);
+    expect_status(VIN_OVERFLOW, 1, "VIN_OVERFLOW");
+
+    wait_source(frame[7], 2, 50);
+    board.add_break("vin_clk stop");
+    stop_vin(220);
+
+    wait_complete(frame[8]);
+    expect_status(VIN_LOST, 1, "VIN_LOST");
+    $display("clock_stops: %0d core cycles from the first frame", core_cycles - first_cycle);
+    if (core_cycles - first_cycle >= 50000)
+      board.error($sformatf("clock stop test took %0d core cycles, limit 50000", core_cycles - first_cycle));
+  endtask
+
+  // ==========================================================================
+  // reset_vin: input reset in mid-row and at vin_sof
+  // ==========================================================================
+
+  task automatic run_reset_vin();
+    settings_t  s = default_settings(4);
+    video_frame frame[5];
+    int         target_frame;
+
+    watchdog(45000);
+    start_up(s);
+    foreach (frame[i]) begin
+      frame[i] = new_frame(4);
+      send(frame[i]);
+    end
+    frame[1].outcome       = MUST_CUT;
+    frame[2].vblank_cycles = 1500;
+    frame[3].outcome       = EITHER;
+    frame[3].sof_uncertain = 1;
+
+    // released in mid-row, so the first edge after release carries a word
+    wait_source(frame[1], 1, 100);
+    board.add_break("rst_vin_n");
+    pulse_vin_reset(10);
+    if (!(u_source.frame_id == frame[1].id && u_source.row == 1 && vin_valid === 1'b1))
+      board.error("no input word in the first cycle after rst_vin_n");
+
+    // released so that the first edge after release carries vin_sof
+    wait_complete(frame[2]);
+    wait_source(frame[2], 4, 1490);
+    #3.3;
+    rst_vin_n = 0;
+    board.add_break("rst_vin_n before vin_sof");
+    target_frame = frame[3].id;
+    wait (u_source.frame_id == target_frame);
+    #1;
+    rst_vin_n = 1;
+
+    wait_complete(frame[4]);
+    expect_status(VIN_LOST, 0, "VIN_LOST");
+  endtask
+
+  // ==========================================================================
+  // reset_core: core reset during a write burst
+  // ==========================================================================
+
+  task automatic run_reset_core();
+    settings_t  s = default_settings(4);
+    video_frame frame[11];
+
+    watchdog(80000);
+    start_up(s);
+    foreach (frame[i])
+      frame[i] = new_frame(4);
+    for (int i = 0; i < 9; i++)
+      send(frame[i]);
+
+    // during a write burst, with input words arriving across the release
+    frame[2].outcome = MUST_CUT;
+    frame[3].outcome = EITHER;
+    wait_source(frame[2], 3, 300);
+    board.add_break("rst_core_n");
+    pulse_core_reset(20);
+
+    // A frame is skipped until a field record has come from the output side,
+    // which sends one at every output line start. The next vin_sof comes over
+    // 30 us after these resets, so a record is there by then.
+    frame[4].outcome = MUST_CUT;
+    wait_source(frame[4], 1, 0);
+    board.add_break("rst_core_n");
+    pulse_core_reset(20);
+
+    // During the previous-field reads of a blended field, with read data
+    // 3 us late so that beats are still owed when the flush ends. The next
+    // blended field reads the same stream again.
+    wait_complete(frame[5]);
+    frame[6].outcome = MUST_CUT;
+    u_dram.r_latency_min = 300;
+    u_dram.r_latency_max = 300;
+    wait_source(frame[6], 0, 100);
+    board.add_break("rst_core_n");
+    pulse_core_reset(20);
+    wait_core(100);
+    u_dram.r_latency_min = 6;
+    u_dram.r_latency_max = 6;
+    wait_complete(frame[8]);
+
+    // Just after an output line start, with vin_sof 2 us later, once the
+    // input FIFO flush is over. No record can arrive before that frame
+    // starts, so it is skipped but still counts for the parity.
+    wait_source(frame[8], frame[8].rows, frame[8].vblank_cycles);
+    frame[9].outcome = MUST_CUT;
+    wait (u_sink.locked && u_sink.clock_index == 60);
+    board.add_break("rst_core_n");
+    pulse_core_reset(20);
+    wait_core(220);
+    send(frame[9]);
+    send(frame[10]);
+    wait_complete(frame[10]);
+    // the gate opens during a core reset with CORE_RUN at 0
+    set_core_run(0);
+    expect_status(CORE_RUNNING, 0, "CORE_RUNNING");
+    #2.1;
+    rst_core_n = 0;
+    wait_core(40);
+    expect_status(CORE_RUNNING, 1, "CORE_RUNNING");
+    #1;
+    rst_core_n = 1;
+    wait_core(40);
+    expect_status(CORE_RUNNING, 0, "CORE_RUNNING");
+    set_core_run(1);
+  endtask
+
+  // ==========================================================================
+  // reset_mem: link reset in mid-burst, and with the core stopped
+  // ==========================================================================
+
+  task automatic run_reset_mem();
+    settings_t  s = default_settings(4);
+    video_frame frame[5];
+
+    watchdog(50000);
+    start_up(s);
+    wait_output_ready();
+    pictures_needed = 2;
+    foreach (frame[i]) begin
+      frame[i] = new_frame(4);
+      send(frame[i]);
+    end
+    frame[1].outcome       = MUST_CUT;
+    frame[2].vblank_cycles = 2500;
+
+    wait_source(frame[1], 3, 300);
+    board.add_break("rst_mem_n");
+    pulse_mem_reset(8);
+
+    // the output must return to its fields with the core still stopped
+    wait_complete(frame[2]);
+    set_core_run(0);
+    wait_core(100);
+    board.add_break("rst_mem_n with the core stopped");
+    pulse_mem_reset(8);
+    wait_core(400);
+    set_core_run(1);
+
+    wait_complete(frame[4]);
+  endtask
+
+  // ==========================================================================
+  // reset_vout: output reset in mid-field
+  // ==========================================================================
+
+  task automatic run_reset_vout();
+    settings_t  s = default_settings(4);
+    video_frame frame[4];
+
+    watchdog(60000);
+    start_up(s);
+    foreach (frame[i]) begin
+      frame[i] = new_frame(4);
+      send(frame[i]);
+    end
+
+    // The output is still in its first field, which is blank, so only the
+    // restart, the raster and the blank picture after it are checked. The
+    // output reset may or may not clear the core's record of the field.
+    wait_source(frame[2], 2, 100);
+    board.add_soft_break("rst_vout_n");
+    pulse_vout_reset(10);
+    wait_complete(frame[3]);
+  endtask
+
+  // ==========================================================================
+  // reset_cfg: register reset while video runs
+  // ==========================================================================
+
+  task automatic run_reset_cfg();
+    settings_t  s = default_settings(4);
+    video_frame frame[5];
+    bit [31:0]  value;
+    int         edges;
+    int         completed_before;
+
+    watchdog(45000);
+    start_up(s);
+    foreach (frame[i]) begin
+      frame[i] = new_frame(4);
+      send(frame[i]);
+    end
+
+    // a read raised in the first cycle after the release
+    wait_source(frame[2], 1, 100);
+    release_read = 1;
+    #2.3;
+    rst_cfg_n = 0;
+    repeat (4) @(posedge cfg_clk);
+    #1;
+    rst_cfg_n = 1;
+    completed_before = board.fields_completed;
+    wait (!release_read);
+    value = release_value;
+    edges = release_edges;
+    if (value !== ID_VALUE)
+      board.error($sformatf("ID read in the first cycle after rst_cfg_n gives 0x%08h", value));
+    if (edges != 4)
+      board.error($sformatf("read raised at the rst_cfg_n release acknowledged on edge %0d, not 4", edges));
+    check_reset_values();
+
+    // the domains keep their copies
+    wait_complete(frame[3]);
+    expect_status(CONFIG_VALID, 0, "CONFIG_VALID");
+    load_settings(s);
+    wait_complete(frame[4]);
+    wait_core(200);
+    expect_reg(ADDR_FIELD_COUNT, board.fields_completed - completed_before, 32'hFFFF, "FIELD_COUNT");
+  endtask
+
+  // ==========================================================================
+  // registers: map, masks, RW1C, COMMIT while pending, every status bit
+  // ==========================================================================
+
+  task automatic run_registers();
+    settings_t  s = default_settings(4);
+    settings_t  loaded;
+    video_frame frame[7];
+    bit [7:0]   rw_address[7] = '{ADDR_CTRL, ADDR_FRAME_ROWS, ADDR_FB_BASE, ADDR_FB_STRIDE, ADDR_STEER_Y,
+                                   ADDR_STEER_C, ADDR_VBLANK};
+    bit [31:0]  rw_mask[7]    = '{32'h7, 32'hFFC, 32'hFFFF_E000, 32'hFFFF_E000, 32'hFFFF, 32'hFFFF, 32'h3FF};
+    bit [31:0]  rw_reset[7]   = '{32'h6, 32'h870, 32'h0, 32'h43_8000, 32'h3040, 32'h2060, 32'h16};
+    bit [31:0]  pattern[4]    = '{32'hFFFF_FFFF, 32'h0, 32'h5A5A_5A5A, 32'hA5A5_A5A5};
+    bit [31:0]  status;
+
+    watchdog(90000);
+    reset_all();
+    check_reset_values();
+
+    // masks of the read/write registers
+    foreach (rw_address[i]) begin
+      foreach (pattern[j]) begin
+        reg_write(rw_address[i], pattern[j]);
+        expect_reg(rw_address[i], pattern[j] & rw_mask[i], '1, "a read/write register");
+      end
+      reg_write(rw_address[i], rw_reset[i]);
+    end
+
+    // read-only, write-only and unused addresses
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_FIELD_COUNT, 32'hFFFF);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    foreach (unused_address[i])
+      reg_write(unused_address[i], 32'hFFFF_FFFF);
+    check_reset_values();
+
+    // FRAME_ROWS 0 and VBLANK 0 are taken as 4 and 1
+    u_sink.allow_only(1, 1);
+    write_settings(s, 0, 0);
+    @(posedge vout_clk);
+    #1 rst_vout_n = 1;
+    wait_loaded();
+    expect_reg(ADDR_FRAME_ROWS, 32'h0, '1, "FRAME_ROWS");
+    expect_reg(ADDR_VBLANK, 32'h0, '1, "VBLANK");
+
+    foreach (frame[i])
+      frame[i] = new_frame(4);
+    send(frame[0]);
+    send(frame[1]);
+    frame[0].vblank_cycles = 2600;
+    frame[2].outcome       = EITHER;
+    frame[2].vblank_cycles = 140;
+    frame[3].outcome       = EITHER;
+    frame[4].outcome       = MUST_CUT;
+    frame[5].outcome       = MUST_CUT;
+
+    // COMMIT while the core is stopped stays pending, a second one is ignored
+    wait_complete(frame[0]);
+    set_core_run(0);
+    expect_status(CORE_RUNNING, 0, "CORE_RUNNING");
+    loaded        = s;
+    loaded.s0_y   = 96;
+    loaded.s1_y   = 20;
+    loaded.vblank = 2;
+    write_settings(loaded);
+    expect_status(COMMIT_PENDING, 1, "COMMIT_PENDING");
+    expect_status(COMMIT_IGNORED, 0, "COMMIT_IGNORED");
+    reg_write(ADDR_STEER_Y, 32'h0000_1E28);
+    reg_write(ADDR_VBLANK, 32'h3);
+    reg_write(ADDR_COMMIT, 32'h1);
+    expect_status(COMMIT_IGNORED, 1, "COMMIT_IGNORED");
+    expect_status(COMMIT_PENDING, 1, "COMMIT_PENDING");
+    expect_reg(ADDR_VBLANK, 32'h3, '1, "VBLANK");
+    set_core_run(1);
+    expect_status(CORE_RUNNING, 1, "CORE_RUNNING");
+    wait_loaded();
+    reg_write(ADDR_STATUS, 32'h1 << COMMIT_IGNORED);
+    expect_status(COMMIT_IGNORED, 0, "COMMIT_IGNORED");
+
+    wait_complete(frame[1]);
+    for (int i = 2; i < 7; i++)
+      send(frame[i]);
+
+    // frame 3 comes early and overruns the row store
+    wait_source(frame[3], 0, 0);
+    board.add_break("frame too early");
+
+    // write error response
+    wait_source(frame[4], 3, 0);
+    board.add_break("write error response");
+    u_dram.b_error_after = 5;
+
+    // core stop that overflows the input, then a vin_clk stop
+    wait_source(frame[5], 1, 50);
+    board.add_break("core stop overflows the input");
+    set_core_run(0);
+    wait_core(200);
+    set_core_run(1);
+    wait_source(frame[5], 2, 0);
+    stop_vin(220);
+
+    wait_complete(frame[6]);
+
+    // sticky bits but OUT_UNDERRUN and COMMIT_IGNORED, then RW1C
+    reg_read(ADDR_STATUS, status);
+    if (status[5:0] !== 6'b01_0111)
+      board.error($sformatf("STATUS 0x%08h, expected VIN_OVERFLOW, FIELD_DROPPED, AXI_ERROR and VIN_LOST", status));
+    if (status[CORE_RUNNING] !== 1'b1 || status[CONFIG_VALID] !== 1'b1 || status[COMMIT_PENDING] !== 1'b0)
+      board.error($sformatf("STATUS live bits wrong: 0x%08h", status));
+    reg_write(ADDR_STATUS, 32'h0);
+    expect_reg(ADDR_STATUS, 32'h0000_0617, 32'h7FF, "STATUS");
+    reg_write(ADDR_STATUS, 32'h1 << VIN_OVERFLOW);
+    expect_reg(ADDR_STATUS, 32'h0000_0616, 32'h7FF, "STATUS");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_reg(ADDR_STATUS, 32'h0000_0600, 32'h7FF, "STATUS");
+    expect_reg(ADDR_FIELD_COUNT, board.fields_completed, 32'hFFFF, "FIELD_COUNT");
+  endtask
+
+  // ==========================================================================
+  // axi_stress: random ready, latency, interleaving and back-pressure
+  // ==========================================================================
+
+  task automatic run_axi_stress();
+    settings_t  s = default_settings(8);
+    video_frame frame[7];
+    realtime    stall_end;
+    int         errors_sent;
+
+    watchdog(140000);
+    s.vblank = 2;
+    u_dram.aw_ready_percent = 40;
+    u_dram.w_ready_percent  = 60;
+    u_dram.ar_ready_percent = 50;
+    u_dram.b_latency_min    = 0;
+    u_dram.b_latency_max    = 40;
+    u_dram.r_latency_min    = 2;
+    u_dram.r_latency_max    = 60;
+    u_dram.r_gap_percent    = 25;
+    u_dram.r_interleave     = 1;
+    start_up(s);
+    wait_output_ready();
+    pictures_needed = 4;
+    for (int i = 0; i < 4; i++) begin
+      frame[i] = new_frame(8);
+      send(frame[i]);
+    end
+
+    stressing = 1;
+    wait_complete(frame[3]);
+    stressing = 0;
+
+    // Responses of the last bursts of a field held past the next field's
+    // first line start, so its complete notice comes late and the next
+    // field is not blended. The field after that is blended again. The
+    // slave runs at full rate here, so the hold alone stalls the writes.
+    u_dram.aw_ready_percent = 100;
+    u_dram.w_ready_percent  = 100;
+    u_dram.b_latency_max    = 4;
+    u_dram.r_latency_max    = 8;
+    u_dram.r_gap_percent    = 0;
+    for (int i = 4; i < 7; i++) begin
+      frame[i] = new_frame(8);
+      send(frame[i]);
+    end
+    while (frame[4].field == null)
+      @(posedge core_clk);
+    u_dram.hold_address = board.model.word_address(frame[4].field.base, frame[4].field.stride,
+                                                   frame[4].field.buffer, frame[4].field.lines - 1, 624);
+    u_dram.hold_armed   = 1;
+    wait_source(frame[5], (frame[4].field.parity == 0) ? 5 : 3, 0);
+    wait_core(300);
+    u_dram.hold_responses = 0;
+    wait_complete(frame[6]);
+    if (scoreboard::frame_complete(frame[5]))
+      if (frame[5].field.blended)
+        board.error("field after a late complete notice was blended");
+
+    // read error response on an output burst, used as it comes
+    errors_sent          = u_dram.r_errors_sent;
+    u_dram.r_error_after = 0;
+    for (int waited = 0; waited < 20000 && u_dram.r_errors_sent == errors_sent; waited++)
+      @(posedge core_clk);
+    if (u_dram.r_errors_sent == errors_sent)
+      board.error("no output read took the error response");
+    wait_core(100);
+    expect_status(AXI_ERROR, 1, "AXI_ERROR");
+    reg_write(ADDR_STATUS, 32'h1 << AXI_ERROR);
+    expect_status(AXI_ERROR, 0, "AXI_ERROR");
+
+    // output reads held back for four lines
+    expect_status(OUT_UNDERRUN, 0, "OUT_UNDERRUN");
+    stall_end = $realtime + 13000 * core_period + 3 * (s.vblank + s.rows / 4) * 2200 * vout_period;
+    board.allow_blank($realtime, stall_end);
+    u_dram.id1_extra = 12000;
+    wait_core(13000);
+    u_dram.id1_extra = 0;
+    expect_status(OUT_UNDERRUN, 1, "OUT_UNDERRUN");
+    while ($realtime < stall_end)
+      @(posedge core_clk);
+    reg_write(ADDR_STATUS, 32'h1 << OUT_UNDERRUN);
+    expect_status(OUT_UNDERRUN, 0, "OUT_UNDERRUN");
+  endtask
+
+  // ==========================================================================
+  // frame_heights: 4, 8 and 20 rows, both parities
+  // ==========================================================================
+
+  task automatic run_frame_heights();
+    int         height[3] = '{4, 8, 20};
+    settings_t  s = default_settings(4);
+    video_frame frame[6];
+
+    watchdog(90000);
+    s.blend_en = 0;
+    start_up(s);
+    // vin_valid gaps of about 17 and 25 core cycles in the last window row
+    foreach (frame[i]) begin
+      frame[i] = new_frame(height[i / 2]);
+      for (int r = 3; r < frame[i].rows; r += 4) begin
+        frame[i].add_gap(r, 2, 12);
+        frame[i].add_gap(r, 9, 18);
+      end
+      frame[i].add_gap(frame[i].rows - 1, 30, 12);
+      frame[i].add_gap(frame[i].rows - 1, 60, 18);
+      send(frame[i]);
+    end
+
+    // the top field of a height is not blended, the bottom one is
+    foreach (height[h]) begin
+      if (h > 0) begin
+        wait_source(frame[2 * h - 1], frame[2 * h - 1].rows, 10);
+        s.rows     = height[h];
+        s.blend_en = 0;
+        load_settings(s);
+      end
+      wait_source(frame[2 * h], 1, 0);
+      s.blend_en = 1;
+      load_settings(s);
+    end
+    wait_complete(frame[5]);
+  endtask
+
+  string test_name = "workload";
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", pattern_seed));
+    board             = new;
+    board.core_period = core_period;
+    board.vout_period = vout_period;
+    u_source.board    = board;
+    u_sink.board      = board;
+    u_host.board      = board;
+    u_dram.board      = board;
+    u_source.row_cycles = ROW_CYCLES;
+    $display("run %s", test_name);
+
+    case (test_name)
+      "workload":      run_workload();
+      "clock_stops":   run_clock_stops();
+      "reset_vin":     run_reset_vin();
+      "reset_core":    run_reset_core();
+      "reset_mem":     run_reset_mem();
+      "reset_vout":    run_reset_vout();
+      "reset_cfg":     run_reset_cfg();
+      "registers":     run_registers();
+      "axi_stress":    run_axi_stress();
+      "frame_heights": run_frame_heights();
+      default:         board.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
