@@ -893,7 +893,7 @@ does not starve it.
 
 All ten memories are RM_IHPSG13_1P_1024x64_c2_bm_bist behind the wrapper sram_1024x64, which
 ties A_DLY high, the BIST inputs low and the bit mask high, and holds A_MEN low while scan_en
-is high. Read data is registered at the wrapper's output with no logic in between, because
+is high. Every input and the read data are registered in the wrapper, so read data is valid three cycles after the request. No logic sits between A_DOUT and its register, because
 clock to A_DOUT is 7.44 ns at the slow corner. The inputs need up to 1.05 ns of hold at the
 slow corner. The memories are used as the table below shows.
 

@@ -79,6 +79,7 @@ module async_fifo #(
   pointer_t         rd_seen_wr_pointer;
   logic             rd_accept;
   logic             rd_clear;
+  logic [DEPTH-1:0] rd_select;
 
   // ==========================================================================
   // Write side
@@ -257,8 +258,24 @@ module async_fifo #(
   // Read data
   // Storage is clocked by wr_clk. A word is read only after its pointer has
   // crossed through the synchronizer, so it has been stable for two read
-  // clocks.
-  assign rd_data = storage[rd_pointer[ADDRESS_WIDTH-1:0]];
+  // clocks. The entry is chosen by a one-hot register that follows
+  // rd_pointer, so no pointer decode sits in front of the wide read mux.
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_select <= DEPTH'(1);
+    end else if (rd_clear) begin
+      rd_select <= DEPTH'(1);
+    end else if (rd_active && rd_accept) begin
+      rd_select <= {rd_select[DEPTH-2:0], rd_select[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    rd_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      rd_data = rd_data | (storage[entry] & {WIDTH{rd_select[entry]}});
+    end
+  end
 
   // ==========================================================================
   // Checks
@@ -276,6 +293,11 @@ module async_fifo #(
   written_words_fit : assert property (
     @(posedge wr_clk) disable iff (!wr_rst_n)
     !wr_active || (wr_used <= POINTER_WIDTH'(DEPTH))
+  );
+
+  read_select_follows_pointer : assert property (
+    @(posedge rd_clk) disable iff (!rd_rst_n)
+    rd_select == DEPTH'(1) << rd_pointer[ADDRESS_WIDTH-1:0]
   );
 
   published_words_fit : assert property (

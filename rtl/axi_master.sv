@@ -167,9 +167,15 @@ module axi_master (
   logic        field_restart;
 
   // Write data
-  logic [4:0]  beats_left;
-  logic        beat_pop;
-  logic [3:0]  writes_outstanding;
+  logic [4:0]       beats_left;
+  logic             beat_pop;
+  logic             beat_take;
+  logic [1:0]       stage_count;
+  logic             stage_write;
+  logic             stage_read;
+  logic [1:0][63:0] stage_data;
+  logic [1:0]       stage_last;
+  logic [3:0]       writes_outstanding;
 
   // Field accounting
   logic        field_open;
@@ -295,8 +301,8 @@ module axi_master (
   // a burst is committed only when all of them are visible and the previous
   // burst has left the FIFO.
   assign burst_commit = write_ready & command_valid & ~command_end & (command_settle == SETTLE_LIMIT)
-                      & (beats_left == 5'd0) & ~axi_awvalid & (writes_outstanding != WRITE_LIMIT)
-                      & (wdata_rd_count >= 7'd16);
+                      & (beats_left == 5'd0) & (stage_count == 2'd0) & ~axi_awvalid
+                      & (writes_outstanding != WRITE_LIMIT) & (wdata_rd_count >= 7'd16);
 
   // A field end waits until the responses of cut fields have returned, so
   // that the responses still due arrive in the order ended field, cut
@@ -329,29 +335,56 @@ module axi_master (
   // The beats of a committed burst are popped even during a flush, which
   // does not advance the FIFO. The burst then completes with stale data in
   // the buffer of a field that is cut anyway.
-  assign beat_pop      = (beats_left != 5'd0) & (~axi_wvalid | axi_wready);
+  //
+  // Beats pass through a two-entry stage on their way to the W registers.
+  // The pop depends on registers only, so axi_wready reaches nothing but the
+  // W register enables and the stage's read side.
+  assign beat_pop      = (beats_left != 5'd0) & (stage_count != 2'd2);
+  assign beat_take     = ~axi_wvalid | axi_wready;
   assign wdata_rd_en   = beat_pop;
   assign wdata_rd_busy = beats_left != 5'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beats_left <= '0;
+    end else if (burst_commit) begin
+      beats_left <= BURST_BEATS;
+    end else if (beat_pop) begin
+      beats_left <= beats_left - 5'd1;
+    end
+  end
+
+  // Stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_count <= '0;
+      stage_write <= 1'b0;
+      stage_read  <= 1'b0;
+      stage_data  <= '0;
+      stage_last  <= '0;
+    end else begin
+      stage_count <= stage_count + 2'(beat_pop) - 2'(beat_take & (stage_count != 2'd0));
+      if (beat_pop) begin
+        stage_data[stage_write] <= wdata_rd_data;
+        stage_last[stage_write] <= beats_left == 5'd1;
+        stage_write             <= ~stage_write;
+      end
+      if (beat_take && stage_count != 2'd0) begin
+        stage_read <= ~stage_read;
+      end
+    end
+  end
+
+  // W registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       axi_wvalid <= 1'b0;
       axi_wlast  <= 1'b0;
       axi_wdata  <= '0;
-    end else begin
-      if (burst_commit) begin
-        beats_left <= BURST_BEATS;
-      end else if (beat_pop) begin
-        beats_left <= beats_left - 5'd1;
-      end
-      if (beat_pop) begin
-        axi_wvalid <= 1'b1;
-        axi_wlast  <= beats_left == 5'd1;
-        axi_wdata  <= wdata_rd_data;
-      end else if (axi_wready) begin
-        axi_wvalid <= 1'b0;
-      end
+    end else if (beat_take) begin
+      axi_wvalid <= stage_count != 2'd0;
+      axi_wlast  <= stage_last[stage_read];
+      axi_wdata  <= stage_data[stage_read];
     end
   end
 

@@ -132,15 +132,26 @@ module ladyfish_dnc #(
   // Reset synchronizers
   // ==========================================================================
 
-  logic core_root_rst_n;
-  logic core_rst_n;
-  logic vin_rst_n;
-  logic vin_toggle_rst_n;
-  logic vout_rst_n;
-  logic mem_rst_n;
-  logic cfg_rst_n;
-  logic vin_monitor_reset_n;
-  logic vin_reset_request_n;
+  // The core reset has one copy per unit, each from its own last stage, so
+  // that no single flop drives the whole domain's reset tree.
+  localparam int CORE_RESET_ROWS     = 0;
+  localparam int CORE_RESET_FEED     = 1;
+  localparam int CORE_RESET_CONTROL  = 2;
+  localparam int CORE_RESET_TEMPORAL = 3;
+  localparam int CORE_RESET_PREVIOUS = 4;
+  localparam int CORE_RESET_WRITER   = 5;
+  localparam int CORE_RESET_LANE     = 6;
+  localparam int CORE_RESETS         = CORE_RESET_LANE + LANES;
+
+  logic                   core_root_rst_n;
+  logic [CORE_RESETS-1:0] core_rst_n;
+  logic                   vin_rst_n;
+  logic                   vin_toggle_rst_n;
+  logic                   vout_rst_n;
+  logic                   mem_rst_n;
+  logic                   cfg_rst_n;
+  logic                   vin_monitor_reset_n;
+  logic                   vin_reset_request_n;
 
   assign vin_reset_request_n = rst_vin_n & vin_monitor_reset_n;
 
@@ -152,7 +163,9 @@ module ladyfish_dnc #(
     .rst_sync_n (core_root_rst_n)
   );
 
-  reset_sync u_core_reset (
+  reset_sync #(
+    .COPIES (CORE_RESETS)
+  ) u_core_reset (
     .clk        (core_clk_gated),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
@@ -290,7 +303,7 @@ module ladyfish_dnc #(
     .RESET_VALUE ({1'b1, 1'b0, 12'd2160, 16'h2060, 16'h3040})
   ) u_core_config (
     .clk          (core_clk_gated),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[CORE_RESET_CONTROL]),
     .load_request (core_load_request),
     .committed    (core_committed),
     .config_data  (core_config),
@@ -341,7 +354,7 @@ module ladyfish_dnc #(
 
   event_sync u_field_dropped_event (
     .src_clk   (core_clk_gated),
-    .src_rst_n (core_rst_n),
+    .src_rst_n (core_rst_n[CORE_RESET_CONTROL]),
     .src_pulse (field_dropped_pulse),
     .dst_clk   (cfg_clk),
     .dst_rst_n (cfg_rst_n),
@@ -430,7 +443,7 @@ module ladyfish_dnc #(
     .wr_flush   (vin_fifo_wr_flush),
     .wr_busy    (vin_fifo_wr_busy),
     .rd_clk     (core_clk_gated),
-    .rd_rst_n   (core_rst_n),
+    .rd_rst_n   (core_rst_n[CORE_RESET_ROWS]),
     .rd_en      (vin_fifo_rd_en),
     .rd_data    (vin_fifo_rd_data),
     .rd_count   (vin_fifo_rd_count),
@@ -519,7 +532,7 @@ module ladyfish_dnc #(
 
   row_store u_row_store (
     .clk            (core_clk_gated),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[CORE_RESET_ROWS]),
     .scan_en        (scan_en),
     .fifo_rd_en     (vin_fifo_rd_en),
     .fifo_rd_data   (vin_fifo_rd_data),
@@ -544,7 +557,7 @@ module ladyfish_dnc #(
 
   field_control u_field_control (
     .clk                 (core_clk_gated),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[CORE_RESET_CONTROL]),
     .cfg_enable          (cfg_enable),
     .cfg_blend_en        (cfg_blend_en),
     .cfg_frame_rows      (cfg_frame_rows),
@@ -600,7 +613,7 @@ module ladyfish_dnc #(
     .LANES (LANES)
   ) u_window_feed (
     .clk            (core_clk_gated),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[CORE_RESET_FEED]),
     .line_go        (line_go),
     .line_pair_base (line_pair_base),
     .line_clamped   (line_clamped),
@@ -635,7 +648,7 @@ module ladyfish_dnc #(
       .TAG_WIDTH (16)
     ) u_lane (
       .clk       (core_clk_gated),
-      .rst_n     (core_rst_n),
+      .rst_n     (core_rst_n[CORE_RESET_LANE + lane]),
       .s0_y      (steer_y[7:0]),
       .s1_y      (steer_y[15:8]),
       .s0_c      (steer_c[7:0]),
@@ -682,7 +695,7 @@ module ladyfish_dnc #(
     .LANES (LANES)
   ) u_temporal (
     .clk                (core_clk_gated),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[CORE_RESET_TEMPORAL]),
     .lane_out_valid     (lane_out_valid[0]),
     .lane_out_y         (lane_out_y),
     .lane_out_c         (lane_out_c),
@@ -706,7 +719,7 @@ module ladyfish_dnc #(
 
   prev_field_store u_prev_store (
     .clk                (core_clk_gated),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[CORE_RESET_PREVIOUS]),
     .scan_en            (scan_en),
     .field_start        (field_start),
     .field_parity       (field_parity),
@@ -740,7 +753,7 @@ module ladyfish_dnc #(
     .WRITE_DEPTH (64)
   ) u_field_writer (
     .clk            (core_clk_gated),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_rst_n[CORE_RESET_WRITER]),
     .line_start     (line_start),
     .line_number    (line_number),
     .line_parity    (line_parity),
@@ -806,7 +819,7 @@ module ladyfish_dnc #(
     .DEPTH (64)
   ) u_wdata_fifo (
     .wr_clk     (core_clk_gated),
-    .wr_rst_n   (core_rst_n),
+    .wr_rst_n   (core_rst_n[CORE_RESET_WRITER]),
     .wr_en      (wdata_write),
     .wr_data    (wdata),
     .wr_publish (wdata_publish),
@@ -830,7 +843,7 @@ module ladyfish_dnc #(
     .DEPTH (4)
   ) u_wcmd_fifo (
     .wr_clk     (core_clk_gated),
-    .wr_rst_n   (core_rst_n),
+    .wr_rst_n   (core_rst_n[CORE_RESET_WRITER]),
     .wr_en      (wcmd_write),
     .wr_data    (wcmd_data),
     .wr_publish (1'b1),
@@ -854,7 +867,7 @@ module ladyfish_dnc #(
     .DEPTH (4)
   ) u_prev_cmd_fifo (
     .wr_clk     (core_clk_gated),
-    .wr_rst_n   (core_rst_n),
+    .wr_rst_n   (core_rst_n[CORE_RESET_PREVIOUS]),
     .wr_en      (prev_cmd_write),
     .wr_data    (prev_cmd_data),
     .wr_publish (1'b1),
@@ -888,7 +901,7 @@ module ladyfish_dnc #(
     .wr_flush   (prev_wr_flush),
     .wr_busy    (prev_wr_busy),
     .rd_clk     (core_clk_gated),
-    .rd_rst_n   (core_rst_n),
+    .rd_rst_n   (core_rst_n[CORE_RESET_PREVIOUS]),
     .rd_en      (prev_rd_en),
     .rd_data    (prev_rd_data),
     .rd_count   (prev_rd_count),
@@ -1012,7 +1025,7 @@ module ladyfish_dnc #(
     .src_load   (complete_load),
     .src_data   (complete_data),
     .dst_clk    (core_clk_gated),
-    .dst_rst_n  (core_rst_n),
+    .dst_rst_n  (core_rst_n[CORE_RESET_CONTROL]),
     .dst_update (complete_update_core),
     .dst_data   (complete_data_core)
   );
@@ -1072,7 +1085,7 @@ module ladyfish_dnc #(
     .src_load   (record_load),
     .src_data   (record_vout),
     .dst_clk    (core_clk_gated),
-    .dst_rst_n  (core_rst_n),
+    .dst_rst_n  (core_rst_n[CORE_RESET_CONTROL]),
     .dst_update (record_update),
     .dst_data   (record_core)
   );

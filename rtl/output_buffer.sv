@@ -4,6 +4,7 @@
 
 module output_buffer (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // even words
@@ -23,6 +24,7 @@ module output_buffer (
 
   sram_1024x64 u_ram_even (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (even_request),
     .write      (even_write),
@@ -33,6 +35,7 @@ module output_buffer (
 
   sram_1024x64 u_ram_odd (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (odd_request),
     .write      (odd_write),

@@ -77,6 +77,8 @@ module output_fetch (
   logic [9:0]  slot_line [3];
   logic [2:0]  slot_id [3];
   logic [9:0]  slot_words [3];
+  logic [2:0]  slot_valid_next;
+  logic [2:0]  slot_id_next [3];
 
   // Lines in flight
   logic [1:0]  queue_slot [4];
@@ -98,11 +100,22 @@ module output_fetch (
   logic        store_write;
   logic        store_wanted;
   logic        store_free;
+  logic        store_valid_next;
+  logic        store_odd_next;
+  logic [9:0]  store_address_next;
+  logic [63:0] store_data_next;
+  logic [1:0]  store_slot_next;
+  logic [2:0]  store_id_next;
+  logic        store_issue;
 
   // Buffer reads
   logic        read_even;
   logic        read_odd;
   logic [9:0]  read_address;
+  logic        read_now;
+  logic [1:0]  read_now_slot;
+  logic [9:0]  read_now_line;
+  logic [9:0]  read_now_word;
   logic        present_0;
   logic        read_valid_1;
   logic        read_odd_1;
@@ -188,6 +201,17 @@ module output_fetch (
   // A slot takes a new line, with an empty word count, when the line is
   // requested. Words of an older request for the slot are then dropped by
   // their request number.
+  always_comb begin
+    slot_valid_next = slot_valid;
+    slot_id_next    = slot_id;
+    if (field_start) begin
+      slot_valid_next = '0;
+    end else if (request_send) begin
+      slot_valid_next[request_slot] = 1'b1;
+      slot_id_next[request_slot]    = request_id;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
@@ -197,15 +221,13 @@ module output_fetch (
         slot_words[s] <= '0;
       end
     end else begin
+      slot_valid <= slot_valid_next;
+      slot_id    <= slot_id_next;
       if (store_write && store_wanted) begin
         slot_words[store_slot] <= slot_words[store_slot] + 10'd1;
       end
-      if (field_start) begin
-        slot_valid <= '0;
-      end else if (request_send) begin
-        slot_valid[request_slot] <= 1'b1;
+      if (!field_start && request_send) begin
         slot_line[request_slot]  <= request_line;
-        slot_id[request_slot]    <= request_id;
         slot_words[request_slot] <= '0;
       end
     end
@@ -257,11 +279,30 @@ module output_fetch (
   // Buffer write stage
   // A buffer read has the memory first. The word waits in the store register
   // for the next free cycle of its memory.
-  assign store_write   = store_valid & ~(read_enable & (read_word[0] == store_odd));
+  assign store_write   = store_valid & ~(read_now & (read_now_word[0] == store_odd));
   assign store_wanted  = slot_valid[store_slot] & (slot_id[store_slot] == store_id);
   assign store_free    = ~store_valid | store_write;
   assign odata_rd_en   = store_free & fetch_ready & (odata_rd_count != 6'd0);
   assign odata_rd_busy = 1'b0;
+
+  always_comb begin
+    store_valid_next   = store_valid;
+    store_odd_next     = store_odd;
+    store_address_next = store_address;
+    store_data_next    = store_data;
+    store_slot_next    = store_slot;
+    store_id_next      = store_id;
+    if (odata_rd_en) begin
+      store_valid_next   = queue_count != 3'd0;
+      store_odd_next     = receive_word[0];
+      store_address_next = slot_base(queue_slot[queue_head]) + {1'b0, receive_word[9:1]};
+      store_data_next    = odata_rd_data;
+      store_slot_next    = queue_slot[queue_head];
+      store_id_next      = queue_id[queue_head];
+    end else if (store_write) begin
+      store_valid_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,15 +312,13 @@ module output_fetch (
       store_data    <= '0;
       store_slot    <= '0;
       store_id      <= '0;
-    end else if (odata_rd_en) begin
-      store_valid   <= queue_count != 3'd0;
-      store_odd     <= receive_word[0];
-      store_address <= slot_base(queue_slot[queue_head]) + {1'b0, receive_word[9:1]};
-      store_data    <= odata_rd_data;
-      store_slot    <= queue_slot[queue_head];
-      store_id      <= queue_id[queue_head];
-    end else if (store_write) begin
-      store_valid <= 1'b0;
+    end else begin
+      store_valid   <= store_valid_next;
+      store_odd     <= store_odd_next;
+      store_address <= store_address_next;
+      store_data    <= store_data_next;
+      store_slot    <= store_slot_next;
+      store_id      <= store_id_next;
     end
   end
 
@@ -287,14 +326,27 @@ module output_fetch (
   // Buffer reads
   // ==========================================================================
 
-  assign read_even    = read_enable & ~read_word[0];
-  assign read_odd     = read_enable & read_word[0];
-  assign read_address = slot_base(read_slot) + {1'b0, read_word[9:1]};
+  // The raster asks for each read one clock ahead, because the memories
+  // take requests into their input registers. The bookkeeping below follows
+  // the read in the clock in which the memory performs it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_now      <= 1'b0;
+      read_now_slot <= '0;
+      read_now_line <= '0;
+      read_now_word <= '0;
+    end else begin
+      read_now      <= read_enable;
+      read_now_slot <= read_slot;
+      read_now_line <= read_line;
+      read_now_word <= read_word;
+    end
+  end
 
   // A word counts as present once it has been written, so the read in the
   // same cycle as its write (which the read would block) finds it missing.
-  assign present_0 = slot_valid[read_slot] & (slot_line[read_slot] == read_line)
-                   & (slot_words[read_slot] > read_word);
+  assign present_0 = slot_valid[read_now_slot] & (slot_line[read_now_slot] == read_now_line)
+                   & (slot_words[read_now_slot] > read_now_word);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,8 +356,8 @@ module output_fetch (
       read_odd_2   <= 1'b0;
       read_present <= 1'b0;
     end else begin
-      read_valid_1 <= read_enable;
-      read_odd_1   <= read_word[0];
+      read_valid_1 <= read_now;
+      read_odd_1   <= read_now_word[0];
       present_1    <= present_0;
       if (read_valid_1) begin
         read_odd_2   <= read_odd_1;
@@ -320,25 +372,34 @@ module output_fetch (
   // Memories
   // ==========================================================================
 
-  assign even_request = read_even | (store_write & store_wanted & ~store_odd);
+  // Requests for the next clock: the announced read, or else the word that
+  // the store register will hold then, with the same arbitration.
+  assign read_even    = read_enable & ~read_word[0];
+  assign read_odd     = read_enable & read_word[0];
+  assign read_address = slot_base(read_slot) + {1'b0, read_word[9:1]};
+  assign store_issue  = store_valid_next & ~(read_enable & (read_word[0] == store_odd_next))
+                      & slot_valid_next[store_slot_next] & (slot_id_next[store_slot_next] == store_id_next);
+
+  assign even_request = read_even | (store_issue & ~store_odd_next);
   assign even_write   = ~read_even;
-  assign even_address = read_even ? read_address : store_address;
-  assign odd_request  = read_odd | (store_write & store_wanted & store_odd);
+  assign even_address = read_even ? read_address : store_address_next;
+  assign odd_request  = read_odd | (store_issue & store_odd_next);
   assign odd_write    = ~read_odd;
-  assign odd_address  = read_odd ? read_address : store_address;
+  assign odd_address  = read_odd ? read_address : store_address_next;
 
   output_buffer u_out_buffer (
     .clk             (clk),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .even_request    (even_request),
     .even_write      (even_write),
     .even_address    (even_address),
-    .even_write_data (store_data),
+    .even_write_data (store_data_next),
     .even_read_data  (even_read_data),
     .odd_request     (odd_request),
     .odd_write       (odd_write),
     .odd_address     (odd_address),
-    .odd_write_data  (store_data),
+    .odd_write_data  (store_data_next),
     .odd_read_data   (odd_read_data)
   );
 
@@ -352,7 +413,7 @@ module output_fetch (
 
   one_access_per_memory : assert property (
     @(posedge clk) disable iff (!rst_n)
-    ~(read_enable & store_write & store_wanted & (read_word[0] == store_odd))
+    ~(read_now & store_write & store_wanted & (read_now_word[0] == store_odd))
   );
 
   queue_within_depth : assert property (

@@ -84,6 +84,13 @@ module output_timing (
   logic [10:0] next_total;
   logic [10:0] next_row_last;
 
+  // Raster one clock ahead
+  logic        ahead_row_active;
+  logic        ahead_show;
+  logic        ahead_pixel;
+  logic        ahead_word_start;
+  logic        ahead_row_step;
+
   // Field record
   logic [1:0]  newest_valid;
   logic [2:0]  newest_buffer [2];
@@ -260,20 +267,40 @@ module output_timing (
   assign line_number = active_row;
   assign line_slot   = active_slot;
 
-  // One read per word, on its first pixel
   assign pixel_column = column <= PIXEL_LAST;
   assign de_0         = row_active & pixel_column;
-  assign read_enable  = de_0 & field_show & (phase == 2'd0);
-  assign read_slot    = active_slot;
-  assign read_line    = active_row;
-  assign read_word    = word;
+
+  // One read per word, issued on the clock before the word's first pixel
+  // because the buffer takes the request into its input register first.
+  // The terms follow the raster registers above.
+  assign ahead_row_active = field_end ? (cfg_vblank == 10'd0) : line_end ? row_next_active : row_active;
+  assign ahead_show       = field_end ? newest_valid[~parity] : field_show;
+  assign ahead_pixel      = line_end | (column < PIXEL_LAST);
+  assign ahead_word_start = line_end | (phase == 2'd2);
+  assign ahead_row_step   = line_end & row_active;
+
+  assign read_enable = ahead_row_active & ahead_show & ahead_pixel & ahead_word_start;
+  assign read_word   = line_end ? 10'd0 : word + 10'd1;
+
+  always_comb begin
+    if (field_end) begin
+      read_slot = 2'd0;
+      read_line = 10'd0;
+    end else if (ahead_row_step) begin
+      read_slot = (active_slot == 2'd2) ? 2'd0 : active_slot + 2'd1;
+      read_line = active_row + 10'd1;
+    end else begin
+      read_slot = active_slot;
+      read_line = active_row;
+    end
+  end
 
   // ==========================================================================
   // Output pipeline
   // ==========================================================================
 
-  // Buffer data arrive two clocks after the read, so the raster signals are
-  // delayed by two stages before the output registers.
+  // Buffer data arrive two clocks after the word's first pixel, so the
+  // raster signals are delayed by two stages before the output registers.
   assign hsync_0 = (column >= HSYNC_FIRST) & (column <= HSYNC_LAST);
   assign vsync_0 = row == 11'd0;
 

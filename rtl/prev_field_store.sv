@@ -283,6 +283,7 @@ module prev_field_store (
 
   sram_1024x64 u_ram_even (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (even_request),
     .write      (even_write),
@@ -293,6 +294,7 @@ module prev_field_store (
 
   sram_1024x64 u_ram_odd (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (odd_request),
     .write      (odd_write),

@@ -104,6 +104,8 @@ module prev_line_stream (
   logic       return_is_b_1;
   logic       return_valid_2;
   logic       return_is_b_2;
+  logic       return_valid_3;
+  logic       return_is_b_3;
   logic       push_data;
   logic       push;
   logic       pop;
@@ -112,7 +114,7 @@ module prev_line_stream (
   assign issue_a   = active & ~phase_b & (group < DATA_GROUPS) & (committed < 3'd3);
   assign issue_b   = active & phase_b;
   assign issue_pad = active & (group >= DATA_GROUPS) & (in_flight == 2'd0) & (stored < 2'd3);
-  assign push_data = return_valid_2 & return_is_b_2;
+  assign push_data = return_valid_3 & return_is_b_3;
   assign push      = push_data | issue_pad;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,10 +177,13 @@ module prev_line_stream (
       return_is_b_1  <= 1'b0;
       return_valid_2 <= 1'b0;
       return_is_b_2  <= 1'b0;
+      return_valid_3 <= 1'b0;
+      return_is_b_3  <= 1'b0;
     end else if (clear) begin
       read_request   <= 1'b0;
       return_valid_1 <= 1'b0;
       return_valid_2 <= 1'b0;
+      return_valid_3 <= 1'b0;
     end else begin
       read_request   <= issue_a | issue_b;
       read_address   <= (issue_b ? base_b : base_a) + 10'(group);
@@ -187,6 +192,8 @@ module prev_line_stream (
       return_is_b_1  <= request_is_b;
       return_valid_2 <= return_valid_1;
       return_is_b_2  <= return_is_b_1;
+      return_valid_3 <= return_valid_2;
+      return_is_b_3  <= return_is_b_2;
     end
   end
 
@@ -225,7 +232,7 @@ module prev_line_stream (
       pad_chroma_even <= '0;
       pad_chroma_odd  <= '0;
     end else begin
-      if (return_valid_2 && !return_is_b_2) begin
+      if (return_valid_3 && !return_is_b_3) begin
         hold_luma   <= read_luma;
         hold_chroma <= read_chroma;
       end

@@ -39,81 +39,79 @@ module row_store (
   // Input word
   // ==========================================================================
 
+  // A word is placed in its row when it is taken from the FIFO, so the hold
+  // register carries its pair and address and the write needs no further
+  // decoding. Words that are not written never enter the hold register.
   logic         hold_valid;
   logic [119:0] hold_data;
   logic         hold_frame_start;
-  logic         hold_row_start;
+  logic [11:0]  hold_row;
+  logic [2:0]   hold_slot;
+  logic [8:0]   hold_word;
+  logic [2:0]   hold_pair;
+  logic [9:0]   hold_address;
   logic         hold_done;
+  logic         hold_free;
+
+  logic         aligned;
+  logic [11:0]  row;
+  logic [2:0]   slot;
+  logic [8:0]   word;
+
+  logic [2:0]   pair_read;
+  logic [2:0]   pair_write;
+  logic         write_granted;
 
   // A word taken from the FIFO is written or dropped on its own, so this
   // side never holds back a flush.
   assign fifo_rd_busy = 1'b0;
-  assign fifo_rd_en   = fifo_rd_active & (fifo_rd_count != 4'd0) & (~hold_valid | hold_done);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_valid       <= 1'b0;
-      hold_data        <= '0;
-      hold_frame_start <= 1'b0;
-      hold_row_start   <= 1'b0;
-    end else begin
-      if (fifo_rd_flush) begin
-        hold_valid <= 1'b0;
-      end else if (fifo_rd_en) begin
-        hold_valid <= 1'b1;
-      end else if (hold_done) begin
-        hold_valid <= 1'b0;
-      end
-
-      if (fifo_rd_en) begin
-        hold_data        <= fifo_rd_data[119:0];
-        hold_frame_start <= fifo_rd_data[120];
-        hold_row_start   <= fifo_rd_data[121];
-      end
-    end
-  end
+  assign hold_free    = ~hold_valid | hold_done;
+  assign fifo_rd_en   = fifo_rd_active & (fifo_rd_count != 4'd0) & hold_free;
 
   // ==========================================================================
   // Row and word position
   // ==========================================================================
 
-  logic        aligned;
-  logic [11:0] row;
-  logic [2:0]  slot;
-  logic [8:0]  word;
-
-  logic [11:0] target_row;
-  logic [2:0]  target_slot;
+  // Position after the word in the hold register, which is written in any
+  // cycle that takes the next word
+  logic [11:0] base_row;
+  logic [2:0]  base_slot;
+  logic [8:0]  base_word;
   logic [2:0]  slot_after;
-  logic [8:0]  target_word;
-  logic        keep;
-  logic [1:0]  target_pair;
-  logic [9:0]  target_address;
-  logic [2:0]  pair_read;
-  logic        write_granted;
 
-  assign slot_after  = (slot == 3'd5) ? 3'd0 : slot + 3'd1;
-  assign write_row   = row;
-  assign write_slot  = slot;
-  assign write_count = word;
+  assign base_row   = hold_valid ? hold_row : row;
+  assign base_slot  = hold_valid ? hold_slot : slot;
+  assign base_word  = hold_valid ? hold_word + 9'd1 : word;
+  assign slot_after = (base_slot == 3'd5) ? 3'd0 : base_slot + 3'd1;
 
   // Words before the first frame start, rows past frame_rows and words past
   // the end of a row are not written.
+  logic        take_frame_start;
+  logic        take_row_start;
+  logic [11:0] target_row;
+  logic [2:0]  target_slot;
+  logic [8:0]  target_word;
+  logic        keep;
+  logic [2:0]  target_pair;
+
+  assign take_frame_start = fifo_rd_data[120];
+  assign take_row_start   = fifo_rd_data[121];
+
   always_comb begin
-    target_row  = row;
-    target_slot = slot;
-    target_word = word;
-    keep        = aligned & (word < 9'(ROW_WORDS));
-    if (hold_frame_start) begin
+    target_row  = base_row;
+    target_slot = base_slot;
+    target_word = base_word;
+    keep        = aligned & (base_word < 9'(ROW_WORDS));
+    if (take_frame_start) begin
       target_row  = 12'd0;
       target_slot = 3'd0;
       target_word = 9'd0;
       keep        = 1'b1;
-    end else if (hold_row_start) begin
-      target_row  = row + 12'd1;
+    end else if (take_row_start) begin
+      target_row  = base_row + 12'd1;
       target_slot = slot_after;
       target_word = 9'd0;
-      keep        = aligned & (row + 12'd1 < frame_rows);
+      keep        = aligned & (base_row + 12'd1 < frame_rows);
     end
   end
 
@@ -121,43 +119,77 @@ module row_store (
   // of a pair takes the low half of the memories.
   always_comb begin
     case (target_slot)
-      3'd1, 3'd2 : target_pair = 2'd1;
-      3'd3, 3'd4 : target_pair = 2'd2;
-      default    : target_pair = 2'd0;
+      3'd1, 3'd2 : target_pair = 3'b010;
+      3'd3, 3'd4 : target_pair = 3'b100;
+      default    : target_pair = 3'b001;
     endcase
   end
 
-  assign target_address = {~target_slot[0], target_word};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid       <= 1'b0;
+      hold_data        <= '0;
+      hold_frame_start <= 1'b0;
+      hold_row         <= '0;
+      hold_slot        <= '0;
+      hold_word        <= '0;
+      hold_pair        <= '0;
+      hold_address     <= '0;
+      aligned          <= 1'b0;
+    end else begin
+      if (fifo_rd_flush) begin
+        hold_valid <= 1'b0;
+      end else if (fifo_rd_en) begin
+        hold_valid <= keep;
+      end else if (hold_done) begin
+        hold_valid <= 1'b0;
+      end
+
+      // The word and its position load whenever the register is free, also
+      // with no word taken, because hold_valid alone marks them. This keeps
+      // the FIFO state off the load enable.
+      if (hold_free) begin
+        hold_data        <= fifo_rd_data[119:0];
+        hold_frame_start <= take_frame_start;
+        hold_row         <= target_row;
+        hold_slot        <= target_slot;
+        hold_word        <= target_word;
+        hold_pair        <= target_pair;
+        hold_address     <= {~target_slot[0], target_word};
+      end
+
+      if (fifo_rd_flush) begin
+        aligned <= 1'b0;
+      end else if (fifo_rd_en && take_frame_start) begin
+        aligned <= 1'b1;
+      end else if (fifo_rd_en && take_row_start && !keep) begin
+        aligned <= 1'b0;
+      end
+    end
+  end
 
   // Reads own the port. A write waits for a cycle in which its pair is not
   // read.
-  for (genvar p = 0; p < 3; p++) begin : g_pair_read
-    assign pair_read[p] = read_valid & ((read_even_pair == 2'(p)) | (read_odd_pair == 2'(p)));
+  for (genvar p = 0; p < 3; p++) begin : g_pair_access
+    assign pair_read[p]  = read_valid & ((read_even_pair == 2'(p)) | (read_odd_pair == 2'(p)));
+    assign pair_write[p] = hold_valid & hold_pair[p] & ~pair_read[p] & ~fifo_rd_flush;
   end
 
-  assign write_granted = hold_valid & keep & ~pair_read[target_pair] & ~fifo_rd_flush;
-  assign hold_done     = hold_valid & (~keep | write_granted);
+  assign write_granted = |pair_write;
+  assign hold_done     = write_granted;
+  assign write_row     = row;
+  assign write_slot    = slot;
+  assign write_count   = word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aligned <= 1'b0;
-      row     <= '0;
-      slot    <= '0;
-      word    <= '0;
-    end else begin
-      if (fifo_rd_flush) begin
-        aligned <= 1'b0;
-      end else if (hold_valid & hold_frame_start) begin
-        aligned <= 1'b1;
-      end else if (hold_valid & hold_row_start & ~keep) begin
-        aligned <= 1'b0;
-      end
-
-      if (write_granted) begin
-        row  <= target_row;
-        slot <= target_slot;
-        word <= target_word + 9'd1;
-      end
+      row  <= '0;
+      slot <= '0;
+      word <= '0;
+    end else if (write_granted) begin
+      row  <= hold_row;
+      slot <= hold_slot;
+      word <= hold_word + 9'd1;
     end
   end
 
@@ -176,8 +208,8 @@ module row_store (
       flush_seen  <= 1'b0;
     end else begin
       frame_begin <= write_granted & hold_frame_start;
-      row_begin   <= write_granted & (target_word == 9'd0);
-      frame_whole <= write_granted & (target_row == frame_rows - 12'd1) & (target_word == 9'(ROW_WORDS - 1));
+      row_begin   <= write_granted & (hold_word == 9'd0);
+      frame_whole <= write_granted & (hold_row == frame_rows - 12'd1) & (hold_word == 9'(ROW_WORDS - 1));
       input_lost  <= fifo_rd_flush & ~flush_seen;
       flush_seen  <= fifo_rd_flush;
     end
@@ -187,7 +219,6 @@ module row_store (
   // Memories
   // ==========================================================================
 
-  logic [2:0]            pair_write;
   logic [2:0][9:0]       pair_address;
   logic [2:0][63:0]      pair_data_lo;
   logic [2:0][63:0]      pair_data_hi;
@@ -198,17 +229,17 @@ module row_store (
   assign odd_address  = {1'b0, read_word};
 
   for (genvar p = 0; p < 3; p++) begin : g_pair_port
-    assign pair_write[p]   = write_granted & (target_pair == 2'(p));
-    assign pair_address[p] = ~pair_read[p]                 ? target_address :
-                             (read_even_pair == 2'(p))     ? even_address   :
+    assign pair_address[p] = ~pair_read[p]                 ? hold_address :
+                             (read_even_pair == 2'(p))     ? even_address :
                                                              odd_address;
   end
 
   sram_1024x64 u_ram_a_lo (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (pair_read[0] | pair_write[0]),
-    .write      (pair_write[0]),
+    .write      (~pair_read[0]),
     .address    (pair_address[0]),
     .write_data (hold_data[63:0]),
     .read_data  (pair_data_lo[0])
@@ -216,9 +247,10 @@ module row_store (
 
   sram_1024x64 u_ram_a_hi (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (pair_read[0] | pair_write[0]),
-    .write      (pair_write[0]),
+    .write      (~pair_read[0]),
     .address    (pair_address[0]),
     .write_data ({8'd0, hold_data[119:64]}),
     .read_data  (pair_data_hi[0])
@@ -226,9 +258,10 @@ module row_store (
 
   sram_1024x64 u_ram_b_lo (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (pair_read[1] | pair_write[1]),
-    .write      (pair_write[1]),
+    .write      (~pair_read[1]),
     .address    (pair_address[1]),
     .write_data (hold_data[63:0]),
     .read_data  (pair_data_lo[1])
@@ -236,9 +269,10 @@ module row_store (
 
   sram_1024x64 u_ram_b_hi (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (pair_read[1] | pair_write[1]),
-    .write      (pair_write[1]),
+    .write      (~pair_read[1]),
     .address    (pair_address[1]),
     .write_data ({8'd0, hold_data[119:64]}),
     .read_data  (pair_data_hi[1])
@@ -246,9 +280,10 @@ module row_store (
 
   sram_1024x64 u_ram_c_lo (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (pair_read[2] | pair_write[2]),
-    .write      (pair_write[2]),
+    .write      (~pair_read[2]),
     .address    (pair_address[2]),
     .write_data (hold_data[63:0]),
     .read_data  (pair_data_lo[2])
@@ -256,9 +291,10 @@ module row_store (
 
   sram_1024x64 u_ram_c_hi (
     .clk        (clk),
+    .rst_n      (rst_n),
     .scan_en    (scan_en),
     .request    (pair_read[2] | pair_write[2]),
-    .write      (pair_write[2]),
+    .write      (~pair_read[2]),
     .address    (pair_address[2]),
     .write_data ({8'd0, hold_data[119:64]}),
     .read_data  (pair_data_hi[2])
@@ -268,10 +304,12 @@ module row_store (
   // Read bus
   // ==========================================================================
 
-  // The selects follow the request by two cycles, when the wrapper's output
-  // register holds the word.
+  // The selects follow the request by three cycles, when the wrapper's
+  // output register holds the word.
   logic [1:0] even_select_1;
   logic [1:0] odd_select_1;
+  logic [1:0] even_select_2;
+  logic [1:0] odd_select_2;
   logic [1:0] even_select;
   logic [1:0] odd_select;
 
@@ -279,13 +317,17 @@ module row_store (
     if (!rst_n) begin
       even_select_1 <= '0;
       odd_select_1  <= '0;
+      even_select_2 <= '0;
+      odd_select_2  <= '0;
       even_select   <= '0;
       odd_select    <= '0;
     end else begin
       even_select_1 <= read_even_pair;
       odd_select_1  <= read_odd_pair;
-      even_select   <= even_select_1;
-      odd_select    <= odd_select_1;
+      even_select_2 <= even_select_1;
+      odd_select_2  <= odd_select_1;
+      even_select   <= even_select_2;
+      odd_select    <= odd_select_2;
     end
   end
 

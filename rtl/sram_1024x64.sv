@@ -1,9 +1,10 @@
 // ============================================================================
-// sram_1024x64.sv : single-port 1024x64 SRAM with output register
+// sram_1024x64.sv : single-port 1024x64 SRAM with input and output registers
 // ============================================================================
 
 module sram_1024x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        request,
   input  logic        write,
@@ -12,23 +13,50 @@ module sram_1024x64 (
   output logic [63:0] read_data
 );
 
+  logic        enable_q;
+  logic        write_q;
+  logic        read_q;
+  logic [9:0]  address_q;
+  logic [63:0] write_data_q;
   logic        macro_enable;
   logic [63:0] macro_data;
-  logic        read_pending;
   logic [63:0] read_register;
 
+  // Input registers
+  // Every macro input comes straight from a flop placed at the macro, because
+  // the macro's setup on A_MEN and A_WEN is up to 1 ns.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+      write_q  <= 1'b0;
+      read_q   <= 1'b0;
+    end else begin
+      enable_q <= request;
+      write_q  <= write;
+      read_q   <= ~write;
+    end
+  end
+
+  // Address and data need no reset, since the macro ignores them while
+  // A_MEN is low.
+  always_ff @(posedge clk) begin
+    address_q    <= address;
+    write_data_q <= write_data;
+  end
+
   // Macro
-  // The macro is disabled during shift so that scan patterns never touch the
-  // array.
-  assign macro_enable = request & ~scan_en;
+  // The enable flop is a scan flop and shifts scan data with the others, so
+  // scan_en gates its output rather than its input to keep the array idle in
+  // shift. scan_en is constant in the functional mode.
+  assign macro_enable = enable_q & ~scan_en;
 
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (macro_enable),
-    .A_WEN       (write),
-    .A_REN       (~write),
-    .A_ADDR      (address),
-    .A_DIN       (write_data),
+    .A_WEN       (write_q),
+    .A_REN       (read_q),
+    .A_ADDR      (address_q),
+    .A_DIN       (write_data_q),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_data),
     .A_BM        ({64{1'b1}}),
@@ -43,16 +71,11 @@ module sram_1024x64 (
   );
 
   // Output register
-  // These flops have no reset because the port list carries none. read_data
-  // is undefined until the first read completes.
+  // The macro holds A_DOUT from one read to the next, and a write leaves it
+  // unchanged because A_REN is low, so the register loads on every clock and
+  // no enable sits between A_DOUT and its D pin.
   always_ff @(posedge clk) begin
-    read_pending <= macro_enable & ~write;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_register <= macro_data;
-    end
+    read_register <= macro_data;
   end
 
   assign read_data = read_register;

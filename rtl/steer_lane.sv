@@ -29,7 +29,6 @@ module steer_lane #(
   localparam int TENSOR_FIRST  = 1;
   localparam int TENSOR_SECOND = 2;
   localparam int STEER_READY   = 10;
-  localparam int LUMA_WEIGHTS  = 11;
   localparam int LUMA_PAIRS    = 18;
   localparam int LUMA_RESULT   = 21;
   localparam int CHROMA_RESULT = 22;
@@ -177,7 +176,6 @@ module steer_lane #(
     .steer_u    (steer_u),
     .steer_v    (steer_v),
     .load       (valid[STEER_READY]),
-    .luma_phase (valid[LUMA_WEIGHTS]),
     .s0_y       (s0_y),
     .s1_y       (s1_y),
     .s0_c       (s0_c),

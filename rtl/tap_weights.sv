@@ -8,7 +8,6 @@ module tap_weights (
   input  logic signed [9:0]    steer_u,
   input  logic signed [9:0]    steer_v,
   input  logic                 load,
-  input  logic                 luma_phase,
   input  logic [7:0]           s0_y,
   input  logic [7:0]           s1_y,
   input  logic [7:0]           s0_c,
@@ -19,8 +18,22 @@ module tap_weights (
   logic [7:0] s0_selected;
   logic [7:0] s1_selected;
 
-  assign s0_selected = luma_phase ? s0_y : s0_c;
-  assign s1_selected = luma_phase ? s1_y : s1_c;
+  // Register selection
+  // The luma derivation runs in the cycle after load and the chroma
+  // derivation in the one after that, so the registers are chosen a cycle
+  // ahead and the phase select stays off the multiplier inputs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s0_selected <= '0;
+      s1_selected <= '0;
+    end else if (load) begin
+      s0_selected <= s0_y;
+      s1_selected <= s1_y;
+    end else begin
+      s0_selected <= s0_c;
+      s1_selected <= s1_c;
+    end
+  end
 
   // Tap t and tap 15 - t sit at opposite offsets and have the same weight,
   // so only taps 0 to 7 are derived.

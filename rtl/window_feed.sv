@@ -59,11 +59,15 @@ module window_feed #(
   // current one is issued.
   logic [1:0][8:0] read_next;
   logic [1:0][1:0] count;
-  logic [2:0]      arrive_valid;
-  logic [2:0]      arrive_group;
+  logic [1:0][1:0] count_popped;
+  logic [3:0]      arrive_valid;
+  logic [3:0]      arrive_group;
 
-  // Read data arrives three cycles after the decision: one in the command
-  // register, one in the memory, one in the wrapper's output register.
+  // Read data arrives four cycles after the decision: one in the command
+  // register, one in the wrapper's input register, one in the memory and one
+  // in the wrapper's output register. The decision counts the word popped in
+  // the same cycle as gone, so that the refill arrives as early as the
+  // steady-state issue rate needs.
 
   logic [1:0][1:0] in_flight;
   logic [1:0]      want;
@@ -75,8 +79,49 @@ module window_feed #(
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       in_flight[g] = 2'd0;
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 4; s++) begin
         in_flight[g] = in_flight[g] + 2'(arrive_valid[s] & (arrive_group[s] == 1'(g)));
+      end
+    end
+  end
+
+  // Comparisons of read_next for the next cycle
+  // Each is registered for both outcomes of this cycle's pick, which keeps
+  // the comparators out of the decision loop. The write count is then one
+  // cycle old, so a read of the row being written can only come later.
+  logic [1:0] advance;
+  logic [1:0] unread_q;
+  logic [1:0] written_q;
+  logic       behind_q;
+
+  assign advance = {read_go & pick_group, read_go & ~pick_group};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unread_q  <= '1;
+      written_q <= '0;
+      behind_q  <= 1'b0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        if (line_go && !line_abort) begin
+          unread_q[g]  <= 1'b1;
+          written_q[g] <= write_count != 9'd0;
+        end else if (advance[g]) begin
+          unread_q[g]  <= read_next[g] != 9'(LAST_WORD);
+          written_q[g] <= {1'b0, write_count} > {1'b0, read_next[g]} + 10'd1;
+        end else begin
+          written_q[g] <= write_count > read_next[g];
+        end
+      end
+
+      if (line_go && !line_abort) begin
+        behind_q <= 1'b0;
+      end else if (advance[0]) begin
+        behind_q <= read_next[1] <= read_next[0];
+      end else if (advance[1]) begin
+        behind_q <= {1'b0, read_next[1]} + 10'd1 < {1'b0, read_next[0]};
+      end else begin
+        behind_q <= read_next[1] < read_next[0];
       end
     end
   end
@@ -84,13 +129,11 @@ module window_feed #(
   // A word of the last window row is read only after it has been written.
   for (genvar g = 0; g < 2; g++) begin : g_want
     logic [2:0] held;
-    logic       written;
-    assign held    = {1'b0, count[g]} + {1'b0, in_flight[g]};
-    assign written = last_row_done | (write_count > read_next[g]);
-    assign want[g] = line_active & ~line_abort & (read_next[g] < 9'(ROW_WORDS)) & (held < 3'd3) & written & ((g == 0) | ~clamped);
+    assign held    = {1'b0, count_popped[g]} + {1'b0, in_flight[g]};
+    assign want[g] = line_active & ~line_abort & unread_q[g] & (held < 3'd3) & (last_row_done | written_q[g]) & ((g == 0) | ~clamped);
   end
 
-  assign pick_group = want[1] & (~want[0] | (read_next[1] < read_next[0]));
+  assign pick_group = want[1] & (~want[0] | behind_q);
   assign read_go    = want[0] | want[1];
   assign pair_next  = (pair_base == 2'd2) ? 2'd0 : pair_base + 2'd1;
   assign pair_after = (pair_base == 2'd0) ? 2'd2 : pair_base - 2'd1;
@@ -105,8 +148,8 @@ module window_feed #(
       arrive_group   <= '0;
     end else begin
       read_valid   <= read_go;
-      arrive_valid <= {arrive_valid[1:0], read_go};
-      arrive_group <= {arrive_group[1:0], pick_group};
+      arrive_valid <= {arrive_valid[2:0], read_go};
+      arrive_group <= {arrive_group[2:0], pick_group};
       if (line_abort) begin
         arrive_valid <= '0;
       end
@@ -150,12 +193,11 @@ module window_feed #(
   logic [3:0][119:0] next_word;
   logic [3:0][119:0] later_word;
 
-  logic [1:0][1:0]   count_popped;
   logic              arrive;
   logic              arrive_group_now;
 
-  assign arrive           = arrive_valid[2];
-  assign arrive_group_now = arrive_group[2];
+  assign arrive           = arrive_valid[3];
+  assign arrive_group_now = arrive_group[3];
 
   for (genvar g = 0; g < 2; g++) begin : g_count
     assign count_popped[g] = count[g] - 2'(pop & (count[g] != 2'd0));
