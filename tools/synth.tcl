@@ -1,0 +1,48 @@
+# ============================================================================
+# synth.tcl : gatesyn synthesis of the flat block
+# ============================================================================
+
+set top     $::env(DESIGN)
+set out     $::env(SYNTH_DIR)
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Standard cells come first, since the first file sets the units
+read_liberty {*}$::env(SYNTH_LIBS)
+read_lef {*}$::env(SYNTH_LEFS)
+
+# Scan flops, lockup latches and clock gates are placed by hand or by the
+# scan hook, and the second drive of a flop has no scan twin
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+              sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_FILES)
+
+# Registers keep their names and polarity, so that the RTL and the netlist
+# pair up one to one in the equivalence and sign-off checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synthesize -stages $out/stages
+
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_design_area > $out/area.txt
+report_checks -path_count 20 > $out/paths.txt
+
+write_netlist $out/$top.v

@@ -1,0 +1,50 @@
+# ============================================================================
+# tools.mk : command lines of gatesyn, laypnr and eqcheck
+# ============================================================================
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE   ?= $(shell command -v laypnr)
+EQUIV_EXE ?= eqcheck
+
+KIT_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM      = RM_IHPSG13_1P_1024x64_c2_bm_bist
+SLOW_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+LEFS      = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(KIT_DIR)/lef/$(SRAM).lef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,OUTPUT_DIR)
+synthesize = DESIGN=$(DESIGN) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) \
+             SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_FILES="$(RTL_FILES)" \
+             SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+             $(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 \
+             || { tail -20 $(1)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# OpenROAD-flow-scripts with laypnr in place of openroad; $(call flow_steps,STEPS)
+flow_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
+             OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(1)
+
+# A Tcl script of OpenROAD commands on a saved stage; $(call layout_script,SCRIPT,LOG)
+layout_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+                || { tail -20 $(2); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# Reference of the RTL for the check of the synthesized netlist; $(call equiv_reference,FILE)
+equiv_reference = $(SYNTH_EXE) ref --top $(DESIGN) --lib $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  --lib $(KIT_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib --ignore-assertions \
+                  --findings $(1).found -o $(1) $(RTL_FILES) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+
+# A job file of tools/, as job.yaml in the folder given; $(call equiv_check,DIR)
+equiv_check = cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
+              status=$$?; tail -5 eqcheck.log; exit $$status; }
