@@ -1,0 +1,12 @@
+# ============================================================================
+# cts.tcl : constraints on the built tree, then timing repair
+# ============================================================================
+
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the constraints are read again before any repair
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement

@@ -1,0 +1,13 @@
+# ============================================================================
+# layout_picture.tcl : picture of a placed or routed layout
+# ============================================================================
+
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $kit/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell.lef
+read_lef $kit/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+# LAYOUT_DEF is a copy without the power grid, which would hide the cells
+read_def $::env(LAYOUT_DEF)
+
+# about 10 um a pixel for the 5 mm outline
+save_image -resolution 10 $::env(PICTURE)
