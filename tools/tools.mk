@@ -48,3 +48,15 @@ equiv_reference = $(SYNTH_EXE) ref --top $(DESIGN) --lib $(KIT_DIR)/lib/sg13g2_s
 # A job file of tools/, as job.yaml in the folder given; $(call equiv_check,DIR)
 equiv_check = cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
               status=$$?; tail -5 eqcheck.log; exit $$status; }
+
+# ----------------------------------------------------------------------------
+# Presence of the tools
+# ----------------------------------------------------------------------------
+
+TOOL_COMMANDS = $(SYNTH_EXE) laypnr $(EQUIV_EXE) openroad signoff
+
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(TOOL_COMMANDS)"
