@@ -917,8 +917,7 @@ The die is an L, a bounding box W x H with its north-east quarter (W/2 x H/2) no
 for the DRAM controller. The notch is a hard placement blockage and a routing obstruction on
 Metal1 to TopMetal1, and rows, straps and fill stop at its edges. The outline is set for a
 utilization of 62% over the L (cells and macros over row area) and fixed at RTL freeze. The
-trial figures in the table below are derived from estimates, and the first synthesis's
-Liberty area replaces them.
+table below derives the trial outline from the first synthesis with LANES = 2.
 
 .. table:: Trial outline
 
@@ -926,13 +925,17 @@ Liberty area replaces them.
    Figure                      Value        Derivation
    ==========================  ===========  ===================================================
    SRAM area                   2.64 mm2     10 x 784.48 x 336.46 um
-   Standard-cell area          2.35 mm2     110,000 instances, about 17,000 of them scan flops
-                                            at 69 um2, plus 15% for the clock tree and repair
-   Area over the L at 62%      8.05 mm2     (2.64 + 2.35) / 0.62
-   W                           5.0 mm       trial
-   H                           2.15 mm      L area 3/4 x W x H = 8.06 mm2
-   Utilization                 62%          4.99 / 8.06
+   Standard-cell area          2.95 mm2     first synthesis with the functional SDC, 177,745
+                                            cells of which 29,466 flops, before scan
+   W                           5.0 mm       three memory columns and the notch
+   H                           2.68 mm      trial, bounding box 13.4 mm2, L 10.05 mm2
+   Utilization at W x H        63.5%        measured on the placed design with scan flops
+   H for 62%                   2.75 mm      2.68 x 63.5 / 62, to be set at RTL freeze
    ==========================  ===========  ===================================================
+
+At a height of 2.75 mm the placer split the window feed from the row store's control
+(core_clk -5.8 ns at placement), so the trial outline stays at 2.68 mm until the feed's
+placement is guided.
 
 Whatever the cell area, the south-east quarter must stay at least 2.45 x 0.98 mm. It holds
 three memory columns of 784.48 um (2.35 mm), and in height two memories of 336.46 um with

@@ -1,0 +1,34 @@
+====
+Runs
+====
+
+1. Table
+========
+
+Each run that decided something is listed below with the figures it measured. Slack is at
+the slow corner (1.08 V, 125 C) with the locked uncertainty and ideal clocks, worst over all
+clocks and recovery, and hold at the fast corner as well. Area is the standard-cell area
+without the ten memories (2.64 mm2). No run has reached global routing yet, so overflow and
+DRC counts do not exist.
+
+.. table:: Runs
+
+   ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
+   #    Run                                 Commit   Stage          WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC  Area (mm2)
+   ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
+   1    First synthesis, LANES 2 and 1      0ad6bb3  synthesis      --        --        --        --        --   2.55
+   2    First placement                     0ad6bb3  placement      -2.95     -124.1    -0.65     --        --   --
+   3    SRAM input registers, reset copies  3015d5d  placement      -0.66     -2.03     -0.72     --        --   2.95
+   4    Registers onto the memory pins      79414a2  placement      +0.22     0.00      -0.72     --        --   2.95
+   6    Outline 5.0 x 2.75 mm               79414a2  placement      -5.83     --        -0.71     --        --   2.95
+   7    Outline 2.75 mm, feed region        79414a2  placement      -3.32     --        -0.72     --        --   2.95
+   ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
+
+The records are:
+
+* 001_first_synthesis.rst
+* 002_first_placement.rst
+* 003_memory_registers.rst
+* 004_registers_on_pins.rst
+* 005_write_fifo.rst (a testbench run, not a layout run)
+* 006_outline_for_62.rst (runs 6 and 7)
