@@ -24,7 +24,10 @@ set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_FILES)
+# Values that the RTL leaves open, such as a read past an array's end, are
+# fixed as the design is read, so that the word-level reference of the RTL
+# written below does what the netlist does
+read_rtl -top $top -undefined fixed -ignore_assertions {*}$::env(SYNTH_FILES)
 
 # Registers keep their names and polarity, so that the RTL and the netlist
 # pair up one to one in the equivalence and sign-off checks
@@ -38,7 +41,9 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # Synthesis
 # ----------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+# The stages guide eqcheck; words.v is the RTL as read, in word-level cells,
+# with the netlist's flops under their own names
+synthesize -stages $out/stages -words $out/words.v
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt

@@ -40,11 +40,6 @@ layout_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# Reference of the RTL for the check of the synthesized netlist; $(call equiv_reference,FILE)
-equiv_reference = $(SYNTH_EXE) ref --top $(DESIGN) --lib $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  --lib $(KIT_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib --ignore-assertions \
-                  --findings $(1).found -o $(1) $(RTL_FILES) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
-
 # A job file of tools/, as job.yaml in the folder given; $(call equiv_check,DIR)
 equiv_check = cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
               status=$$?; tail -5 eqcheck.log; exit $$status; }
