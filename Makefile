@@ -22,7 +22,7 @@ PLACED    := $(RESULTS)/3_place.def
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails slack check-slack-fails picture eqcheck bench ci clean
+.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
 all: place
 
 # ----------------------------------------------------------------------------
@@ -91,7 +91,7 @@ $(PLACE_DONE): | $(FLOORPLAN_DONE)
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/bench
 
 early: $(PLACE_DONE)
 	signoff run $(CONFIG) --early $(PLACED) --out $(SIGNOFF_DIR)/early
@@ -120,10 +120,11 @@ slack: $(PLACE_DONE)
 	python3 scripts/check_slack.py $(CHECK_DIR)/slack.txt signoff/pending
 
 # The placed netlist against the synthesized one, both without the scan
-# outputs and with scan_en low, then the synthesized netlist against the RTL
-eqcheck: $(PLACE_DONE)
+# outputs and with scan_en low, then the synthesized netlist against the
+# RTL as synthesis read it
+equivalence: $(PLACE_DONE)
 	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/layout/synth $(EQUIV_DIR)/layout/layout $(EQUIV_DIR)/rtl/ref $(EQUIV_DIR)/rtl/net
+	mkdir -p $(EQUIV_DIR)/layout/synth $(EQUIV_DIR)/layout/layout $(EQUIV_DIR)/rtl/words $(EQUIV_DIR)/rtl/net
 	LAYOUT_IN=$(SYNTH_DIR)/$(DESIGN).v LAYOUT_OUT=$(EQUIV_DIR)/layout/synth/synth.v \
 	  DESIGN=$(DESIGN) LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
 	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/synth.log)
@@ -131,7 +132,7 @@ eqcheck: $(PLACE_DONE)
 	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/placed.log)
 	sed 's#@KIT_DIR@#$(KIT_DIR)#g' tools/equiv_layout.yaml > $(EQUIV_DIR)/layout/job.yaml
 	$(call equiv_check,$$(realpath $(EQUIV_DIR)/layout))
-	$(call equiv_reference,$(EQUIV_DIR)/rtl/ref/ref.v)
+	cp $(SYNTH_DIR)/words.v $(EQUIV_DIR)/rtl/words/words.v
 	cp $(SYNTH_DIR)/$(DESIGN).v $(EQUIV_DIR)/rtl/net/synth.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/rtl/stages
 	sed 's#@KIT_DIR@#$(KIT_DIR)#g' tools/equiv_rtl.yaml > $(EQUIV_DIR)/rtl/job.yaml
@@ -146,7 +147,7 @@ check-slack-fails:
 picture: $(PLACE_DONE)
 	scripts/layout_picture.sh $(PLACED) doc/layout_placed.png
 
-ci: bench place early check-floorplan check-floorplan-fails slack check-slack-fails eqcheck
+ci: bench place early check-floorplan check-floorplan-fails slack check-slack-fails equivalence
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early

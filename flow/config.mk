@@ -37,9 +37,8 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # ----------------------------------------------------------------------------
 
 # Bounding box of the L in um; the north-east quarter is the notch. The
-# height gives 62% over the L from the first synthesis: 2.70 mm2 of cells,
-# 3.12 mm2 as scan flops, 15% more for the tree and repair, and 2.64 mm2 of
-# memories.
+# first synthesis gave 2.95 mm2 of cells and 2.64 mm2 of memories, which
+# fill 63.5% of the L at this size once scan flops replace the flops.
 export DIE_WIDTH  = 5000
 export DIE_HEIGHT = 2680
 

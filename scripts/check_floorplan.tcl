@@ -320,8 +320,35 @@ if {[[dict get $boxes *u_output_fetch?u_out_buffer?u_ram_even?*] xMin] > [[dict 
   fail "memories: the output buffer is not west of the previous-field store"
   incr wrong
 }
+
+# No overlap, corners on the manufacturing grid, every supply pin on a supply net
+set grid [expr {int(round([$tech getManufacturingGrid]))}]
+foreach first $memories {
+  set box [$first getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    fail "memories: [$first getName] is off the manufacturing grid"
+    incr wrong
+  }
+  foreach second $memories {
+    set other [$second getBBox]
+    if {$second ne $first && [$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+        [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      fail "memories: [$first getName] overlaps [$second getName]"
+      incr wrong
+    }
+  }
+  foreach iterm [$first getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+        fail "memories: supply pin [[$iterm getMTerm] getName] of [$first getName] is not on a supply net"
+        incr wrong
+      }
+    }
+  }
+}
 if {!$wrong} {
-  pass "memories: ten placed and fixed as planned, R0 above MX, channels of $row_store_channel um or more"
+  pass "memories: ten placed, fixed and apart as planned, R0 above MX, channels of $row_store_channel um or more, supplies connected"
 }
 
 # No Metal5 strap in the row store channel
