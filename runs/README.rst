@@ -8,8 +8,8 @@ Runs
 Each run that decided something is listed below with the figures it measured. Slack is at
 the slow corner (1.08 V, 125 C) with the locked uncertainty and ideal clocks, worst over all
 clocks and recovery, and hold at the fast corner as well. Area is the standard-cell area
-without the ten memories (2.64 mm2). No run has reached global routing yet, so overflow and
-DRC counts do not exist.
+without the ten memories (2.64 mm2). Run 8 is the only one that reached global routing, which failed with congestion; no run
+has reached detailed routing, so no DRC count exists.
 
 .. table:: Runs
 
@@ -22,6 +22,7 @@ DRC counts do not exist.
    4    Registers onto the memory pins      79414a2  placement      +0.22     0.00      -0.72     --        --   2.95
    6    Outline 5.0 x 2.75 mm               79414a2  placement      -5.83     --        -0.71     --        --   2.95
    7    Outline 2.75 mm, feed region        79414a2  placement      -3.32     --        -0.72     --        --   2.95
+   8    Stock clock trees, global route     79414a2  global route   --        --        --        64,581    --   2.95
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -32,3 +33,4 @@ The records are:
 * 004_registers_on_pins.rst
 * 005_write_fifo.rst (a testbench run, not a layout run)
 * 006_outline_for_62.rst (runs 6 and 7)
+* 007_first_clock_tree_and_global_route.rst (run 8)
