@@ -63,6 +63,7 @@ module axi_slave (
   int  r_gap_percent    = 0;
   bit  r_interleave     = 0;
   int  id1_extra        = 0;
+  bit  hold_id0_beats   = 0;
   bit  hold_writes      = 0;
   bit  hold_reads       = 0;
   bit  hold_responses   = 0;
@@ -96,6 +97,7 @@ module axi_slave (
   int        r_beat[2];
   int        r_current      = 0;
   int        r_errors_sent  = 0;
+  int        r_word_taken[2] = '{-1, -1};
 
   bit        awready_q      = 1;
   bit        wready_q       = 1;
@@ -336,6 +338,7 @@ module axi_slave (
     if (rready !== 1'b1)
       return;
     id = int'(rid);
+    r_word_taken[id] = int'(r_address[id][0][12:3]) + r_beat[id];
     r_beat[id]++;
     if (r_beat[id] == 16 && r_code[id][0] != 2'b00)
       r_errors_sent++;
@@ -356,6 +359,8 @@ module axi_slave (
       return;
     foreach (ready[i])
       ready[i] = r_address[i].size() > 0 && r_due[i][0] <= cycle;
+    if (hold_id0_beats)
+      ready[0] = 0;
     if (!ready[0] && !ready[1])
       return;
     if (chance(r_gap_percent))

@@ -53,22 +53,27 @@ module ladyfish_tb;
   logic   vout_clk    = 0;
   logic   mem_clk     = 0;
   logic   cfg_clk     = 0;
-  bit     vin_run     = 1;
-  bit     mem_run     = 1;
-  longint core_cycles = 0;
+  bit     core_clk_run = 1;
+  bit     vin_run      = 1;
+  bit     mem_run      = 1;
+  bit     cfg_clk_run  = 1;
+  longint core_cycles  = 0;
 
+  // A stopped clock rests low and restarts with a rising edge.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #0.5;
     forever begin
-      core_clk = 1;
-      #(core_period / 2);
-      core_clk = 0;
-      #(core_period / 2);
+      if (core_clk_run) begin
+        core_clk = 1;
+        #(core_period / 2);
+        core_clk = 0;
+        #(core_period / 2);
+      end else
+        @(core_clk_run);
     end
   end
 
-  // A stopped clock rests low and restarts with a rising edge.
   initial begin
     #1.3;
     forever begin
@@ -108,10 +113,13 @@ module ladyfish_tb;
   initial begin
     #3.1;
     forever begin
-      cfg_clk = 1;
-      #(cfg_period / 2);
-      cfg_clk = 0;
-      #(cfg_period / 2);
+      if (cfg_clk_run) begin
+        cfg_clk = 1;
+        #(cfg_period / 2);
+        cfg_clk = 0;
+        #(cfg_period / 2);
+      end else
+        @(cfg_clk_run);
     end
   end
 
@@ -454,8 +462,8 @@ module ladyfish_tb;
   // Frame, clock and reset helpers
   // ==========================================================================
 
-  function automatic video_frame new_frame(int rows);
-    video_frame frame = new(next_frame, rows, pattern_seed);
+  function automatic video_frame new_frame(int rows, bit sharp = 0);
+    video_frame frame = new(next_frame, rows, pattern_seed, sharp);
     next_frame++;
     return frame;
   endfunction
@@ -487,6 +495,17 @@ module ladyfish_tb;
     end
     if (!scoreboard::frame_complete(frame))
       board.error($sformatf("field of frame %0d not complete after %0d core cycles", frame.id, limit));
+  endtask
+
+  // wait for fields shown with a matching first line
+  task automatic wait_pictures(int count, int limit = 40000);
+    int waited = 0;
+    while (u_sink.pictures_seen < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (u_sink.pictures_seen < count)
+      board.error($sformatf("the output showed %0d fields, %0d expected", u_sink.pictures_seen, count));
   endtask
 
   // Stop a clock after a rising edge and restart it so that the gap
@@ -575,6 +594,9 @@ module ladyfish_tb;
   // FRAME_ROWS, 562 lines. Runs that check the picture wait for the field
   // after it, with the core gated and mem_clk and vin_clk stopped so that the
   // simulation passes the wait quickly. The vin monitor flags the stop.
+  // Once the monitor has fired, the core_clk and cfg_clk pins rest as well,
+  // which halves the wait. Nothing crosses from those domains then, because
+  // the core is gated and the register port idle.
   task automatic wait_output_ready();
     realtime start = $realtime;
     if (u_sink.output_ready)
@@ -584,7 +606,13 @@ module ladyfish_tb;
     set_core_run(0);
     mem_run = 0;
     vin_run = 0;
-    wait (u_sink.output_ready || core_cycles >= 2000000);
+    board.add_break("vin_clk stop for the output wait");
+    wait_core(100);
+    core_clk_run = 0;
+    cfg_clk_run  = 0;
+    wait (u_sink.output_ready || $realtime - start >= 2000000 * core_period);
+    cfg_clk_run  = 1;
+    core_clk_run = 1;
     if (!u_sink.output_ready)
       board.error("the output never reached a field with the loaded configuration");
     mem_run = 1;
@@ -809,9 +837,9 @@ module ladyfish_tb;
 
   task automatic run_reset_core();
     settings_t  s = default_settings(4);
-    video_frame frame[11];
+    video_frame frame[16];
 
-    watchdog(80000);
+    watchdog(120000);
     start_up(s);
     foreach (frame[i])
       frame[i] = new_frame(4);
@@ -865,31 +893,59 @@ module ladyfish_tb;
     expect_status(CORE_RUNNING, 0, "CORE_RUNNING");
     #2.1;
     rst_core_n = 0;
+    board.add_break("rst_core_n with CORE_RUN at 0");
     wait_core(40);
     expect_status(CORE_RUNNING, 1, "CORE_RUNNING");
     #1;
     rst_core_n = 1;
+    board.core_reset_seen = 1;
     wait_core(40);
     expect_status(CORE_RUNNING, 0, "CORE_RUNNING");
     set_core_run(1);
+
+    // During the previous-field reads of a blended field again, now with the
+    // beats owed at the reset held back until the next blended field has
+    // requested its own lines. They arrive first on ID 0 and must not be
+    // taken for that field's lines. The first frame may still be skipped.
+    for (int i = 11; i < 16; i++)
+      send(frame[i]);
+    frame[11].outcome = EITHER;
+    frame[13].outcome = MUST_CUT;
+    wait_complete(frame[12]);
+    u_dram.r_latency_min = 300;
+    u_dram.r_latency_max = 300;
+    wait_source(frame[13], 0, 100);
+    u_dram.hold_id0_beats = 1;
+    board.add_break("rst_core_n");
+    pulse_core_reset(20);
+    wait_core(100);
+    u_dram.r_latency_min = 6;
+    u_dram.r_latency_max = 6;
+    wait_source(frame[15], 0, 200);
+    u_dram.hold_id0_beats = 0;
+    wait_complete(frame[15]);
+    if (!frame[15].field.blended)
+      board.error("field of frame 15 was not blended, so the held beats were not tested");
   endtask
 
   // ==========================================================================
-  // reset_mem: link reset in mid-burst, and with the core stopped
+  // reset_mem: link reset in mid-burst, and with the core stopped, then an
+  // output reset in an output fetch
   // ==========================================================================
 
   task automatic run_reset_mem();
     settings_t  s = default_settings(4);
-    video_frame frame[5];
+    video_frame frame[7];
+    int         shown;
 
     watchdog(50000);
     start_up(s);
     wait_output_ready();
     pictures_needed = 2;
-    foreach (frame[i]) begin
+    foreach (frame[i])
       frame[i] = new_frame(4);
+    for (int i = 0; i < 5; i++)
       send(frame[i]);
-    end
     frame[1].outcome       = MUST_CUT;
     frame[2].vblank_cycles = 2500;
 
@@ -907,6 +963,23 @@ module ladyfish_tb;
     set_core_run(1);
 
     wait_complete(frame[4]);
+
+    // The output reset comes at word 200 of an output line, while the
+    // output FIFO holds words of that line. The output is blank until a
+    // new field completes, and that field must then be shown exactly.
+    shown = u_sink.pictures_seen;
+    wait_pictures(shown + 2);
+    u_dram.r_word_taken[1] = -1;
+    wait (u_dram.r_word_taken[1] == 200);
+    board.add_soft_break("rst_vout_n in an output fetch");
+    pulse_vout_reset(10);
+    wait_output_ready();
+    send(frame[5]);
+    send(frame[6]);
+    wait_complete(frame[6]);
+    shown = u_sink.pictures_seen;
+    wait_pictures(shown + 2);
+    pictures_needed = shown + 2;
   endtask
 
   // ==========================================================================
@@ -1094,6 +1167,38 @@ module ladyfish_tb;
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     expect_reg(ADDR_STATUS, 32'h0000_0600, 32'h7FF, "STATUS");
     expect_reg(ADDR_FIELD_COUNT, board.fields_completed, 32'hFFFF, "FIELD_COUNT");
+
+    check_test_mode();
+  endtask
+
+  // Test mode with scan_en low, as in capture. Every domain runs on cfg_clk
+  // and leaves reset with rst_cfg_n, so rst_core_n alone resets nothing: the
+  // register port answers, every domain acknowledges a load, and back in
+  // functional mode the core keeps its frame parity. The output and scan_out
+  // are not checked from test mode on.
+  task automatic check_test_mode();
+    video_frame frame = new_frame(4);
+
+    wait_core(100);
+    scan_checked    = 0;
+    u_sink.watching = 0;
+    board.add_soft_break("test mode");
+    #2.3;
+    test_mode  = 1;
+    rst_core_n = 0;
+    repeat (4) @(posedge cfg_clk);
+    expect_reg(ADDR_ID, ID_VALUE, '1, "ID in test mode");
+    write_settings(settings);
+    wait_loaded();
+    rst_core_n = 1;
+    repeat (8) @(posedge cfg_clk);
+    #2.3;
+    test_mode = 0;
+    repeat (8) @(posedge cfg_clk);
+    scan_checked = 1;
+
+    send(frame);
+    wait_complete(frame);
   endtask
 
   // ==========================================================================
@@ -1182,15 +1287,20 @@ module ladyfish_tb;
   endtask
 
   // ==========================================================================
-  // frame_heights: 4, 8 and 20 rows, both parities
+  // frame_heights: 4, 8 and 20 rows, both parities, steering corners
   // ==========================================================================
 
   task automatic run_frame_heights();
     int         height[3] = '{4, 8, 20};
     settings_t  s = default_settings(4);
     video_frame frame[6];
+    video_frame sharp[5];
 
-    watchdog(90000);
+    // STEER_Y S0, S1 and STEER_C S0, S1 of each sharp frame
+    int         steer[5][4] = '{'{22, 0, 23, 3}, '{255, 255, 250, 5}, '{3, 250, 0, 255},
+                                '{128, 200, 40, 180}, '{0, 0, 255, 0}};
+
+    watchdog(140000);
     s.blend_en = 0;
     start_up(s);
     // vin_valid gaps of about 17 and 25 core cycles in the last window row
@@ -1218,6 +1328,27 @@ module ladyfish_tb;
       load_settings(s);
     end
     wait_complete(frame[5]);
+
+    // Noise and edges at full scale, with the steering registers at their
+    // corners. S0 = 22 with S1 = 0 gives the four nearest taps the exponent
+    // 11/64 on every pixel.
+    foreach (sharp[i])
+      sharp[i] = new_frame(4, 1);
+    s.rows = 4;
+    foreach (sharp[i]) begin
+      if (i > 0)
+        wait_source(sharp[i - 1], 1, 0);
+      s.blend_en = i > 0;
+      s.s0_y     = steer[i][0];
+      s.s1_y     = steer[i][1];
+      s.s0_c     = steer[i][2];
+      s.s1_c     = steer[i][3];
+      load_settings(s);
+      if (i == 0)
+        foreach (sharp[j])
+          send(sharp[j]);
+    end
+    wait_complete(sharp[4]);
   endtask
 
   string test_name = "workload";

@@ -50,7 +50,7 @@ class video_frame;
 
   field_record field;
 
-  function new(int id, int rows, int seed);
+  function new(int id, int rows, int seed, bit sharp = 0);
     bit [19:0] row[3840];
     this.id   = id;
     this.rows = rows;
@@ -58,7 +58,7 @@ class video_frame;
     pixels    = new[rows];
     for (int r = 0; r < rows; r++) begin
       for (int x = 0; x < 3840; x++)
-        row[x] = pattern(seed, id, r, x);
+        row[x] = sharp ? sharp_pattern(seed, id, r, x) : pattern(seed, id, r, x);
       pixels[r] = row;
     end
   endfunction
@@ -112,6 +112,42 @@ class video_frame;
       c = ((x >> 3) % 2 == 1) ? 1023 : 0;
     if (region == 0)
       c = 512 + (x % 2) * 40;
+
+    if (y < 0)
+      y = 0;
+    if (y > 1023)
+      y = 1023;
+    if (c < 0)
+      c = 0;
+    if (c > 1023)
+      c = 1023;
+    return {c[9:0], y[9:0]};
+  endfunction
+
+  // Full-scale content for the steering corners: noise that reaches 0 and
+  // 1023, and hard edges at eight angles, each region with its own mix.
+  static function bit [19:0] sharp_pattern(int seed, int frame, int row, int x);
+    int step_x[8] = '{1, 0, 1, 1, 2, 1, 3, 1};
+    int step_y[8] = '{0, 1, 1, -1, 1, 3, -1, -2};
+    int region    = x / 480;
+    int noise     = hash(seed, frame + 977, row, x);
+    int phase_y   = step_x[region] * x + 3 * step_y[region] * row + 5 * frame + 4096;
+    int phase_c   = step_x[7 - region] * (x >> 1) + 2 * step_y[7 - region] * row + 4096;
+    int y;
+    int c;
+
+    case (region % 4)
+      0:       y = noise % 1200 - 88;
+      1:       y = ((phase_y >> 2) % 2 == 1) ? 1023 : 0;
+      2:       y = ((phase_y >> 1) % 2 == 1) ? 940 + noise % 120 : noise % 120 - 30;
+      default: y = ((phase_y >> 3) % 3 == 0) ? 1023 : 64 * ((phase_y >> 3) % 8);
+    endcase
+
+    case ((region + row) % 3)
+      0:       c = (noise >> 10) % 1200 - 88;
+      1:       c = ((phase_c >> 2) % 2 == 1) ? 1023 : 0;
+      default: c = ((phase_c >> 1) % 2 == 1) ? 1023 : (noise >> 10) % 64;
+    endcase
 
     if (y < 0)
       y = 0;

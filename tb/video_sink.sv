@@ -214,8 +214,11 @@ module video_sink (
     end
   endfunction
 
+  // cleared when test mode takes vout_clk away
+  bit          watching        = 1;
+
   always @(posedge clk) begin
-    if (board != null)
+    if (board != null && watching)
       check_clock();
   end
 
