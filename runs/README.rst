@@ -23,6 +23,7 @@ has reached detailed routing, so no DRC count exists.
    6    Outline 5.0 x 2.75 mm               79414a2  placement      -5.83     --        -0.71     --        --   2.95
    7    Outline 2.75 mm, feed region        79414a2  placement      -3.32     --        -0.72     --        --   2.95
    8    Stock clock trees, global route     79414a2  global route   --        --        --        64,581    --   2.95
+   9    CI from a clean clone               4280360  placement      +0.21     0.00      -0.72     --        --   2.95
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -34,3 +35,7 @@ The records are:
 * 005_write_fifo.rst (a testbench run, not a layout run)
 * 006_outline_for_62.rst (runs 6 and 7)
 * 007_first_clock_tree_and_global_route.rst (run 8)
+
+Run 9 is continuous integration on a clean clone with an empty HOME (13 minutes 46 seconds);
+its synthesis reads undefined values as fixed for the equivalence proof, which made the
+netlist 0.15% larger and moved core_clk from +0.22 to +0.21 ns.
