@@ -146,7 +146,8 @@ counts ungated core_clk cycles since the synchronized toggle last changed, and a
 vin domain's reset after 32 cycles without a change (the requirement allows 216). Once the
 toggle changes again the monitor releases the reset, the vin reset synchronizer releases
 two vin_clk edges later, and input is accepted again from the next vin_sof. A monitor reset
-sets STATUS.VIN_LOST.
+sets STATUS.VIN_LOST. In test mode the monitor's reset is masked, because its flop carries
+scan data in shift and would otherwise reset the vin synchronizer's own flops.
 
 3.4 Core root gate
 ------------------

@@ -153,7 +153,9 @@ module ladyfish_dnc #(
   logic                   vin_monitor_reset_n;
   logic                   vin_reset_request_n;
 
-  assign vin_reset_request_n = rst_vin_n & vin_monitor_reset_n;
+  // The monitor's flop carries scan data in shift, so test mode keeps it off
+  // the synchronizer's asynchronous reset
+  assign vin_reset_request_n = rst_vin_n & (vin_monitor_reset_n | test_mode);
 
   reset_sync u_core_root_reset (
     .clk        (core_clk_root),
