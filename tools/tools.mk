@@ -32,9 +32,10 @@ flow_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
              OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(1)
 
-# A Tcl script of OpenROAD commands on a saved stage; $(call layout_script,SCRIPT,LOG)
-layout_script = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
-                || { tail -20 $(2); exit 1; }
+# A Tcl script of OpenROAD commands on a saved stage; $(call layout_run,SCRIPT,LOG)
+# leaves the exit status to the caller, $(call layout_script,SCRIPT,LOG) stops on it
+layout_run    = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
+layout_script = $(call layout_run,$(1),$(2)) || { tail -20 $(2); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Equivalence
