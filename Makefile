@@ -6,7 +6,7 @@ DESIGN      := ladyfish_dnc
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD       ?= build/flow
 SIGNOFF_DIR ?= build/signoff
-THREADS     ?= 6
+THREADS     ?= 8
 DESIGN_JSON ?= signoff/design.json
 RTL_FILES   ?= $(shell python3 scripts/design_files.py $(DESIGN_JSON))
 FUNC_SDC    := constraints/func.sdc
@@ -19,11 +19,18 @@ STAMPS    := $(BUILD)/stamps
 EQUIV_DIR := $(BUILD)/equiv
 CHECK_DIR := $(BUILD)/checks
 PLACED    := $(RESULTS)/3_place.def
+CLOCKED   := $(RESULTS)/4_cts.def
+ECO_DONT_USE := $(shell sed -n '/^export DONT_USE_CELLS/,/[^\\]$$/p' flow/config.mk | sed 's/.*=//; s/\\//')
+REPORTS   := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
 
 include tools/tools.mk
+include flow/clocks.mk
+include tests/netlist.mk
 
-.PHONY: all synth floorplan place early check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
-all: place
+.PHONY: all synth floorplan place cts grt route eco final early check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
+all: final
 
 # ----------------------------------------------------------------------------
 # Stage hashes
@@ -43,7 +50,19 @@ place_hash     := $(shell $(HASH) =$(floorplan_hash) flow/config.mk@Placement fl
 
 SYNTH_DONE     := $(STAMPS)/synth.$(synth_hash)
 FLOORPLAN_DONE := $(STAMPS)/floorplan.$(floorplan_hash)
+cts_hash       := $(shell $(HASH) =$(place_hash) "flow/config.mk@Clock tree and repair" flow/cts.tcl \
+                    flow/clock_tree.tcl scripts/write_def.tcl)
+grt_hash       := $(shell $(HASH) =$(cts_hash) flow/config.mk@Routing flow/global_route.tcl)
+route_hash     := $(shell $(HASH) =$(grt_hash))
+eco_hash       := $(shell $(HASH) =$(route_hash) tools/eco.tcl)
+final_hash     := $(shell $(HASH) =$(eco_hash))
+
 PLACE_DONE     := $(STAMPS)/place.$(place_hash)
+CTS_DONE       := $(STAMPS)/cts.$(cts_hash)
+GRT_DONE       := $(STAMPS)/grt.$(grt_hash)
+ROUTE_DONE     := $(STAMPS)/route.$(route_hash)
+ECO_DONE       := $(STAMPS)/eco.$(eco_hash)
+FINAL_DONE     := $(STAMPS)/final.$(final_hash)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -87,6 +106,61 @@ $(PLACE_DONE): | $(FLOORPLAN_DONE)
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Clock trees and timing repair
+# ----------------------------------------------------------------------------
+
+cts: $(CTS_DONE)
+
+$(CTS_DONE): | $(PLACE_DONE)
+	rm -f $(STAMPS)/cts.*
+	$(call flow_steps,do-cts)
+	LAYOUT_IN=$(RESULTS)/4_cts.odb LAYOUT_OUT=$(CLOCKED) \
+	  $(call layout_script,scripts/write_def.tcl,$(RESULTS)/4_cts_def.log)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+
+grt: $(GRT_DONE)
+
+$(GRT_DONE): | $(CTS_DONE)
+	rm -f $(STAMPS)/grt.*
+	$(call flow_steps,do-grt)
+	touch $@
+
+route: $(ROUTE_DONE)
+
+$(ROUTE_DONE): | $(GRT_DONE)
+	rm -f $(STAMPS)/route.*
+	$(call flow_steps,do-5_2_route)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_router.odb
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Timing repair on extracted wires, with rerouting
+# ----------------------------------------------------------------------------
+
+eco: $(ECO_DONE)
+
+$(ECO_DONE): | $(ROUTE_DONE)
+	rm -f $(STAMPS)/eco.*
+	$(call layout_eco,$(RESULTS)/5_2_route_router.odb,$(RESULTS)/5_2_route.odb,$(FUNC_SDC),$(RESULTS)/5_2_route_eco.log)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Final database, DEF and GDS
+# ----------------------------------------------------------------------------
+
+final: $(FINAL_DONE)
+
+$(FINAL_DONE): | $(ECO_DONE)
+	rm -f $(STAMPS)/final.*
+	$(call flow_steps,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	test -s $(FINAL_DEF) && test -s $(FINAL_GDS)
+	touch $@
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -114,22 +188,23 @@ check-floorplan-fails:
 
 slack: $(PLACE_DONE)
 	mkdir -p $(CHECK_DIR)
-	LAYOUT_IN=$(RESULTS)/3_place.odb LAYOUT_SDC=$(FUNC_SDC) SLACK_REPORT=$(CHECK_DIR)/slack.txt \
+	LAYOUT_IN=$(RESULTS)/3_place.odb LAYOUT_SDC=$(FUNC_SDC) LAYOUT_PARASITICS=placement \
+	  SLACK_REPORT=$(CHECK_DIR)/slack.txt \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	  $(call layout_script,scripts/place_slack.tcl,$(CHECK_DIR)/slack.log)
+	  $(call layout_script,scripts/layout_slack.tcl,$(CHECK_DIR)/slack.log)
 	python3 scripts/check_slack.py $(CHECK_DIR)/slack.txt signoff/pending
 
-# The placed netlist against the synthesized one, both without the scan
+# The routed netlist against the synthesized one, both without the scan
 # outputs and with scan_en low, then the synthesized netlist against the
 # RTL as synthesis read it
-equivalence: $(PLACE_DONE)
+equivalence: $(FINAL_DONE)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/layout/synth $(EQUIV_DIR)/layout/layout $(EQUIV_DIR)/rtl/words $(EQUIV_DIR)/rtl/net
 	LAYOUT_IN=$(SYNTH_DIR)/$(DESIGN).v LAYOUT_OUT=$(EQUIV_DIR)/layout/synth/synth.v \
 	  DESIGN=$(DESIGN) LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
 	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/synth.log)
-	LAYOUT_IN=$(RESULTS)/3_place.odb LAYOUT_OUT=$(EQUIV_DIR)/layout/layout/placed.v \
-	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/placed.log)
+	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(EQUIV_DIR)/layout/layout/routed.v \
+	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/routed.log)
 	sed 's#@KIT_DIR@#$(KIT_DIR)#g' tools/equiv_layout.yaml > $(EQUIV_DIR)/layout/job.yaml
 	$(call equiv_check,$$(realpath $(EQUIV_DIR)/layout))
 	cp $(SYNTH_DIR)/words.v $(EQUIV_DIR)/rtl/words/words.v
@@ -143,6 +218,35 @@ check-slack-fails:
 	if python3 scripts/check_slack.py tests/cases/slack_unlisted.txt /dev/null; then \
 	  echo "slack check passed an unlisted setup miss"; exit 1; fi
 	echo "slack check rejects tests/cases/slack_unlisted.txt"
+
+# The router's rule check on the final database and its unrouted nets, then
+# setup and hold on extracted wires in both modes at both corners
+check-route: $(FINAL_DONE)
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/final_drc.rpt
+	DRC_RUN=1 DRC_REPORT=$(CHECK_DIR)/final_drc.rpt LAYOUT_IN=$(RESULTS)/6_final.odb \
+	  $(call layout_run,scripts/check_route.tcl,$(CHECK_DIR)/route.txt); \
+	  status=$$?; grep "^PASS\|^FAIL\|^drc\|^unrouted" $(CHECK_DIR)/route.txt; exit $$status
+
+# The check must reject a DRC report with a violation and a layout without wires
+check-route-fails: $(PLACE_DONE)
+	mkdir -p $(CHECK_DIR)
+	if DRC_REPORT=tests/cases/route_drc_one.rpt LAYOUT_IN=$(RESULTS)/3_place.odb \
+	     $(call layout_run,scripts/check_route.tcl,$(CHECK_DIR)/route_bad.txt); then \
+	  echo "route check passed a bad layout"; exit 1; fi
+	grep -q "^drc_violations 1$$" $(CHECK_DIR)/route_bad.txt
+	grep -q "^unrouted_nets [1-9]" $(CHECK_DIR)/route_bad.txt
+	echo "route check rejects tests/cases/route_drc_one.rpt and the unrouted placement"
+
+route-slack: $(FINAL_DONE)
+	mkdir -p $(CHECK_DIR)
+	for mode in func shift; do \
+	  LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_PARASITICS=extraction \
+	    SLACK_REPORT=$(CHECK_DIR)/slack_$$mode.txt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	    $(call layout_script,scripts/layout_slack.tcl,$(CHECK_DIR)/slack_$$mode.log); \
+	done
+	python3 scripts/check_slack.py $(CHECK_DIR)/slack_func.txt signoff/pending route_func && \
+	  python3 scripts/check_slack.py $(CHECK_DIR)/slack_shift.txt signoff/pending route_shift
 
 picture: $(PLACE_DONE)
 	scripts/layout_picture.sh $(PLACED) doc/layout_placed.png

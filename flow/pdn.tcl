@@ -50,11 +50,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each strap lies in the gap between two rails, so that no rail's via stack
+# to TopMetal1 meets a strap's own TopVia1 cuts. The offset is to the first
+# strap's centre line, and a pair spans two row pitches.
+set row_height    3.78
 set strap_width   2.20
-set strap_spacing 2.00
-set strap_pitch   226.80
-set pair_height   [expr {2 * $strap_width + $strap_spacing}]
-set strap_offset  [expr {fmod($channel_bottom - $core_y - $pair_height - 4.0, $strap_pitch)}]
+set strap_spacing [expr {$row_height - $strap_width}]
+set strap_pitch   [expr {60 * $row_height}]
+set pair_height   [expr {$row_height + $strap_width}]
+set pair_top      [expr {$row_height + $strap_width / 2.0}]
+set rows_below    [expr {int(floor(($channel_bottom - $core_y - 4.0 - $pair_top - $row_height / 2.0) / $row_height))}]
+set strap_offset  [expr {fmod(($rows_below + 0.5) * $row_height, $strap_pitch)}]
 if {$strap_pitch < $channel_top - $channel_bottom + $pair_height + 4.0} {
   utl::error FLW 121 "Metal5 strap pitch $strap_pitch um is too short to clear the row store channel."
 }

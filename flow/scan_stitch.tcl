@@ -176,6 +176,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend links [lindex $tails $chain]
 
+  # No lockup latch may follow a synchronizer's first stage, since the chain
+  # would then leave the domain from it: such a flop trades places with the
+  # nearest earlier flop of its domain
+  set last_body [expr {[llength $links] - 2}]
+  for {set index 1} {$index <= $last_body} {incr index} {
+    set flop [lindex $links $index]
+    set next [lindex $links [expr {$index + 1}]]
+    if {![dict exists $first_stages $flop] ||
+        ($index < $last_body && [dict get $domain $flop] eq [dict get $domain $next])} {
+      continue
+    }
+    set swapped 0
+    for {set other [expr {$index - 1}]} {$other >= 1} {incr other -1} {
+      set candidate [lindex $links $other]
+      if {[dict get $domain $candidate] ne [dict get $domain $flop]} {
+        break
+      }
+      if {![dict exists $first_stages $candidate]} {
+        lset links $other $flop
+        lset links $index $candidate
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      utl::error FLW 134 "Chain $chain leaves synchronizer stage [$flop getName] through a lockup latch."
+    }
+  }
+
   # Chain input through a port buffer, which the unread port lacks so far
   set head [lindex $links 0]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -219,22 +248,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
   [$gate findITerm X] connect $gated
 
+  # The tie cell that held the port low goes, so that no net keeps the
+  # port's name with a second driver on it
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net [$scan_out getNet]
   while {1} {
     set source [[net_driver $net] getInst]
     set input  [$source findITerm A]
     if {$input eq "NULL"} {
-      $scan_out disconnect
-      $scan_out connect $gated
+      if {![string match sg13g2_tie* [[$source getMaster] getName]]} {
+        utl::error FLW 133 "scan_out\[$chain\] is driven by [$source getName], not a tie cell."
+      }
+      odb::dbInst_destroy $source
+      [$gate findITerm X] disconnect
+      odb::dbNet_destroy $gated
+      [$gate findITerm X] connect $net
       break
     }
-    set upstream [[net_driver [$input getNet]] getInst]
+    set tie_net  [$input getNet]
+    set upstream [[net_driver $tie_net] getInst]
     if {[string match sg13g2_tie* [[$upstream getMaster] getName]]} {
       $input connect $gated
+      if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbInst_destroy $upstream
+        odb::dbNet_destroy $tie_net
+      }
       break
     }
-    set net [$input getNet]
+    set net $tie_net
   }
   incr stitched [llength $links]
 }

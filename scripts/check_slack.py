@@ -4,7 +4,9 @@
 # ============================================================================
 """Fail on negative slack that signoff/pending does not list.
 
-A miss is listed by a row whose key is flow_setup_slack or flow_hold_slack.
+Usage: check_slack.py FIGURES PENDING [PREFIX]. A miss is listed by a row
+whose key is PREFIX_setup_slack or PREFIX_hold_slack (PREFIX defaults to
+flow). Every line of FIGURES must be a name and a number.
 """
 
 import sys
@@ -14,8 +16,11 @@ def read_figures(path):
     figures = {}
     for line in open(path, encoding="utf-8"):
         words = line.split()
-        if len(words) == 2:
-            figures[words[0]] = float(words[1])
+        try:
+            name, value = words
+            figures[name] = float(value)
+        except ValueError:
+            sys.exit(f"FAIL unparsed line in {path}: {line.rstrip()}")
     return figures
 
 
@@ -31,6 +36,7 @@ def read_pending(path):
 def main():
     figures = read_figures(sys.argv[1])
     pending = read_pending(sys.argv[2])
+    prefix = sys.argv[3] if len(sys.argv) > 3 else "flow"
     failed = False
     for kind in ("setup", "hold"):
         name = f"{kind}_slack_ns"
@@ -39,7 +45,7 @@ def main():
             failed = True
             continue
         slack = figures[name]
-        key = f"flow_{kind}_slack"
+        key = f"{prefix}_{kind}_slack"
         if slack >= 0:
             print(f"PASS {name} {slack:.3f}")
         elif key in pending:

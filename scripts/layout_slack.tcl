@@ -1,5 +1,5 @@
 # ============================================================================
-# place_slack.tcl : worst slack of the placed block
+# layout_slack.tcl : worst slack of a placed or routed layout
 # ============================================================================
 
 define_corners slow fast
@@ -9,17 +9,32 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(LAYOUT_IN)
-read_sdc $::env(LAYOUT_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
 
+# Port budgets count from the mean clock arrival once the tree is built
+set routed [expr {$::env(LAYOUT_PARASITICS) eq "extraction"}]
+set ::clock_tree_built $routed
+read_sdc $::env(LAYOUT_SDC)
+
+# Parasitics
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $platform/setRC.tcl
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# Figures
 set report [open $::env(SLACK_REPORT) w]
 puts $report "setup_slack_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $report "hold_slack_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 puts $report "setup_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $report "hold_tns_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
 close $report
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max
+report_checks -path_delay min
 check_setup -verbose

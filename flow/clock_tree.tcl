@@ -1,0 +1,61 @@
+# ============================================================================
+# clock_tree.tcl : memory clock pins on the built tree
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+
+# A memory clock pin may lead its registers by up to 0.3 ns, which helps the
+# 7.44 ns read and the input hold, but never lag them. A lagging pin moves up
+# one level of the tree, to the input of the buffer that drives it.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm A_CLK]
+
+  set register_arrivals {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $iterm eq $clock_pin} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || ![[$other_inst getMaster] isSequential]} {
+        continue
+      }
+      if {[$other_inst findITerm CLK] ne "NULL"} {
+        lappend register_arrivals [get_property [get_pins [$other_inst getName]/CLK] arrival_max_rise]
+      }
+    }
+  }
+  if {[llength $register_arrivals] == 0} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
+  set macro_pin [get_pins [$inst getName]/A_CLK]
+  set arrival [get_property $macro_pin arrival_max_rise]
+
+  set buffer NULL
+  foreach driver [[$clock_pin getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+    }
+  }
+  if {$arrival > $mean && $buffer ne "NULL" && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    set upper [[$buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr moved
+  }
+  puts [format "memory clock %s: pin %.3f ns, registers %.3f ns (%d)" \
+    [$inst getName] $arrival $mean [llength $register_arrivals]]
+}
+puts "memory clock pins moved up one level: $moved"

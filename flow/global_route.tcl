@@ -1,0 +1,10 @@
+# ============================================================================
+# global_route.tcl : routing resources per layer
+# ============================================================================
+
+# Metal2 carries most pin access, so global routing leaves it two thirds
+# free for the detailed router; the upper layers keep nearly all their tracks
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
