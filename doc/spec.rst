@@ -89,7 +89,9 @@ rst_cfg_n, every SRAM is disabled, and all flops shift at 40 ns through 16 scan 
 
 Each domain has an active-low reset port: rst_core_n, rst_vin_n, rst_vout_n, rst_mem_n and
 rst_cfg_n. A reset asserts asynchronously and is released by a two-stage synchronizer in
-its own domain, so every flop of the domain leaves reset on the same clock edge. No port
+its own domain, so every flop of the domain leaves reset on the same clock edge. The core
+reset drives eight unit reset trees from eight copies of a third register stage behind its
+one synchronizer, so it is released one core_clk cycle later than the others. No port
 accepts a transfer while the logic behind it is in reset. Resets may be asserted and
 released in any order, and the effect of each one alone is given in the table below.
 
