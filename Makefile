@@ -43,7 +43,8 @@ HASH := python3 scripts/stage_hash.py
 synth_hash     := $(shell $(HASH) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk@ tools/tools.mk@Synthesis)
 floorplan_hash := $(shell $(HASH) =$(synth_hash) tools/tools.mk@Layout flow/config.mk@ flow/config.mk@Libraries \
                     flow/config.mk@Constraints flow/config.mk@Floorplan flow/tracks.tcl flow/floorplan.tcl \
-                    flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_check.tcl)
+                    flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_notch.tcl \
+                    flow/pdn_check.tcl)
 place_hash     := $(shell $(HASH) =$(floorplan_hash) flow/config.mk@Placement flow/place.tcl \
                     flow/post_global_place.tcl flow/macro_registers.tcl \
                     flow/scan_stitch.tcl tools/resize.tcl scripts/write_def.tcl)

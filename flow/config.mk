@@ -55,7 +55,7 @@ export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/pdn_check.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_notch.tcl
 
 # The read registers sit at the memories' pins, so no keep-out ring is kept
 export MACRO_PLACE_HALO    = 0 0
