@@ -2,20 +2,18 @@
 # eco.tcl : timing repair on the routed database
 # ============================================================================
 
-# Placement estimates left hold short by up to 0.31 ns on extracted wires, at
-# memory address pins and scan data inputs, so the last misses are repaired
-# here on extracted parasitics, with rerouting of the touched nets. laypnr's
-# repair_routed_timing does the rounds of extraction, repair and routing.
+# The last misses are repaired on extracted parasitics, with rerouting of the
+# touched nets; laypnr's repair_routed_timing does the rounds of extraction,
+# repair and routing. Each run loads one corner, as sign-off times them:
+# with both loaded, hold repair judged the fast corner alone and left the
+# memories' 0.8 ns slow-corner hold at their address pins short by 0.37 ns.
 
 # ----------------------------------------------------------------------------
-# Design and corners
+# Design at one corner
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
+foreach library $::env(ECO_LIBS) {
+  read_liberty $library
 }
 read_db $::env(LAYOUT_IN)
 

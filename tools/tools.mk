@@ -37,11 +37,11 @@ flow_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_run    = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 layout_script = $(call layout_run,$(1),$(2)) || { tail -20 $(2); exit 1; }
 
-# Timing repair on the routed database; $(call layout_eco,IN,OUT,SDC,LOG)
+# Timing repair on the routed database at one corner; $(call layout_eco,IN,OUT,SDC,LIBS,LOG)
 ECO_HOLD_MARGIN ?= 0.05
-layout_eco = LAYOUT_IN=$(1) LAYOUT_OUT=$(2) LAYOUT_SDC=$(3) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-             SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
-             $(call layout_script,tools/eco.tcl,$(4))
+layout_eco = LAYOUT_IN=$(1) LAYOUT_OUT=$(2) LAYOUT_SDC=$(3) ECO_LIBS="$(4)" \
+             ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(ECO_DONT_USE)" \
+             $(call layout_script,tools/eco.tcl,$(5))
 
 # ----------------------------------------------------------------------------
 # Equivalence
