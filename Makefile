@@ -29,7 +29,7 @@ include tools/tools.mk
 include flow/clocks.mk
 include tests/netlist.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -146,7 +146,8 @@ eco: $(ECO_DONE)
 
 $(ECO_DONE): | $(ROUTE_DONE)
 	rm -f $(STAMPS)/eco.*
-	$(call layout_eco,$(RESULTS)/5_2_route_router.odb,$(RESULTS)/5_2_route.odb,$(FUNC_SDC),$(RESULTS)/5_2_route_eco.log)
+	$(call layout_eco,$(RESULTS)/5_2_route_router.odb,$(RESULTS)/5_2_route_slow.odb,$(FUNC_SDC),$(SLOW_LIBS),$(RESULTS)/5_2_route_eco_slow.log)
+	$(call layout_eco,$(RESULTS)/5_2_route_slow.odb,$(RESULTS)/5_2_route.odb,$(FUNC_SDC),$(FAST_LIBS),$(RESULTS)/5_2_route_eco_fast.log)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -166,7 +167,7 @@ $(FINAL_DONE): | $(ECO_DONE)
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 
 early: $(PLACE_DONE)
 	signoff run $(CONFIG) --early $(PLACED) --out $(SIGNOFF_DIR)/early
@@ -189,30 +190,14 @@ check-floorplan-fails:
 
 slack: $(PLACE_DONE)
 	mkdir -p $(CHECK_DIR)
-	LAYOUT_IN=$(RESULTS)/3_place.odb LAYOUT_SDC=$(FUNC_SDC) LAYOUT_PARASITICS=placement \
-	  SLACK_REPORT=$(CHECK_DIR)/slack.txt \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	  $(call layout_script,scripts/layout_slack.tcl,$(CHECK_DIR)/slack.log)
-	python3 scripts/check_slack.py $(CHECK_DIR)/slack.txt signoff/pending
-
-# The routed netlist against the synthesized one, both without the scan
-# outputs and with scan_en low, then the synthesized netlist against the
-# RTL as synthesis read it
-equivalence: $(FINAL_DONE)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/layout/synth $(EQUIV_DIR)/layout/layout $(EQUIV_DIR)/rtl/words $(EQUIV_DIR)/rtl/net
-	LAYOUT_IN=$(SYNTH_DIR)/$(DESIGN).v LAYOUT_OUT=$(EQUIV_DIR)/layout/synth/synth.v \
-	  DESIGN=$(DESIGN) LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
-	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/synth.log)
-	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(EQUIV_DIR)/layout/layout/routed.v \
-	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/routed.log)
-	sed 's#@KIT_DIR@#$(KIT_DIR)#g' tools/equiv_layout.yaml > $(EQUIV_DIR)/layout/job.yaml
-	$(call equiv_check,$$(realpath $(EQUIV_DIR)/layout))
-	cp $(SYNTH_DIR)/words.v $(EQUIV_DIR)/rtl/words/words.v
-	cp $(SYNTH_DIR)/$(DESIGN).v $(EQUIV_DIR)/rtl/net/synth.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/rtl/stages
-	sed 's#@KIT_DIR@#$(KIT_DIR)#g' tools/equiv_rtl.yaml > $(EQUIV_DIR)/rtl/job.yaml
-	$(call equiv_check,$$(realpath $(EQUIV_DIR)/rtl))
+	for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; test $$corner = slow || libs="$(FAST_LIBS)"; \
+	  LAYOUT_IN=$(RESULTS)/3_place.odb LAYOUT_SDC=$(FUNC_SDC) LAYOUT_PARASITICS=placement \
+	    SLACK_REPORT=$(CHECK_DIR)/slack_$$corner.txt LAYOUT_LIBS="$$libs" \
+	    $(call layout_script,scripts/layout_slack.tcl,$(CHECK_DIR)/slack_$$corner.log); \
+	done
+	python3 scripts/check_slack.py $(CHECK_DIR)/slack_slow.txt signoff/pending && \
+	  python3 scripts/check_slack.py $(CHECK_DIR)/slack_fast.txt signoff/pending
 
 # The slack check must reject a setup miss that the pending list lacks
 check-slack-fails:
@@ -242,17 +227,30 @@ check-route-fails: $(PLACE_DONE)
 route-slack: $(FINAL_DONE)
 	mkdir -p $(CHECK_DIR)
 	for mode in func shift; do \
-	  LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_PARASITICS=extraction \
-	    SLACK_REPORT=$(CHECK_DIR)/slack_$$mode.txt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	    $(call layout_script,scripts/layout_slack.tcl,$(CHECK_DIR)/slack_$$mode.log); \
+	  for corner in slow fast; do \
+	    libs="$(SLOW_LIBS)"; test $$corner = slow || libs="$(FAST_LIBS)"; \
+	    LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_PARASITICS=extraction \
+	      SLACK_REPORT=$(CHECK_DIR)/slack_$${mode}_$$corner.txt LAYOUT_LIBS="$$libs" \
+	      $(call layout_script,scripts/layout_slack.tcl,$(CHECK_DIR)/slack_$${mode}_$$corner.log); \
+	  done; \
 	done
-	python3 scripts/check_slack.py $(CHECK_DIR)/slack_func.txt signoff/pending route_func && \
-	  python3 scripts/check_slack.py $(CHECK_DIR)/slack_shift.txt signoff/pending route_shift
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  python3 scripts/check_slack.py $(CHECK_DIR)/slack_$${mode}_$$corner.txt signoff/pending route_$${mode}_$$corner \
+	    || status=1; done; done; exit $$status
+
+# Insertion, skew and fanout per domain on the routed, extracted layout
+clock-report-final: $(FINAL_DONE)
+	$(MAKE) --no-print-directory clock-report CTS_DB=$(RESULTS)/6_final.odb CTS_SPEF=$(RESULTS)/6_final.spef
 
 picture: $(PLACE_DONE)
 	scripts/layout_picture.sh $(PLACED) doc/layout_placed.png
 
-ci: bench place early check-floorplan check-floorplan-fails slack check-slack-fails equivalence
+picture-routed: $(FINAL_DONE)
+	scripts/layout_picture.sh $(FINAL_DEF) doc/layout_routed.png
+
+ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
+    check-route check-route-fails route-slack clock-report-final equivalence \
+    scan-shift scan-shift-fails reset-x reset-x-fails
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early

@@ -1,12 +1,10 @@
 # ============================================================================
-# layout_slack.tcl : worst slack of a placed or routed layout
+# layout_slack.tcl : worst slack of a layout at one corner
 # ============================================================================
 
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach library $::env([string toupper $corner]_LIBS) {
-    read_liberty -corner $corner $library
-  }
+# One corner a session, as sign-off times them
+foreach library $::env(LAYOUT_LIBS) {
+  read_liberty $library
 }
 read_db $::env(LAYOUT_IN)
 
