@@ -93,19 +93,30 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A flop whose D comes straight from another domain's flop or a tie cell is
-# the first stage of a synchronizer, and no chain may end on it
+# A flop whose D comes from another domain's flop or a tie cell, through
+# buffers and inverters at most, is the first stage of a synchronizer, and
+# no chain may end on it
 set first_stages [dict create]
 foreach flop $flops {
   set net [[$flop findITerm D] getNet]
-  if {$net eq "NULL"} {
+  set source NULL
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      set source NULL
+      break
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] &&
+        ![string match sg13g2_dlygate* $master]} {
+      break
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  if {$source eq "NULL"} {
     continue
   }
-  set driver [net_driver $net]
-  if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
-    continue
-  }
-  set source [$driver getInst]
   set master [[$source getMaster] getName]
   if {[string match sg13g2_tie* $master] ||
       ([dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $flop])} {

@@ -166,6 +166,18 @@ set cells [expr {[dict get $cell_area sw] + [dict get $cell_area se] + [dict get
 set rows  [expr {[dict get $row_area sw] + [dict get $row_area se] + [dict get $row_area nw]}]
 set overall [expr {100.0 * ($cells + $macro_area) / ($rows + $macro_area)}]
 puts "NOTE  utilization over the L: [format %.1f $overall]% of rows and macros, target $utilization_target% at RTL freeze"
+
+# Outline for the target at the same width: a taller box adds half the extra
+# height to each arm, so each um adds half the south arm's width plus half
+# the north-west arm's width of rows. Whole rows only.
+set core       [$block getCoreArea]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $dbu}]
+set per_um     [expr {(([$core xMax] - [$core xMin]) + ($notch_x - [$core xMin])) / 2.0 / $dbu}]
+set needed     [expr {(($cells + $macro_area) / ($utilization_target / 100.0) - $macro_area - $rows) / $dbu / $dbu}]
+set rows_added [expr {int(ceil($needed / $per_um / $row_height))}]
+set target_h   [expr {($die_y1 - $die_y0) / $dbu + $rows_added * $row_height}]
+puts [format "NOTE  outline for %.1f%%: W %.2f um, H %.2f um (%d rows more), bounding box %.3f mm2" \
+  $utilization_target $width $target_h $rows_added [expr {$width * $target_h / 1e6}]]
 foreach key {sw se nw} {
   set share [expr {100.0 * [dict get $cell_area $key] / max(1.0, [dict get $row_area $key])}]
   if {$share <= $quarter_ceiling} {
