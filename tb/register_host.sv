@@ -38,7 +38,9 @@ module register_host (
   // ==========================================================================
 
   // The request goes up after a clock edge and is held until an edge shows
-  // the acknowledge, and drops after that edge.
+  // the acknowledge, and drops after that edge. Every drive waits 1 ns after
+  // its edge, because the simulator runs these assignments as blocking ones
+  // and a netlist would otherwise take some of its inputs on the same edge.
   task automatic access(input bit write, input bit [7:0] address, input bit [31:0] value,
                         output bit [31:0] result);
     int waited = 0;
@@ -46,6 +48,7 @@ module register_host (
       @(posedge clk);
     busy = 1;
     @(posedge clk);
+    #1;
     req   <= 1;
     we    <= write;
     addr  <= address;
@@ -58,6 +61,7 @@ module register_host (
       board.error($sformatf("no cfg_ack within %0d cycles for %s of 0x%02h", ACK_TIMEOUT,
                             write ? string'("a write") : string'("a read"), address));
     result = rdata;
+    #1;
     req   <= 0;
     we    <= 1'($urandom);
     addr  <= 8'($urandom);
@@ -97,6 +101,7 @@ module register_host (
       edges++;
     end while (ack !== 1'b1 && edges < ACK_TIMEOUT);
     value = rdata;
+    #1;
     req  <= 0;
     busy = 0;
   endtask
