@@ -40,14 +40,23 @@ all: final
 # inputs, changes. Each stamp is named after the hash of those inputs.
 HASH := python3 scripts/stage_hash.py
 
-synth_hash     := $(shell $(HASH) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk@ tools/tools.mk@Synthesis)
+synth_hash     := $(shell $(HASH) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk@ tools/tools.mk@Synthesis \
+                    "Makefile@Synthesis")
 floorplan_hash := $(shell $(HASH) =$(synth_hash) tools/tools.mk@Layout flow/config.mk@ flow/config.mk@Libraries \
                     flow/config.mk@Constraints flow/config.mk@Floorplan flow/tracks.tcl flow/floorplan.tcl \
                     flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_notch.tcl \
-                    flow/pdn_check.tcl)
+                    flow/pdn_check.tcl "Makefile@Floorplan: outline, macros, pins, scan flops and power grid")
 place_hash     := $(shell $(HASH) =$(floorplan_hash) flow/config.mk@Placement flow/place.tcl \
                     flow/post_global_place.tcl flow/macro_registers.tcl \
-                    flow/scan_stitch.tcl tools/resize.tcl scripts/write_def.tcl)
+                    flow/scan_stitch.tcl tools/resize.tcl scripts/write_def.tcl "Makefile@Placement and scan stitching")
+cts_hash       := $(shell $(HASH) =$(place_hash) "flow/config.mk@Clock tree and repair" flow/cts.tcl \
+                    flow/clock_tree.tcl "Makefile@Clock trees and timing repair")
+grt_hash       := $(shell $(HASH) =$(cts_hash) flow/config.mk@Routing flow/global_route.tcl \
+                    "Makefile@Global and detailed routing")
+route_hash     := $(shell $(HASH) =$(grt_hash))
+eco_hash       := $(shell $(HASH) =$(route_hash) tools/eco.tcl constraints/shift.sdc \
+                    "Makefile@Timing repair on extracted wires, with rerouting")
+final_hash     := $(shell $(HASH) =$(eco_hash) "Makefile@Final database, DEF and GDS")
 
 SYNTH_DONE     := $(STAMPS)/synth.$(synth_hash)
 FLOORPLAN_DONE := $(STAMPS)/floorplan.$(floorplan_hash)
@@ -142,12 +151,20 @@ $(ROUTE_DONE): | $(GRT_DONE)
 # Timing repair on extracted wires, with rerouting
 # ----------------------------------------------------------------------------
 
+# Each mode and corner is repaired in a session of its own; shift joins
+# the domains on cfg_clk and times their crossings for hold
+
 eco: $(ECO_DONE)
 
 $(ECO_DONE): | $(ROUTE_DONE)
 	rm -f $(STAMPS)/eco.*
-	$(call layout_eco,$(RESULTS)/5_2_route_router.odb,$(RESULTS)/5_2_route_slow.odb,$(FUNC_SDC),$(SLOW_LIBS),$(RESULTS)/5_2_route_eco_slow.log)
-	$(call layout_eco,$(RESULTS)/5_2_route_slow.odb,$(RESULTS)/5_2_route.odb,$(FUNC_SDC),$(FAST_LIBS),$(RESULTS)/5_2_route_eco_fast.log)
+	cp $(RESULTS)/5_2_route_router.odb $(RESULTS)/5_2_route_eco.odb
+	for pass in func:slow func:fast shift:fast shift:slow; do \
+	  mode=$${pass%:*}; corner=$${pass#*:}; \
+	  libs="$(SLOW_LIBS)"; test $$corner = slow || libs="$(FAST_LIBS)"; \
+	  $(call layout_eco,$(RESULTS)/5_2_route_eco.odb,$(RESULTS)/5_2_route_eco.odb,constraints/$$mode.sdc,$$libs,$(RESULTS)/5_2_route_eco_$${mode}_$$corner.log); \
+	done
+	cp $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_route.odb
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -229,7 +246,8 @@ route-slack: $(FINAL_DONE)
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    libs="$(SLOW_LIBS)"; test $$corner = slow || libs="$(FAST_LIBS)"; \
-	    LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_PARASITICS=extraction \
+	    LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_SDC=constraints/$$mode.sdc \
+	      LAYOUT_PARASITICS=spef LAYOUT_SPEF=$(RESULTS)/6_final.spef \
 	      SLACK_REPORT=$(CHECK_DIR)/slack_$${mode}_$$corner.txt LAYOUT_LIBS="$$libs" \
 	      $(call layout_script,scripts/layout_slack.tcl,$(CHECK_DIR)/slack_$${mode}_$$corner.log); \
 	  done; \

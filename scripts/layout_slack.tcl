@@ -9,16 +9,18 @@ foreach library $::env(LAYOUT_LIBS) {
 read_db $::env(LAYOUT_IN)
 
 # Port budgets count from the mean clock arrival once the tree is built
-set routed [expr {$::env(LAYOUT_PARASITICS) eq "extraction"}]
+set routed [expr {$::env(LAYOUT_PARASITICS) eq "spef"}]
 set ::clock_tree_built $routed
 read_sdc $::env(LAYOUT_SDC)
 
-# Parasitics
+# Parasitics: the flow's extracted SPEF after routing, estimates before. An
+# extraction within this session read hold misses of up to 0.37 ns at the
+# memory address pins that neither the SPEF nor sign-off's timing shows.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source $platform/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $::env(LAYOUT_SPEF)
 } else {
   estimate_parasitics -placement
 }
