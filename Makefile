@@ -264,7 +264,7 @@ picture: $(PLACE_DONE)
 	scripts/layout_picture.sh $(PLACED) doc/layout_placed.png
 
 picture-routed: $(FINAL_DONE)
-	scripts/layout_picture.sh $(FINAL_DEF) doc/layout_routed.png
+	PICTURE_RESOLUTION=4 scripts/layout_picture.sh $(FINAL_DEF) doc/layout_routed.png
 
 ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
     check-route check-route-fails route-slack clock-report-final equivalence \

@@ -8,8 +8,16 @@ picture=$2
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# the straps are special nets; the cells and macros stay
-awk '/^SPECIALNETS/ { skip = 1 } !skip { print } /^END SPECIALNETS/ { skip = 0 }' "$def" > "$work/cells.def"
+# the straps are special nets, and the block's supply pins cover the
+# TopMetal1 straps; both go, the cells, macros and signal wires stay
+awk '
+  /^SPECIALNETS/ { skip = 1 }
+  /^PINS/ { pins = 1 }
+  /^END PINS/ { pins = 0 }
+  pins && /^ *- / { supply = ($0 ~ /[+] USE (POWER|GROUND)/) }
+  pins && supply { next }
+  !skip { print }
+  /^END SPECIALNETS/ { skip = 0 }' "$def" > "$work/cells.def"
 QT_QPA_PLATFORM=offscreen LAYOUT_DEF="$work/cells.def" PICTURE="$picture" \
   openroad -no_init -exit "$(dirname "$0")/layout_picture.tcl" > "$work/picture.log" 2>&1 \
   || { tail -20 "$work/picture.log"; exit 1; }

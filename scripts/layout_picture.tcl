@@ -9,5 +9,7 @@ read_lef $kit/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 # LAYOUT_DEF is a copy without the power grid, which would hide the cells
 read_def $::env(LAYOUT_DEF)
 
-# about 10 um a pixel for the 5 mm outline
-save_image -resolution 10 $::env(PICTURE)
+# um a pixel: 10 by default, about 500 pixels across the 5 mm outline
+set resolution 10
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution $::env(PICTURE)
