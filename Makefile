@@ -29,7 +29,7 @@ include tools/tools.mk
 include flow/clocks.mk
 include tests/netlist.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -262,6 +262,11 @@ clock-report-final: $(FINAL_DONE)
 
 picture: $(PLACE_DONE)
 	scripts/layout_picture.sh $(PLACED) doc/layout_placed.png
+
+# Supply feed points where the chip's TopMetal2 straps cross the block's
+# TopMetal1 straps (plan section 8); the output is committed
+power-sources: $(FINAL_DONE)
+	python3 scripts/power_sources.py $(FINAL_DEF) signoff/ladyfish_dnc.power.toml
 
 picture-routed: $(FINAL_DONE)
 	PICTURE_RESOLUTION=4 scripts/layout_picture.sh $(FINAL_DEF) doc/layout_routed.png
