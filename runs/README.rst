@@ -8,8 +8,8 @@ Runs
 Each run that decided something is listed below with the figures it measured. Slack is at
 the slow corner (1.08 V, 125 C) with the locked uncertainty and ideal clocks, worst over all
 clocks and recovery, and hold at the fast corner as well. Area is the standard-cell area
-without the ten memories (2.64 mm2). Run 8 is the only one that reached global routing, which failed with congestion; no run
-has reached detailed routing, so no DRC count exists.
+without the ten memories (2.64 mm2). Run 8 failed global routing with congestion; run 10 is the first routed layout, with slack
+there on the flow's extracted wires, and run 11 its full sign-off.
 
 .. table:: Runs
 
@@ -24,6 +24,9 @@ has reached detailed routing, so no DRC count exists.
    7    Outline 2.75 mm, feed region        79414a2  placement      -3.32     --        -0.72     --        --   2.95
    8    Stock clock trees, global route     79414a2  global route   --        --        --        64,581    --   2.95
    9    CI from a clean clone               4280360  placement      +0.21     0.00      -0.72     --        --   2.95
+   10   First routed layout, to GDS         ad478c1  routed         +0.741    0.00      +0.098    259 (*)   0    3.62
+   11   Full sign-off of run 10             737e0c6  sign-off       +0.694    0.00      +0.084    --        0    3.62
+   12   CI from a clean clone               737e0c6  routed         +0.741    0.00      +0.098    259 (*)   0    3.62
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -35,6 +38,10 @@ The records are:
 * 005_write_fifo.rst (a testbench run, not a layout run)
 * 006_outline_for_62.rst (runs 6 and 7)
 * 007_first_clock_tree_and_global_route.rst (run 8)
+* 008_first_routed_signoff.rst (runs 10 to 12)
+
+(*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
+tracks. Run 11's setup is the worst over both modes and all corners, recovery included.
 
 Run 9 is continuous integration on a clean clone with an empty HOME (13 minutes 46 seconds);
 its synthesis reads undefined values as fixed for the equivalence proof, which made the
