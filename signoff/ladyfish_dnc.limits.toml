@@ -101,3 +101,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_field_line_cycles"
 max    = 1920
+
+# Outline fixed at RTL freeze: the L's bounding box that gives 62% utilization
+# over the L (5000 x 2740.48 um), with room for grid rounding
+[[goal]]
+figure = "die_area_um2"
+min    = 13675000
+max    = 13730000
