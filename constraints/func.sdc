@@ -94,13 +94,23 @@ set_max_delay 9.259 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # A lockup latch joins two domains' scan flops, and scan_en holds every SCD
-# unused in this mode, so each such path is bounded like a crossing, without
-# hold. The latches exist once the chains are stitched.
+# unused in this mode, so each such path is bounded like a crossing. The
+# latches exist once the chains are stitched.
 set lockups [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockups]} {
   set_max_delay 9.259 -ignore_clock_latency -through $lockups
-  # Scan data crossing domains is not captured in this mode
-  set_false_path -hold -through $lockups
+
+  # Hold stays timed where a lockup joins flops of one clock. Between two of
+  # the asynchronous clocks there is no edge to hold against, as for every
+  # other crossing below.
+  set domains {core_clk vin_clk vout_clk mem_clk cfg_clk}
+  foreach launch $domains {
+    foreach capture $domains {
+      if {$launch ne $capture} {
+        set_false_path -hold -from [get_clocks $launch] -through $lockups -to [get_clocks $capture]
+      }
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
