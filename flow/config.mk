@@ -37,10 +37,10 @@ export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 # ----------------------------------------------------------------------------
 
 # Bounding box of the L in um; the north-east quarter is the notch. The
-# first synthesis gave 2.95 mm2 of cells and 2.64 mm2 of memories, which
-# fill 63.5% of the L at this size once scan flops replace the flops.
+# height gives 62% utilization over the L with the placed design at RTL
+# freeze (63.4% at 2680 um).
 export DIE_WIDTH  = 5000
-export DIE_HEIGHT = 2680
+export DIE_HEIGHT = 2740.48
 
 # Core inset by whole sites (0.48 um) and rows (3.78 um)
 CORE_INSET_X = 9.60

@@ -16,9 +16,14 @@ set notch_y1 [$die yMax]
 # Rows stop at the notch
 # ----------------------------------------------------------------------------
 
+# The TopMetal1 straps stop one spacing short of the notch, too short to
+# enclose a via stack on a rail within 4 um of it. The row under such a rail
+# stops at the notch as well, or the rail would be fed from the west end
+# alone (VSS drop of 5.3 mV in run 11, against 0.8 mV on VDD).
+set rail_clearance [expr {4 * [$tech getDbUnitsPerMicron]}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_y || [$box xMax] <= $notch_x} {
+  if {[$box yMax] <= $notch_y - $rail_clearance || [$box xMax] <= $notch_x} {
     continue
   }
   set site       [$row getSite]

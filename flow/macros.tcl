@@ -18,7 +18,7 @@ set notch_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 #   channel between the two memories of a column, in um
 set row_store_channel   210.0
 set field_block_channel 120.0
-set column_gap           40.0
+set column_gap           60.0
 # band under the notch kept for the AXI write channel
 set notch_band           60.0
 # share of the north-west quarter's spare width left for the video-in logic
