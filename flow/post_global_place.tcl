@@ -19,3 +19,29 @@ puts "partial placement blockages removed before detailed placement: $removed"
 
 source [file join $hook_dir macro_registers.tcl]
 source [file join $hook_dir scan_stitch.tcl]
+
+# ----------------------------------------------------------------------------
+# Port buffers kept through repair
+# ----------------------------------------------------------------------------
+
+# Setup repair and the routed repair take out buffers that cost delay, port
+# buffers among them (axi_arready and axi_rdata[12] lost theirs). The net
+# between each port and its one buffer is fixed, so the buffer stays while
+# it can still be resized. Ports that fan out widely (test_mode, scan_en)
+# get their buffer trees later and are left out.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  if {[string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+    incr kept
+  }
+}
+puts "port nets fixed to their buffers: $kept"

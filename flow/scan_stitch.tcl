@@ -60,6 +60,19 @@ proc output_net {inst pin name} {
   return $net
 }
 
+# Port buffer between a driving net and an output port's net. The tie cell
+# left the port unbuffered, because port buffering skips constant ports.
+proc port_buffer {bterm from to name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set pin [$bterm getBBox]
+  set row_y [[$block getCoreArea] yMin]
+  $buffer setLocation [$pin xMin] $row_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm X] connect $to
+}
+
 # A lockup latch, open while the launching clock is low, between two flops
 proc lockup_latch {name from to} {
   set block  [ord::get_db_block]
@@ -271,9 +284,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         utl::error FLW 133 "scan_out\[$chain\] is driven by [$source getName], not a tie cell."
       }
       odb::dbInst_destroy $source
-      [$gate findITerm X] disconnect
-      odb::dbNet_destroy $gated
-      [$gate findITerm X] connect $net
+      port_buffer $scan_out $gated $net scan_out_buffer_$chain
       break
     }
     set tie_net  [$input getNet]
