@@ -29,7 +29,7 @@ include tools/tools.mk
 include flow/clocks.mk
 include tests/netlist.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -60,12 +60,6 @@ final_hash     := $(shell $(HASH) =$(eco_hash) "Makefile@Final database, DEF and
 
 SYNTH_DONE     := $(STAMPS)/synth.$(synth_hash)
 FLOORPLAN_DONE := $(STAMPS)/floorplan.$(floorplan_hash)
-cts_hash       := $(shell $(HASH) =$(place_hash) "flow/config.mk@Clock tree and repair" flow/cts.tcl \
-                    flow/clock_tree.tcl scripts/write_def.tcl)
-grt_hash       := $(shell $(HASH) =$(cts_hash) flow/config.mk@Routing flow/global_route.tcl)
-route_hash     := $(shell $(HASH) =$(grt_hash))
-eco_hash       := $(shell $(HASH) =$(route_hash) tools/eco.tcl)
-final_hash     := $(shell $(HASH) =$(eco_hash))
 
 PLACE_DONE     := $(STAMPS)/place.$(place_hash)
 CTS_DONE       := $(STAMPS)/cts.$(cts_hash)
@@ -270,6 +264,17 @@ power-sources: $(FINAL_DONE)
 
 picture-routed: $(FINAL_DONE)
 	PICTURE_RESOLUTION=4 scripts/layout_picture.sh $(FINAL_DEF) doc/layout_routed.png
+
+# Sign-off of the block: the layout rebuilt to GDS from committed files, the
+# sign-off command in full, then the project's own checks; every step runs
+# and any failure fails the target
+signoff: $(FINAL_DONE)
+	status=0; \
+	signoff run $(CONFIG) -D build=$(BUILD) --record --out $(SIGNOFF_DIR)/full || status=1; \
+	for check in scan-shift reset-x clock-report-final check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
     check-route check-route-fails route-slack clock-report-final equivalence \
