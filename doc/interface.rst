@@ -121,12 +121,27 @@ pixel x of that line is on clock x. The pins behave as the table below gives.
    ==========  ====================================================================================
 
 Fields alternate top and bottom. While rst_vout_n is asserted vout_data is the blank level
-and the other outputs are 0. The first vout_clk edge after the synchronized release, which
-is the third edge after rst_vout_n rises, starts the internal raster at line 0 of a top
-field, and the pins show clock 0 of that line three edges later. The output shows blank
-fields after the release until a new field completes. With VBLANK = 0 in the vout copy the
-field has no blanking line and vout_vsync marks active line 0, but the register clamps
-VBLANK to at least 1 at COMMIT.
+and the other outputs are 0. The outputs stay so after the release while the raster waits
+for the vout configuration copy (specification, section 11). The raster starts at line 0 of
+a top field on the edge after the copy is loaded, and the pins show clock 0 of that line
+three edges later. Edges are counted from the rise of rst_vout_n, and the vout domain
+first samples the load request on the third. The start falls as follows:
+
+* If the load request is already high when rst_vout_n rises, the copy is loaded on the
+  ninth edge, the raster starts on the tenth and the pins show clock 0 on the thirteenth.
+  The request is high then if COMMIT was taken while rst_vout_n was asserted, at least one
+  cfg_clk edge before its rise, or if the committed set was valid and rst_vout_n was
+  asserted for at least five cfg_clk cycles.
+* If the request rises later, the copy is loaded on the seventh edge after the rise and
+  the raster starts on the eighth (one edge later when the rise is close to an edge).
+* If no committed set is valid (STATUS.CONFIG_VALID = 0), the raster starts on the fifth
+  edge with the reset values, and the pins show clock 0 on the eighth. A cfg reset during
+  the wait starts it on the third edge after rst_cfg_n falls (fourth when the fall is
+  close to an edge).
+
+The output shows blank fields after the release until a new field completes. With
+VBLANK = 0 in the vout copy the field has no blanking line and vout_vsync marks active
+line 0, but the register clamps VBLANK to at least 1 at COMMIT.
 
 3. AXI usage
 ============

@@ -112,8 +112,9 @@ released in any order, and the effect of each one alone is given in the table be
                treat the mem flush as a break. The field in progress is cut, and lines that the
                output could not fetch are sent at blank level. DRAM contents are kept, so the
                output returns to the last complete field once fetches resume.
-   rst_vout_n  The raster restarts at the first line of a top field. The record of complete and
-               displayed fields is lost, so the output sends blank level until a new field
+   rst_vout_n  The raster waits at its start until the vout copy has been reloaded, and then
+               restarts at the first line of a top field (section 11). The record of complete
+               and displayed fields is lost, so the output sends blank level until a new field
                completes.
    rst_cfg_n   Registers return to their reset values and the register port is idle. The
                configuration copies in the core, mem and vout domains are kept, so video
@@ -755,9 +756,10 @@ carry pixels on active lines. A field has VBLANK blanking lines followed by L ac
 VBLANK and L come from the vout configuration, and are sampled at the first clock of each
 field together with the field choice. VBLANK = 0 in the vout copy gives a field with no
 blanking line, but the register clamps VBLANK to at least 1 at COMMIT. Fields alternate top
-and bottom, and the first vout_clk edge after the vout reset is released starts a top
-field. All outputs are registered and follow the internal raster by three clocks. The
-timing at the pins is given in the interface specification, section 2.2.
+and bottom. After a vout reset the first field is a top field, which starts once the vout
+copy has been reloaded (section 11). All outputs are registered and follow the internal
+raster by three clocks. The timing at the pins is given in the interface specification,
+section 2.2.
 
 10.2 Field choice and fetch
 ---------------------------
@@ -792,7 +794,8 @@ set. Each copy takes effect at a point of its own domain, as the table below sho
    ======  ============================================================  ==============================
    core    CTRL.ENABLE, CTRL.BLEND_EN, FRAME_ROWS, STEER_Y, STEER_C      at the next frame start
    mem     FB_BASE, FB_STRIDE                                            at the next burst issued
-   vout    FRAME_ROWS, VBLANK                                            at the next field start
+   vout    FRAME_ROWS, VBLANK                                            at the next field start, or at
+                                                                         the first after a vout reset
    ======  ============================================================  ==============================
 
 A write of 1 to COMMIT copies the written registers into a committed set, which is held
@@ -808,6 +811,15 @@ The domain then raises its acknowledge, and each request falls once its domain h
 acknowledged. While any load or reload is pending, a further COMMIT is ignored and sets
 STATUS.COMMIT_IGNORED. A domain whose clock is stopped keeps its load pending until it runs.
 CTRL.CORE_RUN is not part of this, and goes straight to the root gate's enable synchronizer.
+
+After a vout reset the output side waits for its reload before the raster starts, so that
+the first field already has the committed height. The valid mark of the committed set
+(STATUS.CONFIG_VALID) reaches the vout domain through a two-flop synchronizer that resets
+to 1. The raster is held at its start, with the outputs as in reset, while the synchronized
+mark is 1 and the vout copy is not loaded. Whenever the set is valid, the reload request
+rises within five cfg_clk cycles of the assertion of rst_vout_n, so the wait is bounded.
+With no valid set, or after a cfg reset during the wait, the raster starts on the reset
+values. The edges at the pins are given in the interface specification, section 2.2.
 
 12. Pipeline latencies
 ======================
