@@ -17,6 +17,9 @@ module cfg_regs (
   // Root gate enable
   output logic        core_run,
 
+  // Committed set held
+  output logic        config_valid,
+
   // Configuration loads
   output logic        core_load_request,
   output logic [45:0] core_committed,
@@ -161,7 +164,6 @@ module cfg_regs (
   logic        mem_ack_seen;
   logic        vout_loaded_seen;
   logic        vout_ack_seen;
-  logic        config_valid;
   logic        commit_launch;
   logic        commit_pending;
   logic        commit_write;

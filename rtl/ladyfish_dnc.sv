@@ -255,6 +255,7 @@ module ladyfish_dnc #(
   logic [21:0] vout_config;
   logic        vout_loaded;
   logic        vout_load_ack;
+  logic        config_valid;
 
   logic        vin_overflow_pulse;
   logic        field_dropped_pulse;
@@ -278,6 +279,7 @@ module ladyfish_dnc #(
     .cfg_ack                  (cfg_ack),
     .cfg_rdata                (cfg_rdata),
     .core_run                 (core_run),
+    .config_valid             (config_valid),
     .core_load_request        (core_load_request),
     .core_committed           (core_committed),
     .core_loaded              (core_loaded),
@@ -1097,6 +1099,8 @@ module ladyfish_dnc #(
     .rst_n              (vout_rst_n),
     .cfg_frame_rows     (vout_config[11:0]),
     .cfg_vblank         (vout_config[21:12]),
+    .cfg_loaded         (vout_loaded),
+    .cfg_valid          (config_valid),
     .complete_update    (complete_update_vout),
     .complete_buffer    (complete_data_vout[2:0]),
     .complete_parity    (complete_data_vout[3]),

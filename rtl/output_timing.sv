@@ -11,6 +11,8 @@ module output_timing (
   input  logic [11:0] cfg_frame_rows,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [9:0]  cfg_vblank,
+  input  logic        cfg_loaded,
+  input  logic        cfg_valid,
 
   // field complete notice
   input  logic        complete_update,
@@ -64,6 +66,11 @@ module output_timing (
   // ==========================================================================
   // Declarations
   // ==========================================================================
+
+  // Start after reset
+  logic        valid_seen;
+  logic        raster_started;
+  logic        raster_hold;
 
   // Raster position
   logic [11:0] column;
@@ -124,12 +131,40 @@ module output_timing (
   logic        underrun_reported;
 
   // ==========================================================================
+  // Start after reset
+  // ==========================================================================
+
+  // The synchronized valid mark resets to 1, so that the raster cannot
+  // start before the mark itself has been sampled.
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_sync_config_valid (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (cfg_valid),
+    .q     (valid_seen)
+  );
+
+  // The hold ends with the reload of the copy, so the first field already
+  // has the committed size
+  assign raster_hold = ~raster_started & valid_seen & ~cfg_loaded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raster_started <= 1'b0;
+    end else if (field_end) begin
+      raster_started <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Raster
   // ==========================================================================
 
   // Reset leaves the counters on the last clock of a bottom field, so the
-  // first edge after reset starts a top field and takes the configuration.
-  assign line_end        = column == COLUMN_LAST;
+  // first edge after the hold starts a top field and takes the configuration.
+  assign line_end        = (column == COLUMN_LAST) & ~raster_hold;
   assign field_end       = line_end & (row == row_last);
   assign row_next        = row + 11'd1;
   assign row_next_active = row_next >= {1'b0, blank_rows};
@@ -144,7 +179,7 @@ module output_timing (
       column <= COLUMN_LAST;
     end else if (line_end) begin
       column <= '0;
-    end else begin
+    end else if (!raster_hold) begin
       column <= column + 12'd1;
     end
   end
@@ -322,7 +357,7 @@ module output_timing (
       de_1    <= de_0;
       hsync_1 <= hsync_0;
       vsync_1 <= vsync_0;
-      field_1 <= parity;
+      field_1 <= parity & raster_started;
       show_1  <= field_show;
       phase_1 <= phase;
       de_2    <= de_1;
