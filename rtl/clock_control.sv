@@ -104,4 +104,119 @@ module clock_control (
     .gclk        (core_clk_gated)
   );
 
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+
+  // Bounds of the requirement, in core_clk cycles. A check run may tighten
+  // them with +define+ to show that the checks can fail.
+`ifndef ROOT_GATE_BOUND
+`define ROOT_GATE_BOUND 5
+`endif
+`ifndef VIN_RESET_BOUND
+`define VIN_RESET_BOUND 216
+`endif
+
+  localparam int ROOT_GATE_BOUND = `ROOT_GATE_BOUND;
+  localparam int VIN_RESET_BOUND = `VIN_RESET_BOUND;
+
+  logic run_before     = 1'b1;
+  int   root_wait      = 0;
+  int   root_worst     = 0;
+  int   root_events    = 0;
+  int   vin_edges      = 0;
+  int   vin_edges_seen = 0;
+  int   silent_edges   = 0;
+  int   silent_before  = 0;
+  logic monitor_before = 1'b1;
+  int   vin_worst      = 0;
+  int   vin_events     = 0;
+
+  // The checks sample the resets, which lint would otherwise report as
+  // resets used both ways.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // Root gate open after a write of CORE_RUN = 1
+  // Edge 1 is the first core_clk edge that samples the new CORE_RUN. The gate
+  // passes an edge when the enable it holds, core_running before that edge,
+  // is high.
+  always @(posedge core_clk_root) begin
+    if (!core_root_rst_n || test_mode) begin
+      root_wait = 0;
+    end else begin
+      if (core_run && !run_before) begin
+        root_wait = 1;
+      end else if (root_wait != 0) begin
+        root_wait = root_wait + 1;
+      end
+
+      if (root_wait != 0 && core_running) begin
+        root_events = root_events + 1;
+        if (root_wait > root_worst) begin
+          root_worst = root_wait;
+        end
+        root_wait = 0;
+      end
+
+      root_gate_in_time : assert (root_wait != ROOT_GATE_BOUND)
+        else $error("clock_control: root gate still closed on core_clk edge %0d after CORE_RUN rose",
+                    ROOT_GATE_BOUND);
+    end
+    run_before = core_run;
+  end
+
+  // vin reset after the last vin_clk edge
+  // The silence counts the core_clk edges since the last vin_clk edge. The
+  // monitor output of an edge is seen at the next edge, together with the
+  // silence of the edge before.
+  always @(posedge vin_clk_root) begin
+    vin_edges = vin_edges + 1;
+  end
+
+  always @(posedge core_clk_root) begin
+    if (vin_edges != vin_edges_seen) begin
+      silent_edges = 1;
+    end else begin
+      silent_edges = silent_edges + 1;
+    end
+    vin_edges_seen = vin_edges;
+
+    if (!core_root_rst_n || test_mode) begin
+      silent_edges = 0;
+    end else begin
+      if (!vin_monitor_reset_n && monitor_before && vin_toggle_rst_n) begin
+        vin_events = vin_events + 1;
+        if (silent_before > vin_worst) begin
+          vin_worst = silent_before;
+        end
+      end
+
+      vin_reset_in_time : assert (silent_before != VIN_RESET_BOUND || !vin_monitor_reset_n || !vin_toggle_rst_n)
+        else $error("clock_control: vin domain not in reset on core_clk edge %0d after the last vin_clk edge",
+                    VIN_RESET_BOUND);
+    end
+    silent_before  = silent_edges;
+    monitor_before = vin_monitor_reset_n;
+  end
+
+  /* verilator lint_on SYNCASYNCNET */
+
+  // Worst counts
+  final begin
+    if (root_events != 0) begin
+      $display("clock_control: worst root gate open %0d of %0d core_clk cycles", root_worst, ROOT_GATE_BOUND);
+    end else begin
+      $display("clock_control: no root gate open event");
+    end
+    if (vin_events != 0) begin
+      $display("clock_control: worst vin reset entry %0d of %0d core_clk cycles", vin_worst, VIN_RESET_BOUND);
+    end else begin
+      $display("clock_control: no vin reset entry event");
+    end
+  end
+
+`endif
+
 endmodule
