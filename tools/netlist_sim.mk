@@ -1,5 +1,5 @@
 # ============================================================================
-# netlist_sim.mk : Poppy command lines for netlist simulation
+# netlist_sim.mk : Poppy command lines for netlist and RTL simulation
 # ============================================================================
 
 SIM_EXE     ?= poppy
@@ -19,3 +19,9 @@ CELL_MODELS    = $(CELL_MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 netlist_sim = $(SIM_EXE) sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps \
               --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -I $(4) \
               $(CELL_MODELS) $(3) $(2) --top $(1) > $(5) 2>&1
+
+# Four-state run of a testbench on the RTL, with the kit's models for the
+# cells that the wrappers instantiate; $(call rtl_sim,TOP,FILES,OPTIONS,LOG)
+rtl_sim = $(SIM_EXE) sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps \
+          --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+          $(CELL_MODELS) $(2) --top $(1) $(3) > $(4) 2>&1
