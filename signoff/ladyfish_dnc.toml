@@ -164,6 +164,11 @@ from   = ["u_*_config.loaded", "u_*_config.load_ack"]
 reason = "loaded flag and acknowledge of each domain's copy, through the register file's two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg.config_valid"]
+reason = "valid mark of the committed set, held from COMMIT to a cfg reset, through a two-flop synchronizer on vout_clk"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_cfg.core_committed", "u_cfg.mem_committed", "u_cfg.vout_committed"]
 reason = "the committed set is held while its load is pending and is captured on the synchronized request's rise"
