@@ -1,0 +1,329 @@
+==================================
+ladyfish_dnc integration notes
+==================================
+
+1. Block
+========
+
+ladyfish_dnc is one flat hard block on IHP SG13G2. It contains ten 1024 x 64 SRAMs, runs
+on five mutually asynchronous clocks and has an L-shaped outline whose north-east quarter is
+left to the DRAM controller. A measured figure names the run that gave it, numbered as in
+the project's run table.
+
+1.1 Outline
+-----------
+
+The outline is a bounding box of W x H with its north-east quarter (W/2 x H/2) notched
+out. Inside the block the notch is a placement blockage and a routing obstruction on Metal1
+to TopMetal1, and rows, straps and fill stop at its edges. The core is inset by 9.60 um on
+the west and east sides and by 7.56 um on the south and north sides.
+
+The outline was fixed at RTL freeze at W = 5000 um and H = 2740.48 um, which gives 62%
+utilization over the L. That is 16 rows (60.48 um) more than the trial outline of
+5000 x 2680 um, on which the current layout was built. Every layout, timing, clock and drop
+figure in these notes comes from the trial outline (runs 10 to 12) and will be measured
+again on the final one. The two outlines are compared in the table below.
+
+.. table:: Outlines
+
+   ==============================  =========================  =========================
+   Figure                          Trial (runs 10 to 12)      Fixed at RTL freeze
+   ==============================  =========================  =========================
+   W x H                           5000 x 2680 um             5000 x 2740.48 um
+   Notch (W/2 x H/2)               2500 x 1340 um             2500 x 1370.24 um
+   Bounding-box area               13.400 mm2                 13.702 mm2
+   Area of the L                   10.050 mm2                 10.277 mm2
+   Utilization over the L          63.4% (floorplan check)    62%
+   ==============================  =========================  =========================
+
+The locked die-area goal is 13,675,000 to 13,730,000 um2.
+
+1.2 Signal pins
+---------------
+
+The signal pins lie on four edges. Video in is on the west edge of the north-west quarter,
+the AXI read and write channels are on the two inner edges of the notch within 800 um of its
+corner, and every other pin is on the south edge of the south-west quarter. Each pin is
+1 um deep and as wide as its layer's minimum width. The pins of a group are spread evenly
+over its span and snapped to the layer's tracks, in the order of the table (south to north
+or west to east, each bus from bit 0 up). Pins on the notch's edges are set back from the
+edge by the layer's minimum spacing, because the notch's obstruction begins at the edge.
+
+The spans follow W and H, so the rules below hold for both outlines. The last two columns
+give the spans for H = 2680 um and H = 2740.48 um, with W = 5000 um in both.
+
+.. table:: Signal pins by edge
+
+   ================================  ====  ===================  ======  =====================  ===================  ===================
+   Group, in pin order               Pins  Edge                 Layer   Span (um)              H = 2680             H = 2740.48
+   ================================  ====  ===================  ======  =====================  ===================  ===================
+   vin_sol, vin_sof, vin_valid,      163   west                 Metal3  x = 0,                 y 1360 to 2660       y 1390.24 to
+   vin_data                                                             y H/2 + 20 to H - 20                        2720.48
+   axi_ar*, then axi_r*              127   notch, west edge,    Metal3  x = W/2,               y 1360 to 2140       y 1390.24 to
+                                           northward                    y H/2 + 20 to                               2170.24
+                                                                        H/2 + 800
+   axi_aw*, then axi_w*, then        137   notch, south edge,   Metal2  y = H/2,               x 2520 to 3300,      x 2520 to 3300,
+   axi_b*                                  eastward                     x W/2 + 20 to          y 1340               y 1370.24
+                                                                        W/2 + 800
+   cfg_req, cfg_we, cfg_addr,        75    south                Metal2  y = 0,                 x 100 to 900         x 100 to 900
+   cfg_wdata, cfg_ack, cfg_rdata                                        x 0.04 to 0.36 of W/2
+   vout_de, vout_hsync, vout_vsync,  24    south                Metal2  x 0.38 to 0.50 of W/2  x 950 to 1250        x 950 to 1250
+   vout_field, vout_data
+   test_mode, scan_en, scan_in,      34    south                Metal2  x 0.52 to 0.70 of W/2  x 1300 to 1750       x 1300 to 1750
+   scan_out
+   rst_cfg_n, rst_vin_n,             5     south                Metal2  x 0.72 to 0.80 of W/2  x 1800 to 2000       x 1800 to 2000
+   rst_vout_n, rst_mem_n,
+   rst_core_n
+   cfg_clk, vin_clk, vout_clk,       5     south                Metal2  x 0.84 to 0.90 of W/2  x 2100 to 2250       x 2100 to 2250
+   mem_clk, core_clk
+   ================================  ====  ===================  ======  =====================  ===================  ===================
+
+Within the AXI groups each channel keeps the order of the interface specification, section
+1 (for example axi_arvalid, axi_arready, axi_arid, axi_araddr and so on). The final outline
+moves the video-in pins and both AXI groups 30.24 um north and leaves the south edge as it
+is.
+
+2. Supply
+=========
+
+2.1 Grid of the block
+---------------------
+
+The block has one supply domain, VDD and VSS. Its supply pins are its TopMetal1 straps,
+and TopMetal2 belongs to the chip. The layers of the grid are listed in the table below.
+
+.. table:: Supply grid
+
+   ======================  ==============  ==========  ==============================  =========================================
+   Layer                   Direction       Width (um)  Pitch (um)                      Use
+   ======================  ==============  ==========  ==============================  =========================================
+   Metal1                  west to east    0.44        3.78 (one row)                  rails on the cell rows
+   Metal5                  west to east    2.20        226.80 (60 rows) a VDD and VSS  straps of the standard-cell area, none in
+                                                       pair, 1.58 spacing in the pair  the 210 um row-store channel
+   Metal5 over memories    west to east    2.20        40.00                           joins the memories' Metal4 supply pins
+   TopMetal1               south to north  2.20        75.60 a net, VDD and VSS        supply pins of the block
+                                                       centres 37.80 apart
+   ======================  ==============  ==========  ==============================  =========================================
+
+On the trial layout there are 66 TopMetal1 straps of each net, from x = 23.2 um (VSS) and
+x = 61.0 um (VDD) to the east edge. Straps in the west half run the full height of the core.
+Straps in the east half stop one TopMetal1 spacing (1.64 um) short of the notch.
+
+2.2 What the chip must provide
+------------------------------
+
+The drop analysis of sign-off run 11 fed each rail wherever a chip TopMetal2 strap was
+taken to cross one of its TopMetal1 straps. The chip's straps were assumed to run west to
+east at a 100 um pitch, at y = 50, 150, 250 um and so on, which gave 1,320 feed points a net
+on the trial outline. The chip must therefore connect TopMetal2 to every TopMetal1 strap of
+each net at least every 100 um along the strap, over both arms of the L.
+
+2.3 Drop budget
+---------------
+
+The specification limits the static drop to 3% of the supply on each rail. Drops in the
+block and in the chip's grid add, so the limit is shared between the two levels, and the
+chip's drop from its supply to the TopMetal2 feed points must stay within what the block
+leaves. Run 11 computed the block's drop at the typical corner (1.20 V) with the power of the
+workload run of the testbench, 209.9 mW (about 175 mA). The share left to the chip is given
+in the table below.
+
+.. table:: Static drop per rail
+
+   ====  ========================  ===============  =======================
+   Rail  Block drop (run 11)       Limit            Left to the chip
+   ====  ========================  ===============  =======================
+   VDD   0.070% (0.839 mV)         3% (36 mV)       2.930% (35.2 mV)
+   VSS   0.443% (5.31 mV)          3% (36 mV)       2.557% (30.7 mV)
+   ====  ========================  ===============  =======================
+
+3. Clocks
+=========
+
+The core_clk, vin_clk, vout_clk and mem_clk pins each drive a test clock mux, which selects
+cfg_clk in test mode. The clock trees were measured by the clock report of run 10 at the slow corner, on the routed
+and extracted trial layout, as the table below shows. The targets are 2.6 ns of insertion
+for core_clk, 2.7 ns for the other clocks and 0.6 ns of skew within each domain.
+
+.. table:: Clocks
+
+   ========  =========================  ==================  ======  =========  ======  ===================================
+   Clock     Source                     Frequency           Sinks   Insertion  Skew    Stops
+                                                                    (ns)       (ns)
+   ========  =========================  ==================  ======  =========  ======  ===================================
+   core_clk  chip clock generator       108 MHz             21,544  2.122      0.251   at its root gate inside the block
+   vin_clk   video receiver, forwarded  74.25 / 74.176 MHz  1,649   1.149      0.055   on loss of signal
+             with the data
+   vout_clk  output video clock,        74.25 / 74.176 MHz  888     1.438      0.057   never
+             genlocked
+   mem_clk   DRAM controller            100 MHz             5,093   1.629      0.100   during recalibration
+   cfg_clk   register host              25 MHz              339     2.143      0.038   never
+   cfg_clk   tester, every flop in      25 MHz              29,513  2.235      0.335   --
+   (shift)   shift                                                  (max)
+   ========  =========================  ==================  ======  =========  ======  ===================================
+
+The port budgets of section 5 count from the mean arrival of each clock at the block's
+port registers. A chip path that meets the block at its pins must therefore count the
+insertion above when the chip balances that clock with the logic at the other end of the
+interface. The exception is video in, whose budget counts from the vin_clk pin.
+
+Three clocks stop. vin_clk and mem_clk may stop at their pins. core_clk is stopped only at
+the root gate inside the block, by the host's write of CTRL.CORE_RUN, and the core_clk pin
+must keep running, because the input clock monitor and the gate's enable synchronizer work
+on the ungated clock. vout_clk and cfg_clk never stop in functional use. The effect and bound
+of each stop are given in the ladyfish_dnc reset and clock-stop note.
+
+4. Resets
+=========
+
+Each domain has an active-low reset port. A reset is asserted asynchronously, with or without
+a running clock, and its release is synchronized by two flops in its own domain. The core
+reset passes a third stage that feeds eight unit reset trees, so the core leaves reset one
+core_clk edge after the other domains would. Resets may be asserted and released in any
+order. Their release and the port state while they are asserted are given in the table below.
+
+.. table:: Resets
+
+   ==========  ======  ==========================  ====================================================
+   Reset       Domain  First active edge after     Ports while asserted
+                       the pin rises
+   ==========  ======  ==========================  ====================================================
+   rst_core_n  core    fourth core_clk edge        no port of its own
+   rst_vin_n   vin     third vin_clk edge          input ignored until the first vin_sof after release
+   rst_vout_n  vout    third vout_clk edge         vout_data at blank level, other outputs 0
+   rst_mem_n   mem     third mem_clk edge          AXI valids and readies 0, AWADDR, ARADDR, ARID,
+                                                   WDATA and WLAST 0
+   rst_cfg_n   cfg     third cfg_clk edge          cfg_ack 0, no request taken
+   ==========  ======  ==========================  ====================================================
+
+A release close to a clock edge can take one edge more. The chip must meet these conditions:
+
+* rst_mem_n is the AXI link's ARESETn. The DRAM controller's AXI port must be reset with it,
+  asserted and released together, because the master abandons its outstanding bursts on
+  reset and a controller that kept them would end bursts on the wrong beat and return stale
+  responses.
+* A domain leaves reset only once its clock runs. A reset released while vin_clk is stopped
+  holds the vin domain in reset until the clock returns.
+* In test mode every reset synchronizer passes rst_cfg_n to its domain. The tester must
+  release every reset before the first shift edge and hold rst_cfg_n high through the shift.
+
+The paths from the reset pins are bounded to 9.259 ns inside the block, without a hold
+check.
+
+5. Port budgets
+===============
+
+The constraints give the budgets below. Each counts from the mean arrival of the clock at
+the block's port registers, except video in, which counts from the vin_clk pin because the
+receiver forwards the clock with the data. For an input, the maximum and minimum are the
+latest and earliest arrival that the chip may give after the clock edge. For an output, the
+maximum is the time that the chip needs before the next edge and the minimum its hold
+requirement. Every input is taken as driven by sg13g2_buf_4 and every output as loaded with
+20 fF.
+
+.. table:: Port budgets
+
+   =====================  ====================================  ========  ===============  ===============
+   Interface              Ports                                 Clock     Input max / min  Output max /
+                                                                          (ns)             min (ns)
+   =====================  ====================================  ========  ===============  ===============
+   Video in               vin_data, vin_valid, vin_sof,         vin_clk   5.4 / 1.0        --
+                          vin_sol                               (pin)
+   Video out              vout_data, vout_de, vout_hsync,       vout_clk  --               4.7 / 0.0
+                          vout_vsync, vout_field
+   AXI4 master            axi_*                                 mem_clk   4.0 / 0.0        4.0 / 0.0
+   Register port          cfg_req, cfg_we, cfg_addr,            cfg_clk   20.0 / 0.0       20.0 / 0.0
+                          cfg_wdata, cfg_ack, cfg_rdata
+   Test port, shift       scan_in, scan_out                     cfg_clk   20.0 / 0.0       20.0 / 0.0
+   Other ports, shift     every functional port                 cfg_clk   20.0 / 0.0       20.0 / 0.0
+   scan_in, func          scan_in                               none      9.259 max, no    --
+                                                                          hold check
+   Resets                 rst_core_n, rst_vin_n, rst_vout_n,    none      9.259 max, no    --
+                          rst_mem_n, rst_cfg_n                            hold check
+   =====================  ====================================  ========  ===============  ===============
+
+In shift, the tester holds the functional inputs and ignores the functional outputs.
+test_mode is static, 0 in func and 1 in shift. With these budgets, sign-off run 11 gave a
+worst setup slack of +0.694 ns (recovery included), a worst hold slack of +0.084 ns and a
+worst output hold slack of +0.164 ns over both modes and all corners, and a port skew of
+0.225 ns on cfg_clk in shift.
+
+6. Test mode
+============
+
+In functional use test_mode and scan_en must be held at 0, and scan_out is then 0. The
+functional constraints drop hold on the scan paths through the lockup latches on the
+strength of scan_en being 0. For shift both are 1. Every domain root then selects cfg_clk, the
+core root gate is held open, every reset synchronizer passes rst_cfg_n, the input clock
+monitor's reset is masked and every SRAM is disabled. Chain i runs from scan_in[i] to
+scan_out[i], and every chain starts and ends in a flop on the cfg_clk tree beside the test
+port. The chains are described in the table below.
+
+.. table:: Scan chains
+
+   ======================================  ====================================  ========
+   Item                                    Value                                 Run
+   ======================================  ====================================  ========
+   Chains                                  16                                    --
+   Flops in a chain                        1,841 to 1,842                        10
+   Lockup latches (sg13g2_dllrq_1)         36, where a chain changes clock       10
+                                           root and at each chain's ends
+   Shift clock                             cfg_clk, 25 MHz                       --
+   Shift cycles to load every chain        1,842 (73.7 us)                       10
+   Four-state shift through every chain    pass                                  12
+   on the final netlist
+   ======================================  ====================================  ========
+
+7. Views
+========
+
+The views are built by ``make handoff`` from the routed layout. They are listed in the table
+below.
+
+.. table:: Views
+
+   ==============  ========================================================  =======================
+   View            Contents                                                  Corners or modes
+   ==============  ========================================================  =======================
+   GDS             the whole layout with the ten memories merged             --
+   LEF             abstract of the outline, pins and obstructions            --
+   Liberty         timing model of the block                                 slow, typical, fast
+   Verilog         routed netlist, scan chains and lockup latches included   --
+   SPEF            parasitics of the routed layout                           one file a corner
+   SDC             constraints of the block                                  func, shift
+   ==============  ========================================================  =======================
+
+The corners are those of the kit's standard cells, slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C). The memories' fast view is characterized at -55 C.
+
+7.1 Limits of the timing model
+------------------------------
+
+The timing model does not represent these:
+
+* the internal clock-domain crossings, which the block's own constraints bound to one
+  core_clk period,
+* the behavior across resets and clock stops, given in the ladyfish_dnc reset and
+  clock-stop note.
+
+8. Not checked
+==============
+
+The items below were not checked or are still open:
+
+* Sign-off run 11 ended SIGNOFF FAIL. Its one real miss is 18 ports with no buffer between
+  the pin and the logic (scan_out[15:0], axi_arready and axi_rdata[12]). The run has not
+  been repeated.
+* The final outline of 5000 x 2740.48 um has not been laid out.
+* Global routing ends with 194 gcell edges over the adjusted capacity by 259 tracks (run
+  10). No edge is short of real tracks, and detailed routing is clean.
+* The kit's extra DRC rules and the density rules were not run.
+* The drop analysis assumes the chip's TopMetal2 straps at a 100 um pitch. The chip's real
+  grid and current density in the block were not analysed.
+* The functional constraints' hold exception through the lockup latches rests on scan_en
+  being 0 in functional use, which no proof or assertion covers.
+* The reset pins are timed by their 9.259 ns bound alone.
+* No scan capture mode is constrained, and no test patterns were generated.
+* Netlist simulations ran without delays.
+* The bounds of the clock stops are seen only indirectly, as the reset and clock-stop note
+  states.
