@@ -18,11 +18,11 @@ out. Inside the block the notch is a placement blockage and a routing obstructio
 to TopMetal1, and rows, straps and fill stop at its edges. The core is inset by 9.60 um on
 the west and east sides and by 7.56 um on the south and north sides.
 
-The outline was fixed at RTL freeze at W = 5000 um and H = 2740.48 um, which gives 62%
-utilization over the L. That is 16 rows (60.48 um) more than the trial outline of
-5000 x 2680 um, on which the current layout was built. Every layout, timing, clock and drop
-figure in these notes comes from the trial outline (runs 10 to 12) and will be measured
-again on the final one. The two outlines are compared in the table below.
+The outline was fixed at RTL freeze at W = 5000 um and H = 2740.48 um, 16 rows (60.48 um)
+taller than the trial outline of 5000 x 2680 um. The cells at freeze fill 63.4% of the trial
+L and 62% of the final one. The current layout was built on the trial outline, so every
+layout, timing, clock and drop figure in these notes comes from it (runs 10 to 12) and will
+be measured again on the final outline. The two outlines are compared in the table below.
 
 .. table:: Outlines
 
@@ -33,7 +33,7 @@ again on the final one. The two outlines are compared in the table below.
    Notch (W/2 x H/2)               2500 x 1340 um             2500 x 1370.24 um
    Bounding-box area               13.400 mm2                 13.702 mm2
    Area of the L                   10.050 mm2                 10.277 mm2
-   Utilization over the L          63.4% (floorplan check)    62%
+   Utilization over the L          63.4% (floorplan check)    62% (derived)
    ==============================  =========================  =========================
 
 The locked die-area goal is 13,675,000 to 13,730,000 um2.
