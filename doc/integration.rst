@@ -78,10 +78,14 @@ give the spans for H = 2680 um and H = 2740.48 um, with W = 5000 um in both.
    mem_clk, core_clk
    ================================  ====  ===================  ======  =====================  ===================  ===================
 
-Within the AXI groups each channel keeps the order of the interface specification, section
-1 (for example axi_arvalid, axi_arready, axi_arid, axi_araddr and so on). The final outline
-moves the video-in pins and both AXI groups 30.24 um north and leaves the south edge as it
-is.
+Within the AXI groups each channel begins with its handshake. The read group runs northward
+in the order axi_arvalid, axi_arready, axi_arid, axi_araddr, axi_arlen, axi_arsize,
+axi_arburst, axi_arcache, axi_arprot, axi_rvalid, axi_rready, axi_rid, axi_rlast, axi_rresp
+and axi_rdata. The write group runs eastward in the order axi_awvalid, axi_awready,
+axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awcache, axi_awprot,
+axi_wvalid, axi_wready, axi_wlast, axi_wstrb, axi_wdata, axi_bvalid, axi_bready, axi_bid and
+axi_bresp. The final outline moves the video-in pins and both AXI groups 30.24 um north and
+leaves the south edge as it is.
 
 2. Supply
 =========
