@@ -38,7 +38,8 @@ all: final
 # ----------------------------------------------------------------------------
 
 # A stage runs again when the content of its inputs, or of an earlier stage's
-# inputs, changes. Each stamp is named after the hash of those inputs.
+# inputs, changes. Each stamp is named after the hash of those inputs, and a
+# stage that runs removes its own stamp and every later one.
 HASH := python3 scripts/stage_hash.py
 
 synth_hash     := $(shell $(HASH) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk@ tools/tools.mk@Synthesis \
@@ -76,7 +77,7 @@ FINAL_DONE     := $(STAMPS)/final.$(final_hash)
 synth: $(SYNTH_DONE)
 
 $(SYNTH_DONE):
-	rm -rf $(SYNTH_DIR) $(STAMPS)/synth.*
+	rm -rf $(SYNTH_DIR) $(STAMPS)
 	mkdir -p $(SYNTH_DIR) $(STAMPS)
 	$(call synthesize,$(SYNTH_DIR))
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -89,7 +90,7 @@ $(SYNTH_DONE):
 floorplan: $(FLOORPLAN_DONE)
 
 $(FLOORPLAN_DONE): | $(SYNTH_DONE)
-	rm -f $(STAMPS)/floorplan.*
+	rm -f $(STAMPS)/floorplan.* $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	rm -rf $(FLOW_WORK)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
@@ -104,7 +105,7 @@ $(FLOORPLAN_DONE): | $(SYNTH_DONE)
 place: $(PLACE_DONE)
 
 $(PLACE_DONE): | $(FLOORPLAN_DONE)
-	rm -f $(STAMPS)/place.*
+	rm -f $(STAMPS)/place.* $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	$(call flow_steps,do-place)
 	LAYOUT_IN=$(RESULTS)/3_place.odb LAYOUT_OUT=$(PLACED) \
 	  $(call layout_script,scripts/write_def.tcl,$(RESULTS)/3_place_def.log)
@@ -117,7 +118,7 @@ $(PLACE_DONE): | $(FLOORPLAN_DONE)
 cts: $(CTS_DONE)
 
 $(CTS_DONE): | $(PLACE_DONE)
-	rm -f $(STAMPS)/cts.*
+	rm -f $(STAMPS)/cts.* $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	$(call flow_steps,do-cts)
 	LAYOUT_IN=$(RESULTS)/4_cts.odb LAYOUT_OUT=$(CLOCKED) \
 	  $(call layout_script,scripts/write_def.tcl,$(RESULTS)/4_cts_def.log)
@@ -130,14 +131,14 @@ $(CTS_DONE): | $(PLACE_DONE)
 grt: $(GRT_DONE)
 
 $(GRT_DONE): | $(CTS_DONE)
-	rm -f $(STAMPS)/grt.*
+	rm -f $(STAMPS)/grt.* $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	$(call flow_steps,do-grt)
 	touch $@
 
 route: $(ROUTE_DONE)
 
 $(ROUTE_DONE): | $(GRT_DONE)
-	rm -f $(STAMPS)/route.*
+	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	$(call flow_steps,do-5_2_route)
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_router.odb
 	touch $@
@@ -152,7 +153,7 @@ $(ROUTE_DONE): | $(GRT_DONE)
 eco: $(ECO_DONE)
 
 $(ECO_DONE): | $(ROUTE_DONE)
-	rm -f $(STAMPS)/eco.*
+	rm -f $(STAMPS)/eco.* $(STAMPS)/final.*
 	cp $(RESULTS)/5_2_route_router.odb $(RESULTS)/5_2_route_eco.odb
 	for pass in func:slow func:fast shift:fast shift:slow; do \
 	  mode=$${pass%:*}; corner=$${pass#*:}; \
@@ -250,6 +251,25 @@ route-slack: $(FINAL_DONE)
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  python3 scripts/check_slack.py $(CHECK_DIR)/slack_$${mode}_$$corner.txt signoff/pending route_$${mode}_$$corner \
 	    || status=1; done; done; exit $$status
+
+# The routed netlist against the synthesized one, both without the scan
+# outputs and with scan_en low, then the synthesized netlist against the
+# RTL as synthesis read it
+equivalence: $(FINAL_DONE)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/layout/synth $(EQUIV_DIR)/layout/layout $(EQUIV_DIR)/rtl/words $(EQUIV_DIR)/rtl/net
+	LAYOUT_IN=$(SYNTH_DIR)/$(DESIGN).v LAYOUT_OUT=$(EQUIV_DIR)/layout/synth/synth.v \
+	  DESIGN=$(DESIGN) LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
+	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/synth.log)
+	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(EQUIV_DIR)/layout/layout/routed.v \
+	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/routed.log)
+	sed 's#@KIT_DIR@#$(KIT_DIR)#g' tools/equiv_layout.yaml > $(EQUIV_DIR)/layout/job.yaml
+	$(call equiv_check,$$(realpath $(EQUIV_DIR)/layout))
+	cp $(SYNTH_DIR)/words.v $(EQUIV_DIR)/rtl/words/words.v
+	cp $(SYNTH_DIR)/$(DESIGN).v $(EQUIV_DIR)/rtl/net/synth.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/rtl/stages
+	sed 's#@KIT_DIR@#$(KIT_DIR)#g' tools/equiv_rtl.yaml > $(EQUIV_DIR)/rtl/job.yaml
+	$(call equiv_check,$$(realpath $(EQUIV_DIR)/rtl))
 
 # Insertion, skew and fanout per domain on the routed, extracted layout
 clock-report-final: $(FINAL_DONE)
