@@ -52,6 +52,54 @@ equiv_check = cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
               status=$$?; tail -5 eqcheck.log; exit $$status; }
 
 # ----------------------------------------------------------------------------
+# Equivalence unit by unit
+# ----------------------------------------------------------------------------
+
+# The RTL elaborated with every module kept, to find the top's units;
+# $(call elaborate_hierarchy,OUTPUT)
+elaborate_hierarchy = $(SYNTH_EXE) elab --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --keep-hier \
+                      --ignore-assertions -o $(1) $(RTL_FILES) > $(1).log 2>&1 \
+                      || { tail -20 $(1).log; exit 1; }
+
+# $(call synthesize_units,OUTPUT_DIR,UNIT_MODULES)
+synthesize_units = DESIGN=$(DESIGN) SYNTH_DIR=$(1) SYNTH_UNITS="$(2)" SYNTH_THREADS=$(THREADS) \
+                   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_FILES="$(RTL_FILES)" \
+                   SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+                   $(SYNTH_EXE) tools/synth_units.tcl > $(1)/synth.log 2>&1 \
+                   || { tail -20 $(1)/synth.log; exit 1; }
+
+# Reference of one module as DIR/ref/ref.v, with the parameters and boxes
+# given; $(call unit_reference,DIR,MODULE,PARAMETERS,BOXES) leaves the
+# exit status to the caller
+unit_reference = mkdir -p $(1)/ref && $(SYNTH_EXE) ref --top $(2) \
+                 $$(for value in $(3); do printf -- '-G %s ' "$$value"; done) \
+                 $$(for box in $(4); do printf -- '--blackbox %s ' "$$box"; done) \
+                 --boxes-by-parameters --ignore-assertions $(addprefix --lib ,$(SLOW_LIBS)) \
+                 -o $(1)/ref/ref.v --findings $(1)/ref/findings.txt $(RTL_FILES) > $(1)/ref.log 2>&1
+
+# Job of DIR, the netlist being DIR/net/net.v; $(call unit_job,DIR,MODULE,NETLIST_MODULE,CLOCKS)
+# A read past an array's end (finding "x Index") is x in the reference and
+# a fixed value in the netlist, so only such a unit lets an x of the RTL
+# take any value (golden_x: dont_care); elsewhere the netlist must agree
+# for every value of an x. DIR/x_rule.txt names the choice.
+unit_job = { golden_x=free; grep -q '^x Index' $(1)/ref/findings.txt && golden_x=dont_care; \
+           test $$golden_x = free && echo "every value" > $(1)/x_rule.txt || echo "any value" > $(1)/x_rule.txt; \
+           sed -e 's|@KIT_DIR@|$(KIT_DIR)|g' -e "s|@GOLDEN_TOP@|$(2)|" -e "s|@CANDIDATE_TOP@|$(3)|" \
+               -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@CLOCKS@|$$(echo $(4) | sed 's/ /, /g')|" \
+               tools/equiv_unit.yaml > $(1)/job.yaml; }
+
+# Job of DIR, the unit netlist being DIR/units/units.v and the flat one
+# DIR/flat/flat.v; $(call units_tie_job,DIR,CLOCKS)
+units_tie_job = sed -e 's|@KIT_DIR@|$(KIT_DIR)|g' -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
+                    -e "s|@CLOCKS@|$$(echo $(2) | sed 's/ /, /g')|" tools/equiv_units_tie.yaml > $(1)/job.yaml
+
+# The job of DIR, quiet, with the exit status left to the caller: 0 is a
+# proof, 1 a difference, 2 no answer, 3 to 5 a job that could not run
+equiv_run      = (cd $$(realpath $(1)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1)
+EQUIV_DIFFERS  = 1
+equiv_summary  = grep -h "Found difference\|suspect:\|Verdict:" $(1)/eqcheck.log | sed 's/^\[[^]]*\] \[info\] \[eqcheck\] //'
+
+# ----------------------------------------------------------------------------
 # Presence of the tools
 # ----------------------------------------------------------------------------
 
