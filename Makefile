@@ -28,6 +28,7 @@ FINAL_GDS := $(RESULTS)/6_final.gds
 include tools/tools.mk
 include flow/clocks.mk
 include tests/netlist.mk
+include tests/units.mk
 
 .PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
 all: final

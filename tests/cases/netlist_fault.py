@@ -12,6 +12,8 @@ import sys
 #                its functional input in shift while the chain still traces
 #   reset-input  the first stage of the vout reset synchronizer takes X
 #                in place of its tie-high input
+#   unit-gate    the first two-input NAND of a module becomes a NOR, with
+#                the same pins
 BROKEN_CHAIN = 5
 RESET_STAGE = "u_vout_reset.stage_1"
 
@@ -36,6 +38,19 @@ def tie_pin(text, name_prefix, pin, value):
     return text[:start] + changed + text[end:]
 
 
+def swap_gate(text, module, cell, replacement):
+    start = re.search(r"^module\s+" + re.escape(module) + r"\s*\(", text, re.M)
+    if not start:
+        raise SystemExit(f"netlist_fault: no module {module}")
+    end = text.index("endmodule", start.end())
+    gate = re.compile(r"^(\s*)" + cell + r"(\s+\\?\S+\s*\()", re.M).search(text, start.end(), end)
+    if not gate:
+        raise SystemExit(f"netlist_fault: module {module} has no {cell}")
+    name = gate.group(2).strip(" (")
+    print(f"netlist_fault: {module} {name} {cell} made {replacement}")
+    return text[:gate.start()] + gate.group(1) + replacement + gate.group(2) + text[gate.end():]
+
+
 def middle_flop(chain_list):
     flops = []
     with open(chain_list) as handle:
@@ -50,10 +65,11 @@ def middle_flop(chain_list):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["scan-enable", "reset-input"])
+    parser.add_argument("fault", choices=["scan-enable", "reset-input", "unit-gate"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chains", help="chain list of scan_chains.py")
+    parser.add_argument("--module", help="module of the unit-gate fault")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:
@@ -62,6 +78,10 @@ def main():
         if not arguments.chains:
             parser.error("scan-enable needs --chains")
         text = tie_pin(text, middle_flop(arguments.chains) + " ", "SCE", "1'b0")
+    elif arguments.fault == "unit-gate":
+        if not arguments.module:
+            parser.error("unit-gate needs --module")
+        text = swap_gate(text, arguments.module, "sg13g2_nand2_1", "sg13g2_nor2_1")
     else:
         text = tie_pin(text, RESET_STAGE, "D", "1'bx")
     with open(arguments.output, "w") as handle:
