@@ -29,6 +29,7 @@ include tools/tools.mk
 include flow/clocks.mk
 include tests/netlist.mk
 include tests/cases/clock_bounds.mk
+include tests/units.mk
 
 .PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff ci clean
 all: final
@@ -299,7 +300,8 @@ signoff: $(FINAL_DONE)
 
 ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
     check-route check-route-fails route-slack clock-report-final equivalence \
-    scan-shift scan-shift-fails reset-x reset-x-fails
+    scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
+    equivalence-units equivalence-units-fails
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early
