@@ -29,7 +29,7 @@ include tools/tools.mk
 include flow/clocks.mk
 include tests/netlist.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench handoff ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -178,6 +178,46 @@ $(FINAL_DONE): | $(ECO_DONE)
 	$(call flow_steps,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 	test -s $(FINAL_DEF) && test -s $(FINAL_GDS)
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_LOGS    := $(BUILD)/handoff_logs
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typ fast
+TYP_LIBS        = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+RESET_PORTS     := rst_core_n rst_vin_n rst_vout_n rst_mem_n rst_cfg_n
+PYTHON_EXE      ?= python3
+
+# Views for the chip's integration from the final database, whose folder
+# RESULTS may name. The kit's extraction has one rule set, so each corner's
+# SPEF is a copy of the flow's one extraction. Each mode's SDC is written in
+# its slow-corner session, which picks the reference pins of the port budgets.
+handoff:
+	@for file in $(RESULTS)/6_final.odb $(FINAL_GDS) $(RESULTS)/6_final.spef; do \
+	  test -s $$file || { echo "no routed view $$file: run make final, or give RESULTS"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(PYTHON_EXE) scripts/handoff_gds.py $(FINAL_GDS) $(HANDOFF)/$(DESIGN).gds --macro $(KIT_DIR)/gds/$(SRAM).gds
+	LAYOUT_IN=$(RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/$(DESIGN).lef NETLIST_OUT=$(HANDOFF)/$(DESIGN).v \
+	  $(call layout_script,scripts/handoff_abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN)_$$corner.spef; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
+	    sdc=; test $$corner != slow || sdc=$(HANDOFF)/$(DESIGN)_$$mode.sdc; \
+	    DESIGN=$(DESIGN) LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_LIBS="$$libs" \
+	      LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_SPEF=$(RESULTS)/6_final.spef SDC_OUT=$$sdc \
+	      MODEL_LIBRARY=$(DESIGN)_$${mode}_$$corner MODEL_OUT=$(HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib \
+	      $(call layout_script,scripts/handoff_timing.tcl,$(HANDOFF_LOGS)/timing_$${mode}_$$corner.log); \
+	  done; \
+	done
+	ls -l $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Checks
