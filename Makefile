@@ -29,7 +29,7 @@ include tools/tools.mk
 include flow/clocks.mk
 include tests/netlist.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench handoff ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench handoff check-handoff check-handoff-fails ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -219,6 +219,22 @@ handoff:
 	done
 	ls -l $(HANDOFF)
 
+check-handoff:
+	python3 scripts/check_handoff.py $(HANDOFF) --design $(DESIGN) --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) --resets $(RESET_PORTS) --macros $(SRAM)
+
+# The check must reject a model without a reset pin's check and an abstract
+# that lacks a pin
+check-handoff-fails:
+	mkdir -p $(CHECK_DIR)
+	if python3 scripts/check_handoff.py tests/cases/handoff_bad --design handoff_bad --modes func \
+	     --corners slow --resets rst_n --views netlist lef liberty sdc > $(CHECK_DIR)/handoff_bad.txt 2>&1; then \
+	  cat $(CHECK_DIR)/handoff_bad.txt; echo "hand-off check passed bad views"; exit 1; fi
+	cat $(CHECK_DIR)/handoff_bad.txt
+	grep -q "^FAIL .*handoff_bad_func_slow.lib: reset rst_n has no check" $(CHECK_DIR)/handoff_bad.txt
+	grep -q "^FAIL .*handoff_bad.lef: .*q_valid" $(CHECK_DIR)/handoff_bad.txt
+	echo "hand-off check rejects tests/cases/handoff_bad"
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -313,7 +329,7 @@ picture-routed: $(FINAL_DONE)
 
 ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
     check-route check-route-fails route-slack clock-report-final equivalence \
-    scan-shift scan-shift-fails reset-x reset-x-fails
+    scan-shift scan-shift-fails reset-x reset-x-fails check-handoff-fails
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early
