@@ -31,7 +31,7 @@ include tests/netlist.mk
 include tests/cases/clock_bounds.mk
 include tests/units.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -177,6 +177,62 @@ $(FINAL_DONE): | $(ECO_DONE)
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_LOGS    := $(BUILD)/handoff_logs
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typ fast
+TYP_LIBS        = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+RESET_PORTS     := rst_core_n rst_vin_n rst_vout_n rst_mem_n rst_cfg_n
+PYTHON_EXE      ?= python3
+
+# Views for the chip's integration from the final database, whose folder
+# RESULTS may name. The kit's extraction has one rule set, so each corner's
+# SPEF is a copy of the flow's one extraction. Each mode's SDC is written in
+# its slow-corner session, which picks the reference pins of the port budgets.
+handoff:
+	@for file in $(RESULTS)/6_final.odb $(FINAL_GDS) $(RESULTS)/6_final.spef; do \
+	  test -s $$file || { echo "no routed view $$file: run make final, or give RESULTS"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(PYTHON_EXE) scripts/handoff_gds.py $(FINAL_GDS) $(HANDOFF)/$(DESIGN).gds --macro $(KIT_DIR)/gds/$(SRAM).gds
+	LAYOUT_IN=$(RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/$(DESIGN).lef NETLIST_OUT=$(HANDOFF)/$(DESIGN).v \
+	  $(call layout_script,scripts/handoff_abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN)_$$corner.spef; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
+	    sdc=; test $$corner != slow || sdc=$(HANDOFF)/$(DESIGN)_$$mode.sdc; \
+	    DESIGN=$(DESIGN) LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_LIBS="$$libs" \
+	      LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_SPEF=$(RESULTS)/6_final.spef SDC_OUT=$$sdc \
+	      MODEL_LIBRARY=$(DESIGN)_$${mode}_$$corner MODEL_OUT=$(HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib \
+	      $(call layout_script,scripts/handoff_timing.tcl,$(HANDOFF_LOGS)/timing_$${mode}_$$corner.log); \
+	  done; \
+	done
+	ls -l $(HANDOFF)
+
+check-handoff:
+	python3 scripts/check_handoff.py $(HANDOFF) --design $(DESIGN) --modes $(HANDOFF_MODES) \
+	  --corners $(HANDOFF_CORNERS) --resets $(RESET_PORTS) --macros $(SRAM)
+
+# The check must reject a model without a reset pin's check and an abstract
+# that lacks a pin
+check-handoff-fails:
+	mkdir -p $(CHECK_DIR)
+	if python3 scripts/check_handoff.py tests/cases/handoff_bad --design handoff_bad --modes func \
+	     --corners slow --resets rst_n --views netlist lef liberty sdc > $(CHECK_DIR)/handoff_bad.txt 2>&1; then \
+	  cat $(CHECK_DIR)/handoff_bad.txt; echo "hand-off check passed bad views"; exit 1; fi
+	cat $(CHECK_DIR)/handoff_bad.txt
+	grep -q "^FAIL .*handoff_bad_func_slow.lib: reset rst_n has no check" $(CHECK_DIR)/handoff_bad.txt
+	grep -q "^FAIL .*handoff_bad.lef: .*q_valid" $(CHECK_DIR)/handoff_bad.txt
+	echo "hand-off check rejects tests/cases/handoff_bad"
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -301,7 +357,7 @@ signoff: $(FINAL_DONE)
 ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
     check-route check-route-fails route-slack clock-report-final equivalence \
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
-    equivalence-units equivalence-units-fails
+    equivalence-units equivalence-units-fails check-handoff-fails
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early
