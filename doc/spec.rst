@@ -932,9 +932,10 @@ The die is an L, a bounding box W x H with its north-east quarter (W/2 x H/2) no
 for the DRAM controller. The notch is a hard placement blockage and a routing obstruction on
 Metal1 to TopMetal1, and rows, straps and fill stop at its edges. The outline is set for a
 utilization of 62% over the L (cells and macros over row area) and fixed at RTL freeze. The
-table below derives the trial outline from the first synthesis with LANES = 2.
+table below derives the outline from the first synthesis with LANES = 2 and the placed
+design at RTL freeze.
 
-.. table:: Trial outline
+.. table:: Outline
 
    ==========================  ===========  ===================================================
    Figure                      Value        Derivation
@@ -943,20 +944,21 @@ table below derives the trial outline from the first synthesis with LANES = 2.
    Standard-cell area          2.95 mm2     first synthesis with the functional SDC, 177,745
                                             cells of which 29,466 flops, before scan
    W                           5.0 mm       three memory columns and the notch
-   H                           2.68 mm      trial, bounding box 13.4 mm2, L 10.05 mm2
-   Utilization at W x H        63.5%        measured on the placed design with scan flops
-   H for 62%                   2.75 mm      2.68 x 63.5 / 62, to be set at RTL freeze
+   Trial H                     2.68 mm      bounding box 13.4 mm2, 63.4% over the L with the
+                                            placed design at RTL freeze
+   H                           2.74048 mm   2.68 x 63.4 / 62 on whole rows, fixed at RTL
+                                            freeze; bounding box 13.702 mm2
    ==========================  ===========  ===================================================
 
-At a height of 2.75 mm the placer split the window feed from the row store's control
-(core_clk -5.8 ns at placement), so the trial outline stays at 2.68 mm until the feed's
-placement is guided.
+The south-east quarter must stay at least 2.45 x 0.98 mm. It holds three memory columns of
+784.48 um with 60 um gaps (2.47 mm), and in height two memories of 336.46 um with the 210 um
+channel between them (0.88 mm), plus spacing at the quarter's edges. A larger cell area
+therefore moves H and the west arm first. No quarter's standard-cell region is planned above
+65%.
 
-Whatever the cell area, the south-east quarter must stay at least 2.45 x 0.98 mm. It holds
-three memory columns of 784.48 um (2.35 mm), and in height two memories of 336.46 um with
-the 210 um channel between them and the 60 um band above them (0.94 mm), each plus spacing
-at the quarter's edges. A larger cell area therefore moves H and the west arm first. No quarter's standard-cell
-region is planned above 65%.
+The row under the notch's south edge stops at the notch like the rows above it, because the
+TopMetal1 straps end one spacing short of the notch and cannot hold a via stack on a rail
+within 4 um of it.
 
 15.2 Quarters and pins
 ----------------------
@@ -970,13 +972,16 @@ The three quarters are used as the table below shows.
    ==========  =======================================================================================
    South-east  Row store in three columns, one per pair, each an R0 memory above an MX memory, their pins
                facing a shared 210 um channel that opens west to the window feed and the input FIFO. The
-               240-bit read bus is formed in the channel, and no Metal5 strap runs in it. A 60 um band
-               under the notch carries the AXI write-channel pins west.
-   South-west  Window feed at the east side, lane 0 and lane 1 to its west, the temporal stage and
-               field writer toward the notch corner, output registers and registers along the south edge.
+               240-bit read bus is formed in the channel, and no Metal5 strap runs in it. The channel
+               is held to a quarter density during global placement. The window feed and part of
+               the lanes use the band between the row store and the notch.
+   South-west  Field control at the east side, in a region at the west end of the upper row store
+               memories, lane 0 and lane 1 to its west, the temporal stage and field writer toward
+               the notch corner, output registers and registers along the south edge.
    North-west  Video-in logic along the west edge. A 2 x 2 memory block against the north edge with a
                shared west-east channel, the output buffer pair in the west column and the
-               previous-field pair in the east column. The AXI master and the mem-domain FIFOs between
+               previous-field pair in the east column, and the channel held to a quarter density during
+               global placement. The AXI master and the mem-domain FIFOs between
                that block and the notch.
    ==========  =======================================================================================
 
