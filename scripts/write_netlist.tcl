@@ -21,6 +21,11 @@ if {[file extension $::env(LAYOUT_IN)] eq ".odb"} {
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
+    # The layout fixes each port net to its buffer; this session only frees it
+    set net [$bterm getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+    }
     $bterm disconnect
     odb::dbBTerm_destroy $bterm
   }
