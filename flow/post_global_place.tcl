@@ -25,10 +25,11 @@ source [file join $hook_dir scan_stitch.tcl]
 # ----------------------------------------------------------------------------
 
 # Setup repair and the routed repair take out buffers that cost delay, port
-# buffers among them (axi_arready and axi_rdata[12] lost theirs). The net
-# between each port and its one buffer is fixed, so the buffer stays while
-# it can still be resized. Ports that fan out widely (test_mode, scan_en)
-# get their buffer trees later and are left out.
+# buffers among them (axi_arready and axi_rdata[12] lost theirs). Each port's
+# one buffer is fixed, so it stays. The port net itself stays free, because a
+# fixed net takes no antenna diode (18 port nets kept their violations).
+# Ports that fan out widely (test_mode, scan_en) get their buffer trees
+# later and are left out.
 set kept 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -39,9 +40,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[llength $iterms] != 1} {
     continue
   }
-  if {[string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    $net setDoNotTouch 1
+  set buffer [[lindex $iterms 0] getInst]
+  if {[string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    $buffer setDoNotTouch 1
     incr kept
   }
 }
-puts "port nets fixed to their buffers: $kept"
+puts "port buffers fixed: $kept"
