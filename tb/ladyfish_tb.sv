@@ -813,6 +813,7 @@ module ladyfish_tb;
     wait_source(frame[1], 1, 100);
     board.add_break("rst_vin_n");
     pulse_vin_reset(10);
+    @(posedge vin_clk);
     if (!(u_source.frame_id == frame[1].id && u_source.row == 1 && vin_valid === 1'b1))
       board.error("no input word in the first cycle after rst_vin_n");
 

@@ -12,6 +12,10 @@ module video_source (
   output logic         sol
 );
 
+  // Inputs change this long after the edge, as from a real transmitter, so
+  // that a netlist never takes a new value on the edge that launched it.
+  localparam realtime DRIVE_DELAY = 1.0;
+
   scoreboard  board;
   video_frame queue[$];
 
@@ -22,15 +26,20 @@ module video_source (
   bit         busy       = 0;
   int         idle_count = 0;
 
+  task automatic next_cycle();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
   // vin_sof and vin_sol count only with vin_valid, so idle cycles carry noise
   task automatic drive_idle();
     int noise;
     idle_count++;
     noise = video_frame::hash(idle_count, 7, 11, 13);
-    valid <= 0;
-    sof   <= noise[20];
-    sol   <= noise[21];
-    data  <= {5{noise}};
+    valid = 0;
+    sof   = noise[20];
+    sol   = noise[21];
+    data  = {5{noise}};
   endtask
 
   task automatic send(video_frame frame);
@@ -44,27 +53,27 @@ module video_source (
           if (frame.gap_row[g] == r && frame.gap_word[g] == w)
             repeat (frame.gap_cycles[g]) begin
               drive_idle();
-              @(posedge clk);
+              next_cycle();
             end
         row   = r;
         word  = w;
-        valid <= 1;
-        sof   <= r == 0 && w == 0;
-        sol   <= w == 0;
-        data  <= frame.word_data(r, w);
+        valid = 1;
+        sof   = r == 0 && w == 0;
+        sol   = w == 0;
+        data  = frame.word_data(r, w);
         if (w == 0) begin
           frame.row_time[r] = $realtime;
           if (r == 0)
             board.on_sof(frame);
         end
-        @(posedge clk);
+        next_cycle();
       end
 
       // horizontal blanking
       word = 480;
       repeat (row_cycles - 480) begin
         drive_idle();
-        @(posedge clk);
+        next_cycle();
       end
     end
 
@@ -73,7 +82,7 @@ module video_source (
     word = 0;
     repeat (frame.vblank_cycles) begin
       drive_idle();
-      @(posedge clk);
+      next_cycle();
       word++;
     end
     frame.finished = 1;
@@ -85,7 +94,7 @@ module video_source (
     sol   = 0;
     data  = '0;
     forever begin
-      @(posedge clk);
+      next_cycle();
       if (queue.size() == 0) begin
         busy = 0;
         drive_idle();
