@@ -7,6 +7,10 @@
 
 class dnc_model;
 
+  localparam int STORED_CB      = 3840;
+  localparam int STORED_CR      = 4800;
+  localparam int STORED_SAMPLES = 5760;
+
   int frame_rows = 2160;
   int s0_y       = 64;
   int s1_y       = 48;
@@ -45,18 +49,20 @@ class dnc_model;
   // Chroma half-band filter
   // ==========================================================================
 
-  local function automatic int halfband_tap(const ref int sample[1920], input int m);
+  // The right-hand clamp is at the last chroma sample received, so a row
+  // that ends early filters its last word as if the row ended there.
+  local function automatic int halfband_tap(const ref int sample[1920], input int m, input int last);
     int sum;
-    sum = -sample[clamp(2 * m - 3, 0, 1919)]
-        + 9 * sample[clamp(2 * m - 1, 0, 1919)]
-        + 16 * sample[2 * m]
-        + 9 * sample[clamp(2 * m + 1, 0, 1919)]
-        - sample[clamp(2 * m + 3, 0, 1919)]
+    sum = -sample[clamp(2 * m - 3, 0, last)]
+        + 9 * sample[clamp(2 * m - 1, 0, last)]
+        + 16 * sample[clamp(2 * m, 0, last)]
+        + 9 * sample[clamp(2 * m + 1, 0, last)]
+        - sample[clamp(2 * m + 3, 0, last)]
         + 16;
     return clamp(sum >>> 5, 0, 1023);
   endfunction
 
-  function automatic void chroma_halfband(input bit [19:0] row[3840], output int cb[960],
+  function automatic void chroma_halfband(input bit [19:0] row[3840], input int words, output int cb[960],
                                           output int cr[960]);
     int cb_in[1920];
     int cr_in[1920];
@@ -67,25 +73,35 @@ class dnc_model;
     end
 
     for (int m = 0; m < 960; m++) begin
-      cb[m] = halfband_tap(cb_in, m);
-      cr[m] = halfband_tap(cr_in, m);
+      cb[m] = halfband_tap(cb_in, m, 4 * words - 1);
+      cr[m] = halfband_tap(cr_in, m, 4 * words - 1);
     end
   endfunction
 
-  function automatic void halfband_row(input bit [19:0] row[3840], output bit [119:0] words[480]);
+  // Row-store content of an input row of which the first given number of
+  // words arrived: luma at 0 .. 3839, then the filtered Cb and Cr samples at
+  // STORED_CB + m and STORED_CR + m
+  function automatic void halfband_row(input bit [19:0] row[3840], input int words,
+                                       output bit [9:0] stored[STORED_SAMPLES]);
     int cb[960];
     int cr[960];
 
-    chroma_halfband(row, cb, cr);
-
-    for (int w = 0; w < 480; w++) begin
-      for (int p = 0; p < 8; p++)
-        words[w][10 * p +: 10] = row[8 * w + p][9:0];
-      words[w][89:80]   = 10'(cb[2 * w]);
-      words[w][99:90]   = 10'(cb[2 * w + 1]);
-      words[w][109:100] = 10'(cr[2 * w]);
-      words[w][119:110] = 10'(cr[2 * w + 1]);
+    chroma_halfband(row, words, cb, cr);
+    for (int x = 0; x < 3840; x++)
+      stored[x] = row[x][9:0];
+    for (int m = 0; m < 960; m++) begin
+      stored[STORED_CB + m] = 10'(cb[m]);
+      stored[STORED_CR + m] = 10'(cr[m]);
     end
+  endfunction
+
+  // first sample of a row-store word w: luma 8w, Cb and Cr 2w
+  static function int word_samples(int w, int part);
+    case (part)
+      0:       return 8 * w;
+      1:       return STORED_CB + 2 * w;
+      default: return STORED_CR + 2 * w;
+    endcase
   endfunction
 
   // ==========================================================================
@@ -206,13 +222,11 @@ class dnc_model;
   // Unblended field line
   // ==========================================================================
 
-  function automatic void steered_line(const ref bit [19:0] frame[][3840], input int parity,
+  function automatic void steered_line(ref bit [9:0] frame[][STORED_SAMPLES], input int parity,
                                        input int n, output bit [19:0] line[1920]);
-    bit [19:0] window_row[4][3840];
-    int        cb[4][960];
-    int        cr[4][960];
-    bit [9:0]  luma[16];
-    bit [9:0]  chroma[16];
+    int       window_row[4];
+    bit [9:0] luma[16];
+    bit [9:0] chroma[16];
 
     if (frame.size() < frame_rows)
       $fatal(1, "frame has %0d rows, %0d expected", frame.size(), frame_rows);
@@ -220,8 +234,7 @@ class dnc_model;
     // window rows
     for (int i = 0; i < 4; i++) begin
       int row = 4 * n + 2 * parity + i;
-      window_row[i] = frame[(row > frame_rows - 1) ? frame_rows - 1 : row];
-      chroma_halfband(window_row[i], cb[i], cr[i]);
+      window_row[i] = (row > frame_rows - 1) ? frame_rows - 1 : row;
     end
 
     // pixels
@@ -231,8 +244,8 @@ class dnc_model;
         int column = clamp(2 * x - 1 + j, 0, 3839);
         int sample = clamp(m - 1 + j, 0, 959);
         for (int i = 0; i < 4; i++) begin
-          luma[4 * i + j]   = window_row[i][column][9:0];
-          chroma[4 * i + j] = 10'(x[0] ? cr[i][sample] : cb[i][sample]);
+          luma[4 * i + j]   = frame[window_row[i]][column];
+          chroma[4 * i + j] = frame[window_row[i]][(x[0] ? STORED_CR : STORED_CB) + sample];
         end
       end
       line[x] = lane_pixel(luma, chroma);
@@ -313,7 +326,7 @@ class dnc_model;
   // Whole field
   // ==========================================================================
 
-  function automatic void field(const ref bit [19:0] frame[][3840], input int parity,
+  function automatic void field(ref bit [9:0] frame[][STORED_SAMPLES], input int parity,
                                 input bit blend, const ref bit [19:0] prev_field[][1920],
                                 output bit [19:0] out[][1920]);
     int        lines = frame_rows / 4;

@@ -24,6 +24,8 @@ class video_frame;
   int          id;
   int          rows;
   bit [19:0]   pixels[][3840];
+  int          row_words[];
+  bit [9:0]    stored[][dnc_model::STORED_SAMPLES];
 
   // core configuration in force at its start
   bit          enable        = 1;
@@ -56,6 +58,9 @@ class video_frame;
     this.rows = rows;
     row_time  = new[rows];
     pixels    = new[rows];
+    row_words = new[rows];
+    foreach (row_words[r])
+      row_words[r] = 480;
     for (int r = 0; r < rows; r++) begin
       for (int x = 0; x < 3840; x++)
         row[x] = sharp ? sharp_pattern(seed, id, r, x) : pattern(seed, id, r, x);
@@ -69,10 +74,17 @@ class video_frame;
     gap_cycles.push_back(cycles);
   endfunction
 
+  // Words past 479 of a long row carry noise, which the block must drop
   function bit [159:0] word_data(int row, int word);
     bit [159:0] data;
-    for (int p = 0; p < 8; p++)
-      data[20 * p +: 20] = pixels[row][8 * word + p];
+    for (int p = 0; p < 8; p++) begin
+      bit [19:0] pixel;
+      if (word < 480)
+        pixel = pixels[row][8 * word + p];
+      else
+        pixel = 20'(hash(id, row, word, p));
+      data[20 * p +: 20] = pixel;
+    end
     return data;
   endfunction
 
@@ -178,6 +190,7 @@ class field_record;
   bit [31:0]   stride;
   int          next_burst      = 0;
   bit          response_seen[];
+  bit [31:0]   burst_address[];
   int          responded       = 0;
   bit          failed_response = 0;
   bit          cut             = 0;
@@ -188,11 +201,13 @@ class field_record;
   realtime     line_first[];
   realtime     line_last[];
   int          next_reads[int];   // burst index to the frame that read it
+  bit [31:0]   next_read_address[int];
   bit [19:0]   content[][1920];
 
   function new(int lines);
     this.lines    = lines;
     response_seen = new[lines * 40];
+    burst_address = new[lines * 40];
     line_first    = new[lines];
     line_last     = new[lines];
   endfunction
@@ -217,6 +232,11 @@ class scoreboard;
   // configuration copies as the domains hold them
   bit [31:0]   fb_base         = 32'h0040_0000;
   bit [31:0]   fb_stride       = 32'h0002_0000;
+  bit [31:0]   old_base        = 32'h0040_0000;
+  bit [31:0]   old_stride      = 32'h0002_0000;
+  realtime     fb_change_from  = 0;
+  realtime     fb_change_to    = 0;
+  bit          fb_new_seen[3];
   bit          core_enable     = 1;
   bit          core_blend_en   = 1;
   int          core_rows       = 8;
@@ -246,12 +266,17 @@ class scoreboard;
   int          max_vout_lines  = 1;
 
   // read streams
+  bit [31:0]   output_read[int];
   field_record session_source;
   video_frame  session_reader;
   int          read_buffer[2];
   int          read_line[2];
   int          read_burst[2];
   bit          read_open[2];
+
+  // row store as the input leaves it
+  bit [9:0]    slot_samples[6][dnc_model::STORED_SAMPLES];
+  bit          slot_known[6];
 
   // figures
   real         slowest_line    = 0;
@@ -292,21 +317,65 @@ class scoreboard;
     return {4'hD, address[31:3], 31'(address * 32'h9E37_79B1)};
   endfunction
 
-  function bit decode(bit [31:0] address, output int buffer, output int line, output int word);
+  local function bit decode_with(bit [31:0] base, bit [31:0] stride, bit [31:0] address, output int buffer,
+                                 output int line, output int word);
     bit [31:0] offset;
     buffer = -1;
     line   = -1;
     word   = -1;
-    if (address < fb_base)
+    if (address < base)
       return 0;
-    offset = address - fb_base;
-    if (offset / fb_stride > 5)
+    offset = address - base;
+    if (offset / stride > 5)
       return 0;
-    buffer = int'(offset / fb_stride);
-    offset = offset % fb_stride;
+    buffer = int'(offset / stride);
+    offset = offset % stride;
     line   = int'(offset / 8192);
     word   = int'((offset % 8192) / 8);
     return word < 640;
+  endfunction
+
+  // Decode under the latest mem copy or the one before it, and say which
+  function bit decode(bit [31:0] address, output int buffer, output int line, output int word,
+                      output bit old_setting);
+    old_setting = 0;
+    if (decode_with(fb_base, fb_stride, address, buffer, line, word))
+      return 1;
+    old_setting = 1;
+    return decode_with(old_base, old_stride, address, buffer, line, word);
+  endfunction
+
+  // A load of FB_BASE or FB_STRIDE reaches the mem copy a few cycles after
+  // COMMIT, and applies to every burst whose address is set from then on.
+  // Between the two bounds either copy may be used, but a stream never goes
+  // back to the old one.
+  function void set_mem_copy(bit [31:0] base, bit [31:0] stride, realtime commit_time);
+    if (base == fb_base && stride == fb_stride)
+      return;
+    old_base       = fb_base;
+    old_stride     = fb_stride;
+    fb_base        = base;
+    fb_stride      = stride;
+    fb_change_from = commit_time;
+    fb_change_to   = commit_time + 3 * 40.0 + 15 * 10.0;
+    foreach (fb_new_seen[i])
+      fb_new_seen[i] = 0;
+  endfunction
+
+  // stream 0 writes, 1 and 2 the reads of ID 0 and 1
+  function void check_setting(int stream, bit old_setting, bit [31:0] address);
+    string name[3] = '{"write", "previous-field read", "output read"};
+    if (old_setting && (old_base != fb_base || old_stride != fb_stride)) begin
+      if ($realtime > fb_change_to)
+        error($sformatf("%s burst at 0x%08h uses FB_BASE 0x%08h after the load of 0x%08h", name[stream], address,
+                        old_base, fb_base));
+      else if (fb_new_seen[stream])
+        error($sformatf("%s burst at 0x%08h goes back to FB_BASE 0x%08h", name[stream], address, old_base));
+    end else if (!old_setting && (old_base != fb_base || old_stride != fb_stride)) begin
+      if ($realtime < fb_change_from)
+        error($sformatf("%s burst at 0x%08h uses FB_BASE 0x%08h before its load", name[stream], address, fb_base));
+      fb_new_seen[stream] = 1;
+    end
   endfunction
 
   function bit blank_allowed(realtime now);
@@ -321,8 +390,11 @@ class scoreboard;
     blank_to.push_back(to);
   endfunction
 
+  // A break may drop input words, so the row store is no longer known
   function void add_break(string reason);
     breaks.push_back($realtime);
+    foreach (slot_known[i])
+      slot_known[i] = 0;
     note($sformatf("break: %s", reason));
   endfunction
 
@@ -336,9 +408,34 @@ class scoreboard;
   // Input side
   // ==========================================================================
 
+  // Row-store content of a frame as it is sent. The words that a short row
+  // lacks keep those of the row held in its slot before.
+  function void on_send(video_frame frame);
+    bit [9:0] samples[dnc_model::STORED_SAMPLES];
+    frame.stored = new[frame.rows];
+    for (int r = 0; r < frame.rows; r++) begin
+      int slot     = r % 6;
+      int received = (frame.row_words[r] < 480) ? frame.row_words[r] : 480;
+      model.halfband_row(frame.pixels[r], received, samples);
+      if (received < 480 && !slot_known[slot])
+        error($sformatf("short row %0d of frame %0d follows a row store slot of unknown content", r, frame.id));
+      for (int w = received; w < 480; w++)
+        for (int part = 0; part < 3; part++)
+          for (int k = 0; k < ((part == 0) ? 8 : 2); k++) begin
+            int index = dnc_model::word_samples(w, part) + k;
+            samples[index] = slot_samples[slot][index];
+          end
+      frame.stored[r]    = samples;
+      slot_samples[slot] = samples;
+      slot_known[slot]   = 1;
+    end
+  endfunction
+
   function void on_sof(video_frame frame);
     frame.sof_time = $realtime;
     frame.enable   = core_enable;
+    if (!frame.enable)
+      frame.outcome = MUST_CUT;
     frame.blend_en = core_blend_en;
     frame.s0_y     = core_s0_y;
     frame.s1_y     = core_s1_y;
@@ -378,14 +475,16 @@ class scoreboard;
     int          word;
     int          burst;
     int          index;
+    bit          old_setting;
     field_record record = writing;
 
     if (id != 0)
       error($sformatf("write burst with AWID %0d", id));
-    if (!decode(address, buffer, line, word)) begin
+    if (!decode(address, buffer, line, word, old_setting)) begin
       error($sformatf("write burst at 0x%08h lies outside the programmed buffers", address));
       return;
     end
+    check_setting(0, old_setting, address);
     if (word % 16 != 0) begin
       error($sformatf("write burst at 0x%08h is not 128-byte aligned", address));
       return;
@@ -396,6 +495,7 @@ class scoreboard;
     if (record != null)
       if (!field_start_due && record.buffer == buffer && record.next_burst < record.lines * 40
           && index == record.next_burst) begin
+        record.burst_address[index] = address;
         record.next_burst++;
         return;
       end
@@ -416,7 +516,7 @@ class scoreboard;
       if (record.next_burst < record.lines * 40)
         cut_field(record, "a new field started");
     field_start_due = 0;
-    start_field(buffer);
+    start_field(buffer, address, old_setting ? old_base : fb_base, old_setting ? old_stride : fb_stride);
   endfunction
 
   function void cut_field(field_record record, string reason);
@@ -429,7 +529,7 @@ class scoreboard;
       error($sformatf("field of frame %0d was cut (%s) but no break was caused", record.frame.id, reason));
   endfunction
 
-  function void start_field(int buffer);
+  function void start_field(int buffer, bit [31:0] address, bit [31:0] base, bit [31:0] stride);
     video_frame  frame = frame_at($realtime);
     field_record record;
     field_record newest;
@@ -457,10 +557,11 @@ class scoreboard;
     record.frame      = frame;
     record.buffer     = buffer;
     record.parity     = parity;
-    record.base       = fb_base;
-    record.stride     = fb_stride;
+    record.base       = base;
+    record.stride     = stride;
     record.start_time = $realtime;
     record.next_burst = 1;
+    record.burst_address[0] = address;
     frame.field       = record;
 
     // parity
@@ -550,8 +651,9 @@ class scoreboard;
     int          buffer;
     int          line;
     int          word;
+    bit          old_setting;
     field_record record;
-    if (!decode(address, buffer, line, word))
+    if (!decode(address, buffer, line, word, old_setting))
       return;
     record = owner(buffer, line * 40 + word / 16);
     if (record == null)
@@ -572,8 +674,9 @@ class scoreboard;
     int          line;
     int          word;
     int          index;
+    bit          old_setting;
     field_record record;
-    if (!decode(address, buffer, line, word))
+    if (!decode(address, buffer, line, word, old_setting))
       return;
     index  = line * 40 + word / 16;
     record = owner(buffer, index);
@@ -625,16 +728,29 @@ class scoreboard;
     model.s1_y       = frame.s1_y;
     model.s0_c       = frame.s0_c;
     model.s1_c       = frame.s1_c;
-    if (record.blended)
+    if (record.blended) begin
       previous_content = record.previous.content;
-    else
+      // a previous-field burst read under another FB_BASE blends what lies there
+      foreach (record.previous.next_read_address[i])
+        if (record.previous.next_read_address[i] != record.previous.burst_address[i]) begin
+          bit [19:0] pixels[1920] = previous_content[i / 40];
+          for (int k = 0; k < 16; k++) begin
+            bit [63:0] word  = dram_word(record.previous.next_read_address[i] + 8 * k);
+            int        first = 48 * (i % 40) + 3 * k;
+            pixels[first]     = word[19:0];
+            pixels[first + 1] = word[39:20];
+            pixels[first + 2] = word[59:40];
+          end
+          previous_content[i / 40] = pixels;
+        end
+    end else
       previous_content = new[record.lines];
-    model.field(frame.pixels, record.parity, record.blended, previous_content, expected);
+    model.field(frame.stored, record.parity, record.blended, previous_content, expected);
 
     for (int n = 0; n < record.lines; n++) begin
       model.pack_line(expected[n], words);
       for (int j = 0; j < 640; j++) begin
-        bit [31:0] address = model.word_address(record.base, record.stride, record.buffer, n, j);
+        bit [31:0] address = record.burst_address[n * 40 + j / 16] + 8 * (j % 16);
         bit [63:0] stored  = dram_word(address);
         if (stored !== words[j]) begin
           if (mismatches < 4)
@@ -674,6 +790,7 @@ class scoreboard;
     int          line;
     int          word;
     int          burst;
+    bit          old_setting;
     field_record source;
     video_frame  reader;
 
@@ -681,11 +798,14 @@ class scoreboard;
       error($sformatf("read burst with ARID %0d", id));
       return;
     end
-    if (!decode(address, buffer, line, word) || word % 16 != 0) begin
+    if (!decode(address, buffer, line, word, old_setting) || word % 16 != 0) begin
       error($sformatf("read burst ID %0d at 0x%08h lies outside the buffers or is unaligned", id, address));
       return;
     end
+    check_setting(1 + id, old_setting, address);
     burst = word / 16;
+    if (id == 1)
+      output_read[read_key(buffer, line, burst)] = address;
 
     // bursts of a line in order
     if (burst > 0 && !(read_open[id] && read_buffer[id] == buffer && read_line[id] == line
@@ -718,7 +838,8 @@ class scoreboard;
       if (source.next_reads.exists(line * 40 + burst))
         if (source.next_reads[line * 40 + burst] == reader.id)
           error($sformatf("previous-field burst %0d of line %0d read twice for frame %0d", burst, line, reader.id));
-      source.next_reads[line * 40 + burst] = reader.id;
+      source.next_reads[line * 40 + burst]        = reader.id;
+      source.next_read_address[line * 40 + burst] = address;
     end else begin
       source = null;
       foreach (completed[i])
@@ -737,6 +858,20 @@ class scoreboard;
   // ==========================================================================
   // Display
   // ==========================================================================
+
+  static function int read_key(int buffer, int line, int burst);
+    return (buffer << 16) + (line << 6) + burst;
+  endfunction
+
+  // Address of a displayed word: that of the last output read of its burst,
+  // whose copy of FB_BASE and FB_STRIDE on_ar has checked, else where the
+  // field was written
+  function bit [31:0] display_address(field_record record, int line, int word);
+    int key = read_key(record.buffer, line, word / 16);
+    if (output_read.exists(key))
+      return output_read[key] + 8 * (word % 16);
+    return model.word_address(record.base, record.stride, record.buffer, line, word);
+  endfunction
 
   // Candidates for the field the output side takes at this moment. A field
   // whose last response came within the margin may or may not be seen yet.

@@ -24,6 +24,7 @@ module video_source (
   int         row        = -1;
   int         word       = -1;
   bit         busy       = 0;
+  bit         in_gap     = 0;
   int         idle_count = 0;
 
   task automatic next_cycle();
@@ -46,15 +47,21 @@ module video_source (
     frame_id   = frame.id;
     frame.sent = 1;
     board.frames.push_back(frame);
+    board.on_send(frame);
 
     for (int r = 0; r < frame.rows; r++) begin
-      for (int w = 0; w < 480; w++) begin
+      int words = frame.row_words[r];
+
+      for (int w = 0; w < words; w++) begin
         foreach (frame.gap_row[g])
-          if (frame.gap_row[g] == r && frame.gap_word[g] == w)
+          if (frame.gap_row[g] == r && frame.gap_word[g] == w) begin
+            in_gap = 1;
             repeat (frame.gap_cycles[g]) begin
               drive_idle();
               next_cycle();
             end
+            in_gap = 0;
+          end
         row   = r;
         word  = w;
         valid = 1;
@@ -69,9 +76,9 @@ module video_source (
         next_cycle();
       end
 
-      // horizontal blanking
+      // horizontal blanking, at least four cycles after a long row
       word = 480;
-      repeat (row_cycles - 480) begin
+      repeat ((row_cycles - words > 4) ? row_cycles - words : 4) begin
         drive_idle();
         next_cycle();
       end
