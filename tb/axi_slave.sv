@@ -69,8 +69,15 @@ module axi_slave (
   bit  hold_responses   = 0;
   bit  hold_armed       = 0;
   bit [31:0] hold_address = 0;
+  bit  hold_writes_at   = 0;
+  bit [31:0] hold_writes_address = 0;
   int  b_error_after    = -1;
   int  r_error_after    = -1;
+
+  // While armed, ID 1 beats wait. The first edge that sees go drives the
+  // next ID 1 beat with SLVERR, so the test knows the edge of the error.
+  bit  r_error_armed    = 0;
+  bit  r_error_go       = 0;
 
   // ==========================================================================
   // State
@@ -120,6 +127,10 @@ module axi_slave (
 
   function automatic bit chance(int percent);
     return $urandom_range(99) < percent;
+  endfunction
+
+  function automatic bit id1_beat_due();
+    return r_address[1].size() > 0 && r_due[1][0] <= cycle;
   endfunction
 
   function automatic longint latency(int low, int high);
@@ -244,6 +255,10 @@ module axi_slave (
       hold_responses = 1;
       hold_armed     = 0;
     end
+    if (hold_writes_at && awaddr == hold_writes_address) begin
+      hold_writes    = 1;
+      hold_writes_at = 0;
+    end
     aw_address.push_back(awaddr);
     if (aw_address.size() + b_address.size() > 8)
       board.error("more than 8 write bursts outstanding");
@@ -361,6 +376,21 @@ module axi_slave (
       ready[i] = r_address[i].size() > 0 && r_due[i][0] <= cycle;
     if (hold_id0_beats)
       ready[0] = 0;
+    if (r_error_armed) begin
+      if (r_error_go && ready[1]) begin
+        address = r_address[1][0] + 8 * r_beat[1];
+        r_current     = 1;
+        r_error_armed = 0;
+        r_error_go    = 0;
+        rvalid <= 1;
+        rid    <= 2'd1;
+        rdata  <= board.dram_word(address);
+        rresp  <= 2'b10;
+        rlast  <= r_beat[1] == 15;
+        return;
+      end
+      ready[1] = 0;
+    end
     if (!ready[0] && !ready[1])
       return;
     if (chance(r_gap_percent))

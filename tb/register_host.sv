@@ -26,6 +26,14 @@ module register_host (
   bit        was_reset     = 0;
   int        since_release = 0;
 
+  // Rising edges before the current one. It counts on the falling edge, so
+  // a process woken by a rising edge reads it without a race, and the edge
+  // that woke it is edges + 1.
+  longint    edges         = 0;
+
+  always @(negedge clk)
+    edges++;
+
   initial begin
     req   = 0;
     we    = 0;
@@ -41,13 +49,19 @@ module register_host (
   // the acknowledge, and drops after that edge. Every drive waits 1 ns after
   // its edge, because the simulator runs these assignments as blocking ones
   // and a netlist would otherwise take some of its inputs on the same edge.
+  // With at_edge given, the port takes the request on that rising edge,
+  // numbered as edges + 1 above.
   task automatic access(input bit write, input bit [7:0] address, input bit [31:0] value,
-                        output bit [31:0] result);
+                        output bit [31:0] result, input longint at_edge = -1);
     int waited = 0;
     while (busy)
       @(posedge clk);
     busy = 1;
-    @(posedge clk);
+    if (at_edge >= 0 && edges + 1 >= at_edge - 1)
+      board.error($sformatf("register access for edge %0d asked for after edge %0d", at_edge, edges));
+    do
+      @(posedge clk);
+    while (at_edge >= 0 && edges + 1 < at_edge - 1);
     #1;
     req   <= 1;
     we    <= write;
@@ -60,6 +74,9 @@ module register_host (
     if (ack !== 1'b1)
       board.error($sformatf("no cfg_ack within %0d cycles for %s of 0x%02h", ACK_TIMEOUT,
                             write ? string'("a write") : string'("a read"), address));
+    // the acknowledge of a request taken on at_edge is seen on the next edge
+    if (at_edge >= 0 && waited != 2)
+      board.error($sformatf("register access for edge %0d acknowledged %0d edges after it", at_edge, waited));
     result = rdata;
     #1;
     req   <= 0;
@@ -69,13 +86,13 @@ module register_host (
     busy = 0;
   endtask
 
-  task automatic write(input bit [7:0] address, input bit [31:0] value);
+  task automatic write(input bit [7:0] address, input bit [31:0] value, input longint at_edge = -1);
     bit [31:0] unused;
-    access(1, address, value, unused);
+    access(1, address, value, unused, at_edge);
   endtask
 
-  task automatic read(input bit [7:0] address, output bit [31:0] value);
-    access(0, address, 0, value);
+  task automatic read(input bit [7:0] address, output bit [31:0] value, input longint at_edge = -1);
+    access(0, address, 0, value, at_edge);
   endtask
 
   task automatic expect_read(input bit [7:0] address, input bit [31:0] value, input bit [31:0] mask,
