@@ -120,7 +120,8 @@
       "+test=reset_cfg",
       "+test=registers",
       "+test=axi_stress",
-      "+test=frame_heights"
+      "+test=frame_heights",
+      "+test=live_changes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -34,6 +34,10 @@ module ladyfish_tb;
   localparam int        CORE_RUNNING     = 9;
   localparam int        CONFIG_VALID     = 10;
 
+  // vout_clk cycles from the rst_mem_n release to the output field start,
+  // as the pins show it
+  localparam int        MEM_RELEASE_LEAD = 30;
+
   // input timing in vin_clk cycles
   localparam int        ROW_CYCLES       = 550;
   localparam int        VBLANK_CYCLES    = 1300;
@@ -53,26 +57,22 @@ module ladyfish_tb;
   logic   vout_clk    = 0;
   logic   mem_clk     = 0;
   logic   cfg_clk     = 0;
-  bit     core_clk_run = 1;
   bit     vin_run      = 1;
   bit     mem_run      = 1;
-  bit     cfg_clk_run  = 1;
   longint core_cycles  = 0;
 
-  // A stopped clock rests low and restarts with a rising edge.
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     #0.5;
     forever begin
-      if (core_clk_run) begin
-        core_clk = 1;
-        #(core_period / 2);
-        core_clk = 0;
-        #(core_period / 2);
-      end else
-        @(core_clk_run);
+      core_clk = 1;
+      #(core_period / 2);
+      core_clk = 0;
+      #(core_period / 2);
     end
   end
+
+  // A stopped clock rests low and restarts with a rising edge.
 
   initial begin
     #1.3;
@@ -113,18 +113,16 @@ module ladyfish_tb;
   initial begin
     #3.1;
     forever begin
-      if (cfg_clk_run) begin
-        cfg_clk = 1;
-        #(cfg_period / 2);
-        cfg_clk = 0;
-        #(cfg_period / 2);
-      end else
-        @(cfg_clk_run);
+      cfg_clk = 1;
+      #(cfg_period / 2);
+      cfg_clk = 0;
+      #(cfg_period / 2);
     end
   end
 
   always @(posedge core_clk)
     core_cycles++;
+
 
   // every reset asserts with an edge at time 0, ahead of the first clock edge
   initial begin
@@ -360,6 +358,10 @@ module ladyfish_tb;
   } settings_t;
 
   settings_t settings;
+  settings_t committed;
+  bit        config_valid    = 0;
+  realtime   commit_time     = 0;
+  realtime   vout_reset_time = 0;
   bit        core_run     = 1;
   int        next_frame   = 0;
   int        pattern_seed = 1;
@@ -409,7 +411,7 @@ module ladyfish_tb;
 
   // Write every register of the set and COMMIT. The core copy of the
   // scoreboard changes only once the load has been seen to finish.
-  task automatic write_settings(settings_t s, int rows_register = -1, int vblank_register = -1);
+  task automatic write_registers(settings_t s, int rows_register = -1, int vblank_register = -1);
     reg_write(ADDR_CTRL, ctrl_value(s));
     reg_write(ADDR_FRAME_ROWS, (rows_register >= 0) ? rows_register : s.rows);
     reg_write(ADDR_FB_BASE, s.fb_base);
@@ -417,11 +419,17 @@ module ladyfish_tb;
     reg_write(ADDR_STEER_Y, {16'h0, s.s1_y[7:0], s.s0_y[7:0]});
     reg_write(ADDR_STEER_C, {16'h0, s.s1_c[7:0], s.s0_c[7:0]});
     reg_write(ADDR_VBLANK, (vblank_register >= 0) ? vblank_register : s.vblank);
+  endtask
+
+  task automatic write_settings(settings_t s, int rows_register = -1, int vblank_register = -1);
+    write_registers(s, rows_register, vblank_register);
     reg_write(ADDR_COMMIT, 1);
+    commit_time  = $realtime - cfg_period - 1.0;
+    config_valid = 1;
+    committed    = s;
     u_sink.allow(s.vblank, s.rows / 4);
-    board.fb_base   = s.fb_base;
-    board.fb_stride = s.fb_stride;
-    settings        = s;
+    board.set_mem_copy(s.fb_base, s.fb_stride, commit_time);
+    settings = s;
   endtask
 
   task automatic wait_loaded();
@@ -508,6 +516,24 @@ module ladyfish_tb;
       board.error($sformatf("the output showed %0d fields, %0d expected", u_sink.pictures_seen, count));
   endtask
 
+  function automatic bit shown_whole(video_frame frame);
+    foreach (u_sink.whole_frame[i])
+      if (u_sink.whole_frame[i] == frame.id)
+        return 1;
+    return 0;
+  endfunction
+
+  // wait until the output has shown the field of a frame, every line of it
+  task automatic wait_shown(video_frame frame, int limit = 40000);
+    int waited = 0;
+    while (!shown_whole(frame) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!shown_whole(frame))
+      board.error($sformatf("field of frame %0d not shown whole after %0d core cycles", frame.id, limit));
+  endtask
+
   // Stop a clock after a rising edge and restart it so that the gap
   // between the two rising edges is the given number of core periods.
   task automatic stop_vin(int cycles);
@@ -559,9 +585,11 @@ module ladyfish_tb;
 
   task automatic pulse_vout_reset(int cycles);
     #4.9;
-    rst_vout_n = 0;
+    rst_vout_n      = 0;
+    vout_reset_time = $realtime;
     repeat (cycles) @(posedge vout_clk);
     #1;
+    expect_vout_start(vout_reset_time, $realtime);
     rst_vout_n = 1;
   endtask
 
@@ -579,50 +607,40 @@ module ladyfish_tb;
     repeat (3) @(posedge cfg_clk);
   endtask
 
-  // The output side is released last, once the committed set is valid, so
-  // that its reload follows the release at once.
+  // The output side is released last, once the committed set is valid, as a
+  // host would, so that its first field already has the committed height.
   task automatic start_up(settings_t s);
     reset_all();
     u_sink.allow_only(s.vblank, s.rows / 4);
     write_settings(s);
-    @(posedge vout_clk);
-    #1 rst_vout_n = 1;
+    release_vout();
     wait_loaded();
   endtask
 
-  // The first field after a vout reset takes the reset values of VBLANK and
-  // FRAME_ROWS, 562 lines. Runs that check the picture wait for the field
-  // after it, with the core gated and mem_clk and vin_clk stopped so that the
-  // simulation passes the wait quickly. The vin monitor flags the stop.
-  // Once the monitor has fired, the core_clk and cfg_clk pins rest as well,
-  // which halves the wait. Nothing crosses from those domains then, because
-  // the core is gated and the register port idle.
-  task automatic wait_output_ready();
-    realtime start = $realtime;
-    if (u_sink.output_ready)
-      return;
-    output_cycles = core_cycles;
-    test_start    = 2000000;
-    set_core_run(0);
-    mem_run = 0;
-    vin_run = 0;
-    board.add_break("vin_clk stop for the output wait");
-    wait_core(100);
-    core_clk_run = 0;
-    cfg_clk_run  = 0;
-    wait (u_sink.output_ready || $realtime - start >= 2000000 * core_period);
-    cfg_clk_run  = 1;
-    core_clk_run = 1;
-    if (!u_sink.output_ready)
-      board.error("the output never reached a field with the loaded configuration");
-    mem_run = 1;
-    vin_run = 1;
-    set_core_run(1);
-    reg_write(ADDR_STATUS, 32'h1 << VIN_LOST);
-    test_start    = core_cycles;
-    output_cycles = core_cycles - output_cycles;
-    board.note($sformatf("output runs the loaded configuration after %0.0f us", ($realtime - start) / 1000.0));
+  task automatic release_vout();
+    @(posedge vout_clk);
+    #1;
+    expect_vout_start(vout_reset_time, $realtime);
+    rst_vout_n = 1;
   endtask
+
+  // Edges, counted by the sink from the release, that may sample the first
+  // vout_vsync, and the height of that field. With a valid committed set the
+  // raster waits for the reload of the vout copy. Its request is already high
+  // at the release when COMMIT came at least one cfg_clk edge earlier or the
+  // reset lasted five cfg_clk cycles. Otherwise it rises within five cfg_clk
+  // cycles of the reset's assertion.
+  function automatic void expect_vout_start(realtime fall, realtime rise);
+    int late;
+    if (!config_valid)
+      u_sink.expect_start(9, 9, 22, 540);
+    else if (rise - commit_time >= cfg_period || rise - fall >= 5 * cfg_period)
+      u_sink.expect_start(14, 14, committed.vblank, committed.rows / 4);
+    else begin
+      late = int'($ceil((fall + 5 * cfg_period - rise) / vout_period));
+      u_sink.expect_start(14, late + 13, committed.vblank, committed.rows / 4);
+    end
+  endfunction
 
   task automatic finish_run();
     board.final_checks();
@@ -630,7 +648,7 @@ module ladyfish_tb;
       board.error($sformatf("the output showed %0d fields, at least %0d expected", u_sink.pictures_seen,
                             pictures_needed));
     $display("output fields shown: %0d", u_sink.pictures_seen);
-    $display("FIGURE cycles %0d", core_cycles - output_cycles);
+    $display("FIGURE cycles %0d", core_cycles);
     if (board.errors == 0)
       $display("BENCH PASS");
     else
@@ -640,17 +658,13 @@ module ladyfish_tb;
 
   int     pictures_needed = 0;
   longint watchdog_limit = 0;
-  longint test_start     = 0;
-  longint output_cycles  = 0;
 
-  // The limit counts from the end of any wait for the output, and the cycle
-  // figure leaves that wait out.
   task automatic watchdog(longint core_limit);
     watchdog_limit = core_limit;
   endtask
 
   always @(posedge core_clk)
-    if (watchdog_limit > 0 && core_cycles >= watchdog_limit + test_start) begin
+    if (watchdog_limit > 0 && core_cycles >= watchdog_limit) begin
       board.error($sformatf("watchdog: run not finished after %0d core cycles", watchdog_limit));
       finish_run();
     end
@@ -713,7 +727,7 @@ module ladyfish_tb;
     settings_t  s = default_settings(8);
     video_frame frame[4];
 
-    watchdog(80000);
+    watchdog(100000);
     s.vblank = 2;
     start_up(s);
     foreach (frame[i]) begin
@@ -722,6 +736,8 @@ module ladyfish_tb;
     end
     wait_complete(frame[3]);
     $display("FIGURE field_line_cycles %0d", int'($ceil(board.slowest_line)));
+    wait_shown(frame[2]);
+    wait_shown(frame[3]);
     if (board.slowest_line > 1920.0)
       board.note($sformatf("slowest field line takes %0.1f core cycles, above the 1920 goal", board.slowest_line));
   endtask
@@ -735,9 +751,8 @@ module ladyfish_tb;
     video_frame frame[9];
     longint     first_cycle;
 
-    watchdog(60000);
+    watchdog(70000);
     start_up(s);
-    wait_output_ready();
     pictures_needed = 5;
     first_cycle = core_cycles;
     foreach (frame[i]) begin
@@ -787,6 +802,7 @@ module ladyfish_tb;
     $display("clock_stops: %0d core cycles from the first frame", core_cycles - first_cycle);
     if (core_cycles - first_cycle >= 50000)
       board.error($sformatf("clock stop test took %0d core cycles, limit 50000", core_cycles - first_cycle));
+    wait_shown(frame[8]);
   endtask
 
   // ==========================================================================
@@ -798,7 +814,7 @@ module ladyfish_tb;
     video_frame frame[5];
     int         target_frame;
 
-    watchdog(45000);
+    watchdog(60000);
     start_up(s);
     foreach (frame[i]) begin
       frame[i] = new_frame(4);
@@ -830,6 +846,7 @@ module ladyfish_tb;
 
     wait_complete(frame[4]);
     expect_status(VIN_LOST, 0, "VIN_LOST");
+    wait_shown(frame[4]);
   endtask
 
   // ==========================================================================
@@ -927,6 +944,7 @@ module ladyfish_tb;
     wait_complete(frame[15]);
     if (!frame[15].field.blended)
       board.error("field of frame 15 was not blended, so the held beats were not tested");
+    wait_shown(frame[15]);
   endtask
 
   // ==========================================================================
@@ -936,13 +954,14 @@ module ladyfish_tb;
 
   task automatic run_reset_mem();
     settings_t  s = default_settings(4);
-    video_frame frame[7];
-    int         shown;
+    video_frame frame[9];
+    int         last_line;
+    int         whole;
+    realtime    field_time;
 
-    watchdog(50000);
+    watchdog(110000);
     start_up(s);
-    wait_output_ready();
-    pictures_needed = 2;
+    pictures_needed = 6;
     foreach (frame[i])
       frame[i] = new_frame(4);
     for (int i = 0; i < 5; i++)
@@ -962,25 +981,49 @@ module ladyfish_tb;
     pulse_mem_reset(8);
     wait_core(400);
     set_core_run(1);
-
     wait_complete(frame[4]);
+    wait_shown(frame[3]);
+    wait_shown(frame[4]);
+
+    // Asserted while the output data FIFO holds part of a line, and released
+    // just before an output field start, so that the field's line request
+    // meets the FIFO as it restarts. A word left from before the reset would
+    // be taken as a word of that line. The field must then be shown whole.
+    u_dram.r_word_taken[1] = -1;
+    wait (u_dram.r_word_taken[1] == 200);
+    board.add_break("rst_mem_n in an output fetch");
+    field_time = (settings.vblank + settings.rows / 4) * 2200 * vout_period;
+    board.allow_blank($realtime, $realtime + 2 * field_time);
+    #1.7;
+    rst_mem_n = 0;
+    last_line = settings.vblank + settings.rows / 4 - 1;
+    wait (u_sink.line_index == last_line && u_sink.clock_index == 2200 - MEM_RELEASE_LEAD);
+    #1;
+    rst_mem_n = 1;
+    whole = u_sink.whole_frame.size();
+    begin
+      int seen = u_sink.fields_seen;
+      wait (u_sink.fields_seen == seen + 2);
+    end
+    if (u_sink.whole_frame.size() == whole)
+      board.error("field after the rst_mem_n release not shown whole, so the output FIFO restart was not tested");
 
     // The output reset comes at word 200 of an output line, while the
     // output FIFO holds words of that line. The output is blank until a
     // new field completes, and that field must then be shown exactly.
-    shown = u_sink.pictures_seen;
-    wait_pictures(shown + 2);
+    send(frame[5]);
+    send(frame[6]);
+    wait_complete(frame[6]);
+    wait_shown(frame[6]);
     u_dram.r_word_taken[1] = -1;
     wait (u_dram.r_word_taken[1] == 200);
     board.add_soft_break("rst_vout_n in an output fetch");
     pulse_vout_reset(10);
-    wait_output_ready();
-    send(frame[5]);
-    send(frame[6]);
-    wait_complete(frame[6]);
-    shown = u_sink.pictures_seen;
-    wait_pictures(shown + 2);
-    pictures_needed = shown + 2;
+    send(frame[7]);
+    send(frame[8]);
+    wait_complete(frame[8]);
+    wait_shown(frame[7]);
+    wait_shown(frame[8]);
   endtask
 
   // ==========================================================================
@@ -989,22 +1032,53 @@ module ladyfish_tb;
 
   task automatic run_reset_vout();
     settings_t  s = default_settings(4);
-    video_frame frame[4];
+    video_frame frame[7];
+    int         whole;
 
-    watchdog(60000);
+    watchdog(90000);
     start_up(s);
-    foreach (frame[i]) begin
+    pictures_needed = 4;
+    foreach (frame[i])
       frame[i] = new_frame(4);
+    for (int i = 0; i < 4; i++)
       send(frame[i]);
-    end
 
-    // The output is still in its first field, which is blank, so only the
-    // restart, the raster and the blank picture after it are checked. The
-    // output reset may or may not clear the core's record of the field.
-    wait_source(frame[2], 2, 100);
+    // Write bursts held from the middle of the bottom field's line until
+    // after the next vin_sof, so that the field is still being issued when
+    // the next frame starts. The field must complete and the next frame's
+    // field follow it. The next frame's rows 0 and 1 do not touch the rows
+    // that a bottom field of four rows reads.
+    while (frame[1].field == null)
+      @(posedge core_clk);
+    u_dram.hold_writes_address = board.model.word_address(frame[1].field.base, frame[1].field.stride,
+                                                          frame[1].field.buffer, 0, 26 * 16);
+    u_dram.hold_writes_at = 1;
+    wait_source(frame[2], 0, 0);
+    if (frame[1].field.next_burst == 40 || !u_dram.hold_writes)
+      board.error("field of frame 1 not held at the next vin_sof, so a field running into the next frame was not tested");
+    wait_source(frame[2], 0, 100);
+    u_dram.hold_writes = 0;
+    wait_complete(frame[2]);
+    wait_complete(frame[3]);
+    wait_shown(frame[2]);
+    wait_shown(frame[3]);
+
+    // Output reset in mid-field. The record of complete fields is lost, so
+    // the output is blank until a new field completes, and then shows it.
+    wait (u_sink.line_index == 1 && u_sink.clock_index == 600);
     board.add_soft_break("rst_vout_n");
     pulse_vout_reset(10);
-    wait_complete(frame[3]);
+    whole = u_sink.whole_frame.size();
+    send(frame[4]);
+    send(frame[5]);
+    send(frame[6]);
+    wait_complete(frame[5]);
+    wait_shown(frame[5]);
+    wait_shown(frame[6]);
+    for (int i = whole; i < u_sink.whole_frame.size(); i++)
+      if (u_sink.whole_frame[i] < frame[4].id)
+        board.error($sformatf("field of frame %0d shown after rst_vout_n, before a new field completed",
+                              u_sink.whole_frame[i]));
   endtask
 
   // ==========================================================================
@@ -1013,23 +1087,26 @@ module ladyfish_tb;
 
   task automatic run_reset_cfg();
     settings_t  s = default_settings(4);
-    video_frame frame[5];
+    settings_t  changed;
+    video_frame frame[9];
     bit [31:0]  value;
     int         edges;
     int         completed_before;
 
-    watchdog(45000);
+    watchdog(110000);
     start_up(s);
-    foreach (frame[i]) begin
+    pictures_needed = 4;
+    foreach (frame[i])
       frame[i] = new_frame(4);
+    for (int i = 0; i < 5; i++)
       send(frame[i]);
-    end
 
     // a read raised in the first cycle after the release
     wait_source(frame[2], 1, 100);
     release_read = 1;
     #2.3;
-    rst_cfg_n = 0;
+    rst_cfg_n    = 0;
+    config_valid = 0;
     repeat (4) @(posedge cfg_clk);
     #1;
     rst_cfg_n = 1;
@@ -1050,6 +1127,60 @@ module ladyfish_tb;
     wait_complete(frame[4]);
     wait_core(200);
     expect_reg(ADDR_FIELD_COUNT, board.fields_completed - completed_before, 32'hFFFF, "FIELD_COUNT");
+    wait_shown(frame[4]);
+
+    // A new set for every domain: steering for the core, FB_BASE and
+    // FB_STRIDE for the mem side, VBLANK for the output.
+    changed           = s;
+    changed.s0_y      = 100;
+    changed.s1_y      = 30;
+    changed.fb_base   = 32'h0080_0000;
+    changed.fb_stride = 32'h0004_0000;
+    changed.vblank    = 2;
+    send(frame[5]);
+    send(frame[6]);
+
+    // rst_cfg_n 2 ns after the load requests rise, so that no domain sees a
+    // request for four of its cycles. Every domain keeps the old set.
+    wait_source(frame[5], 1, 0);
+    write_registers(changed);
+    reg_write(ADDR_COMMIT, 1);
+    #1;
+    rst_cfg_n    = 0;
+    config_valid = 0;
+    repeat (4) @(posedge cfg_clk);
+    #1;
+    rst_cfg_n = 1;
+    expect_status(CONFIG_VALID, 0, "CONFIG_VALID");
+    wait_complete(frame[6]);
+    wait_shown(frame[6]);
+
+    // rst_cfg_n four cfg_clk cycles after the requests rise, once every
+    // domain has taken the set but before the acknowledges have come back,
+    // so the load is still pending. Every domain keeps the whole new set.
+    send(frame[7]);
+    send(frame[8]);
+    wait_source(frame[7], 1, 0);
+    write_registers(changed);
+    reg_write(ADDR_COMMIT, 1);
+    commit_time = $realtime - cfg_period - 1.0;
+    core_loaded(changed);
+    board.set_mem_copy(changed.fb_base, changed.fb_stride, commit_time);
+    u_sink.allow(changed.vblank, changed.rows / 4);
+    settings = changed;
+    repeat (4) @(posedge cfg_clk);
+    #2;
+    rst_cfg_n    = 0;
+    config_valid = 0;
+    repeat (4) @(posedge cfg_clk);
+    #1;
+    rst_cfg_n = 1;
+    expect_status(CONFIG_VALID, 0, "CONFIG_VALID");
+    wait_complete(frame[8]);
+    wait_shown(frame[8]);
+    if (frame[8].field.base != changed.fb_base)
+      board.error($sformatf("field after the load cut by rst_cfg_n written at FB_BASE 0x%08h, not 0x%08h",
+                            frame[8].field.base, changed.fb_base));
   endtask
 
   // ==========================================================================
@@ -1067,7 +1198,7 @@ module ladyfish_tb;
     bit [31:0]  pattern[4]    = '{32'hFFFF_FFFF, 32'h0, 32'h5A5A_5A5A, 32'hA5A5_A5A5};
     bit [31:0]  status;
 
-    watchdog(90000);
+    watchdog(130000);
     reset_all();
     check_reset_values();
 
@@ -1091,8 +1222,7 @@ module ladyfish_tb;
     // FRAME_ROWS 0 and VBLANK 0 are taken as 4 and 1
     u_sink.allow_only(1, 1);
     write_settings(s, 0, 0);
-    @(posedge vout_clk);
-    #1 rst_vout_n = 1;
+    release_vout();
     wait_loaded();
     expect_reg(ADDR_FRAME_ROWS, 32'h0, '1, "FRAME_ROWS");
     expect_reg(ADDR_VBLANK, 32'h0, '1, "VBLANK");
@@ -1168,22 +1298,129 @@ module ladyfish_tb;
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     expect_reg(ADDR_STATUS, 32'h0000_0600, 32'h7FF, "STATUS");
     expect_reg(ADDR_FIELD_COUNT, board.fields_completed, 32'hFFFF, "FIELD_COUNT");
+    wait_shown(frame[6]);
 
+    check_sticky_race();
     check_test_mode();
+  endtask
+
+  // One SLVERR beat on an output read, driven on the first mem_clk edge two
+  // cfg_clk edges after the one returned, so that register accesses can be
+  // placed on the edges between. The 10 and 40 ns periods keep the two clocks
+  // in a fixed phase, so STATUS.AXI_ERROR is set a fixed number of cfg_clk
+  // edges after that edge, in every trial.
+  task automatic error_beat(output longint start);
+    u_dram.r_error_armed = 1;
+    do
+      @(posedge cfg_clk);
+    while (!u_dram.id1_beat_due());
+    start = u_host.edges + 1;
+    fork
+      begin
+        repeat (2) @(posedge cfg_clk);
+        #1;
+        u_dram.r_error_go = 1;
+      end
+    join_none
+  endtask
+
+  // A read at offset k from the start edge returns AXI_ERROR as it stood
+  // before that edge. A clear at offset k is followed by a read once the bit
+  // has surely been set.
+  task automatic error_trial(int offset, bit clear, output bit result);
+    longint    start;
+    bit [31:0] value;
+    reg_write(ADDR_STATUS, 32'h1 << AXI_ERROR);
+    error_beat(start);
+    if (clear) begin
+      u_host.write(ADDR_STATUS, 32'h1 << AXI_ERROR, start + offset);
+      while (u_host.edges < start + 16)
+        @(posedge cfg_clk);
+      reg_read(ADDR_STATUS, value);
+    end else begin
+      u_host.read(ADDR_STATUS, value, start + offset);
+      while (u_host.edges < start + 16)
+        @(posedge cfg_clk);
+    end
+    result = value[AXI_ERROR];
+  endtask
+
+  // The set of a sticky bit in the cycle of a host clear wins. Reads find
+  // the edge on which the set lands, and a clear on exactly that edge must
+  // leave the bit at 1, while a clear one edge later leaves it at 0.
+  task automatic check_sticky_race();
+    int first_set = -1;
+    bit seen;
+
+    for (int k = 2; k <= 14 && first_set < 0; k++) begin
+      error_trial(k, 0, seen);
+      if (seen)
+        first_set = k;
+    end
+    if (first_set < 5) begin
+      board.error($sformatf("AXI_ERROR first read as set at offset %0d of the error trials", first_set));
+      u_dram.r_error_armed = 0;
+      return;
+    end
+    board.note($sformatf("AXI_ERROR set on edge %0d after the error beat's start edge", first_set - 1));
+
+    // the trials repeat exactly
+    error_trial(first_set - 1, 0, seen);
+    if (seen)
+      board.error("AXI_ERROR read as set one edge early in a repeated trial");
+    error_trial(first_set, 0, seen);
+    if (!seen)
+      board.error("AXI_ERROR not read as set in a repeated trial");
+
+    error_trial(first_set - 2, 1, seen);
+    if (!seen)
+      board.error("AXI_ERROR set one edge after a clear reads 0");
+    error_trial(first_set - 1, 1, seen);
+    if (!seen)
+      board.error("AXI_ERROR set in the cycle of a host clear reads 0, the set must win");
+    error_trial(first_set, 1, seen);
+    if (seen)
+      board.error("AXI_ERROR cleared one edge after its set reads 1");
+    reg_write(ADDR_STATUS, 32'h1 << AXI_ERROR);
+    expect_status(AXI_ERROR, 0, "AXI_ERROR");
   endtask
 
   // Test mode with scan_en low, as in capture. Every domain runs on cfg_clk
   // and leaves reset with rst_cfg_n, so rst_core_n alone resets nothing: the
-  // register port answers, every domain acknowledges a load, and back in
-  // functional mode the core keeps its frame parity. The output and scan_out
-  // are not checked from test mode on.
+  // register port answers, every domain acknowledges a load, and a line in
+  // progress must go on as if nothing had happened. Test mode comes in a
+  // vin_valid gap in the last window row of a frame, while the line waits
+  // for that row with words of it in the lanes, the temporal stage and the
+  // field writer. The output and scan_out are not checked from test mode on.
   task automatic check_test_mode();
     video_frame frame = new_frame(4);
+    int         field_clocks = (settings.vblank + settings.rows / 4) * 2200;
+    int         position;
 
-    wait_core(100);
+    frame.add_gap(3, 100, 2000);
+    send(frame);
+    wait (u_source.in_gap);
+    wait_core(300);
+
+    // The AXI port runs on cfg_clk in test mode, which the DRAM model does
+    // not follow. Test mode therefore starts with every stream idle and
+    // clear of the output fetch at the next field start, and the model
+    // holds every ready low until it ends.
+    do begin
+      @(posedge vout_clk);
+      position = u_sink.line_index * 2200 + u_sink.clock_index;
+    end while (position < 700 || position > field_clocks - 300);
+    if (u_dram.r_address[0].size() + u_dram.r_address[1].size() + u_dram.aw_address.size()
+        + u_dram.b_address.size() > 0)
+      board.error("AXI transfers outstanding when test mode starts");
+    if (frame.field == null)
+      board.error("no write burst of the line before test mode");
+    u_dram.hold_writes = 1;
+    u_dram.hold_reads  = 1;
+    repeat (2) @(posedge mem_clk);
+
     scan_checked    = 0;
     u_sink.watching = 0;
-    board.add_soft_break("test mode");
     #2.3;
     test_mode  = 1;
     rst_core_n = 0;
@@ -1195,10 +1432,13 @@ module ladyfish_tb;
     repeat (8) @(posedge cfg_clk);
     #2.3;
     test_mode = 0;
+    if (!u_source.in_gap)
+      board.error("test mode outlasted the vin_valid gap");
     repeat (8) @(posedge cfg_clk);
+    u_dram.hold_writes = 0;
+    u_dram.hold_reads  = 0;
     scan_checked = 1;
 
-    send(frame);
     wait_complete(frame);
   endtask
 
@@ -1212,7 +1452,7 @@ module ladyfish_tb;
     realtime    stall_end;
     int         errors_sent;
 
-    watchdog(140000);
+    watchdog(170000);
     s.vblank = 2;
     u_dram.aw_ready_percent = 40;
     u_dram.w_ready_percent  = 60;
@@ -1224,7 +1464,6 @@ module ladyfish_tb;
     u_dram.r_gap_percent    = 25;
     u_dram.r_interleave     = 1;
     start_up(s);
-    wait_output_ready();
     pictures_needed = 4;
     for (int i = 0; i < 4; i++) begin
       frame[i] = new_frame(8);
@@ -1260,6 +1499,7 @@ module ladyfish_tb;
     if (scoreboard::frame_complete(frame[5]))
       if (frame[5].field.blended)
         board.error("field after a late complete notice was blended");
+    wait_shown(frame[6]);
 
     // read error response on an output burst, used as it comes
     errors_sent          = u_dram.r_errors_sent;
@@ -1301,9 +1541,10 @@ module ladyfish_tb;
     int         steer[5][4] = '{'{22, 0, 23, 3}, '{255, 255, 250, 5}, '{3, 250, 0, 255},
                                 '{128, 200, 40, 180}, '{0, 0, 255, 0}};
 
-    watchdog(140000);
+    watchdog(240000);
     s.blend_en = 0;
     start_up(s);
+    pictures_needed = 8;
     // vin_valid gaps of about 17 and 25 core cycles in the last window row
     foreach (frame[i]) begin
       frame[i] = new_frame(height[i / 2]);
@@ -1313,22 +1554,26 @@ module ladyfish_tb;
       end
       frame[i].add_gap(frame[i].rows - 1, 30, 12);
       frame[i].add_gap(frame[i].rows - 1, 60, 18);
-      send(frame[i]);
     end
 
-    // the top field of a height is not blended, the bottom one is
+    // The top field of a height is not blended, the bottom one is. Both
+    // must be shown whole in a raster of their height, the bottom field's
+    // clamped last line included, before the height changes.
     foreach (height[h]) begin
       if (h > 0) begin
-        wait_source(frame[2 * h - 1], frame[2 * h - 1].rows, 10);
         s.rows     = height[h];
         s.blend_en = 0;
         load_settings(s);
       end
+      send(frame[2 * h]);
+      send(frame[2 * h + 1]);
       wait_source(frame[2 * h], 1, 0);
       s.blend_en = 1;
       load_settings(s);
+      wait_complete(frame[2 * h + 1]);
+      wait_shown(frame[2 * h], 60000);
+      wait_shown(frame[2 * h + 1], 60000);
     end
-    wait_complete(frame[5]);
 
     // Noise and edges at full scale, with the steering registers at their
     // corners. S0 = 22 with S1 = 0 gives the four nearest taps the exponent
@@ -1350,6 +1595,65 @@ module ladyfish_tb;
           send(sharp[j]);
     end
     wait_complete(sharp[4]);
+    wait_shown(sharp[3]);
+    wait_shown(sharp[4]);
+  endtask
+
+  // ==========================================================================
+  // live_changes: FB_BASE, FB_STRIDE and CTRL.ENABLE while video runs, and
+  // short and long input rows
+  // ==========================================================================
+
+  task automatic run_live_changes();
+    settings_t  s = default_settings(8);
+    video_frame frame[10];
+
+    watchdog(140000);
+    start_up(s);
+    pictures_needed = 4;
+    foreach (frame[i])
+      frame[i] = new_frame(8);
+
+    // A short row keeps the rest of the row held in its slot before, and
+    // its last word is filtered as if the row ended there. Words past 479
+    // of a long row are dropped. The bottom field of frame 7 reads rows 3
+    // and 6, the top field of frame 8 rows 1 and 5.
+    frame[7].row_words[3] = 300;
+    frame[7].row_words[6] = 520;
+    frame[8].row_words[5] = 479;
+    frame[8].row_words[1] = 481;
+    foreach (frame[i])
+      send(frame[i]);
+
+    // FB_BASE and FB_STRIDE loaded during the first line of the bottom
+    // field of frame 1, while the output reads the top field of frame 0.
+    // Each burst takes one copy or the other, every burst issued after the
+    // load the new one, so the field is split between the bases burst by
+    // burst and the output reads the new base at once.
+    wait_source(frame[1], 5, 100);
+    s.fb_base   = 32'h0100_0000;
+    s.fb_stride = 32'h0004_0000;
+    load_settings(s);
+
+    // CTRL.ENABLE cleared during frame 3, so frames 4 and 5 are skipped, and
+    // set again during frame 5. The field of frame 6 is then not blended,
+    // and that of frame 7 is.
+    wait_source(frame[3], 1, 0);
+    s.enable = 0;
+    load_settings(s);
+    wait_source(frame[5], 1, 0);
+    s.enable = 1;
+    load_settings(s);
+
+    wait_complete(frame[9], 60000);
+    if (frame[6].field != null)
+      if (frame[6].field.blended)
+        board.error("field of frame 6 blended after skipped frames");
+    if (frame[7].field != null)
+      if (!frame[7].field.blended)
+        board.error("field of frame 7 not blended");
+    wait_shown(frame[8]);
+    wait_shown(frame[9]);
   endtask
 
   string test_name = "workload";
@@ -1378,6 +1682,7 @@ module ladyfish_tb;
       "registers":     run_registers();
       "axi_stress":    run_axi_stress();
       "frame_heights": run_frame_heights();
+      "live_changes":  run_live_changes();
       default:         board.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

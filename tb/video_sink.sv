@@ -16,14 +16,15 @@ module video_sink (
 
   localparam bit [19:0] BLANK         = {10'd512, 10'd64};
   localparam int        LINE_CLOCKS   = 2200;
-  localparam int        RESET_VBLANK  = 22;
-  localparam int        RESET_LINES   = 540;
-
-  // The raster starts on the third edge after the release and reaches the
-  // pins three edges later, so the seventh edge samples the first vsync.
-  localparam int        RESTART_EDGE  = 7;
 
   scoreboard   board;
+
+  // first field after the release: edges that may sample its vout_vsync,
+  // counted from the first edge with rst_vout_n high, and its size
+  int          start_first     = 14;
+  int          start_last      = 14;
+  int          start_vblank    = 22;
+  int          start_lines     = 540;
 
   // configurations the output side may take, oldest first
   int          allowed_vblank[$];
@@ -34,6 +35,7 @@ module video_sink (
   bit          locked          = 0;
   bit          first_field     = 0;
   bit          restart_failed  = 0;
+  bit          wait_failed     = 0;
   int          since_release   = 0;
   int          in_reset        = 0;
   int          clock_index     = 0;
@@ -54,7 +56,17 @@ module video_sink (
   int          fields_seen        = 0;
   int          pictures_seen      = 0;
   int          fields_after_reset = 0;
-  bit          output_ready       = 0;
+  bit          blank_used         = 0;
+
+  // fields shown whole, every line matching, in a raster of their own height
+  int          whole_frame[$];
+
+  function automatic void expect_start(int first, int last, int vblank, int lines);
+    start_first  = first;
+    start_last   = last;
+    start_vblank = vblank;
+    start_lines  = lines;
+  endfunction
 
   function automatic void allow(int vblank, int lines);
     allowed_vblank.push_back(vblank);
@@ -83,9 +95,16 @@ module video_sink (
 
   function automatic void end_field();
     int found = -1;
-    if (fields_after_reset == 1 && (vblank_seen != RESET_VBLANK || active_lines != RESET_LINES)) begin
-      board.error($sformatf("first field after rst_vout_n has %0d blanking and %0d active lines, not the reset values",
-                            vblank_seen, active_lines));
+    if (!picture_failed && !blank_used)
+      foreach (candidate[i])
+        if (i < 4 && alive[i] && candidate[i] != null)
+          if (candidate[i].lines == active_lines) begin
+            whole_frame.push_back(candidate[i].frame.id);
+            break;
+          end
+    if (fields_after_reset == 1 && (vblank_seen != start_vblank || active_lines != start_lines)) begin
+      board.error($sformatf("first field after rst_vout_n has %0d blanking and %0d active lines, not %0d and %0d",
+                            vblank_seen, active_lines, start_vblank, start_lines));
       return;
     end
     foreach (allowed_vblank[i])
@@ -105,9 +124,8 @@ module video_sink (
   function automatic void start_field();
     fields_seen++;
     fields_after_reset++;
-    if (fields_after_reset >= 2)
-      output_ready = 1;
     line_index     = 0;
+    blank_used     = 0;
     active         = 0;
     active_lines   = 0;
     vblank_seen    = 0;
@@ -129,7 +147,7 @@ module video_sink (
         if (record == null)
           word = {4'h0, BLANK, BLANK, BLANK};
         else
-          word = board.dram_word(board.model.word_address(record.base, record.stride, record.buffer, line, j));
+          word = board.dram_word(board.display_address(record, line, j));
         expected[i][3 * j]     = word[19:0];
         expected[i][3 * j + 1] = word[39:20];
         expected[i][3 * j + 2] = word[59:40];
@@ -162,8 +180,6 @@ module video_sink (
         active       = 1;
         vblank_seen  = line_index;
         active_lines = 1;
-        if (vblank_seen != RESET_VBLANK || allowed_vblank[$] == RESET_VBLANK)
-          output_ready = 1;
       end else if (line_index > max_allowed_vblank()) begin
         board.error($sformatf("output field has more than %0d blanking lines (loaded VBLANK %0d)",
                               line_index - 1, max_allowed_vblank()));
@@ -193,9 +209,10 @@ module video_sink (
         continue;
       if (data === expected[i][clock_index])
         any = 1;
-      else if (data === BLANK && board.blank_allowed($realtime))
-        any = 1;
-      else
+      else if (data === BLANK && board.blank_allowed($realtime)) begin
+        any        = 1;
+        blank_used = 1;
+      end else
         alive[i] = 0;
     end
     if (!any && !picture_failed) begin
@@ -229,8 +246,8 @@ module video_sink (
       locked             = 0;
       since_release      = 0;
       restart_failed     = 0;
+      wait_failed        = 0;
       fields_after_reset = 0;
-      output_ready       = 0;
       in_reset++;
       if (in_reset > 1 && (de !== 1'b0 || hsync !== 1'b0 || vsync !== 1'b0 || field !== 1'b0 || data !== BLANK))
         board.error($sformatf("vout_de %b, hsync %b, vsync %b, field %b, vout_data %05h while rst_vout_n is asserted",
@@ -242,8 +259,8 @@ module video_sink (
         board.record_clear_time = $realtime;
         board.shown[0].delete();
         board.shown[1].delete();
-        allowed_vblank.push_front(RESET_VBLANK);
-        allowed_lines.push_front(RESET_LINES);
+        allowed_vblank.push_front(start_vblank);
+        allowed_lines.push_front(start_lines);
       end
       if (!locked) begin
         if (vsync === 1'b1) begin
@@ -251,19 +268,23 @@ module video_sink (
           clock_index = 0;
           first_field = 1;
           parity      = int'(field === 1'b1);
-          if (since_release <= RESTART_EDGE) begin
-            if (since_release < RESTART_EDGE)
-              board.error($sformatf("first vout_vsync on edge %0d after the rst_vout_n release", since_release));
-            if (field !== 1'b0)
-              board.error("first field after rst_vout_n is not a top field");
-          end
+          if (since_release < start_first || since_release > start_last)
+            board.error($sformatf("first vout_vsync on edge %0d after the rst_vout_n release, expected %0d to %0d",
+                                  since_release, start_first, start_last));
+          if (field !== 1'b0)
+            board.error("first field after rst_vout_n is not a top field");
           line_start();
-        end else if (since_release == RESTART_EDGE + 1 && !restart_failed) begin
-          board.error($sformatf("no vout_vsync by edge %0d after the rst_vout_n release", RESTART_EDGE));
-          restart_failed = 1;
+        end else begin
+          if (since_release == start_last + 1 && !restart_failed) begin
+            board.error($sformatf("no vout_vsync by edge %0d after the rst_vout_n release", start_last));
+            restart_failed = 1;
+          end
+          if ((de !== 1'b0 || hsync !== 1'b0 || field !== 1'b0 || data !== BLANK) && !wait_failed) begin
+            wait_failed = 1;
+            board.error($sformatf("vout_de %b, hsync %b, field %b, vout_data %05h before the first field", de, hsync,
+                                  field, data));
+          end
         end
-        if (!locked && since_release <= RESTART_EDGE && (de !== 1'b0 || data !== BLANK))
-          board.error($sformatf("vout_de %b, vout_data %05h before the first field", de, data));
       end else begin
         clock_index++;
         if (clock_index == LINE_CLOCKS) begin
