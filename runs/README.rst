@@ -27,6 +27,15 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    10   First routed layout, to GDS         ad478c1  routed         +0.741    0.00      +0.098    259 (*)   0    3.62
    11   Full sign-off of run 10             737e0c6  sign-off       +0.694    0.00      +0.084    --        0    3.62
    12   CI from a clean clone               737e0c6  routed         +0.741    0.00      +0.098    259 (*)   0    3.62
+   13   Outline 5000 x 2740.48 um           71db3f4  global route   -0.291    -0.32     -0.72     533       --   --
+   14   Field control region                71db3f4  global route   +0.815    0.00      -0.73     546       --   --
+   15   Column gaps 60 um                   71db3f4  global route   +0.887    0.00      -0.73     425       --   --
+   16   Feed at the channel mouth           71db3f4  global route   -4.461    --        --        26,940    --   --
+   17   Row store channel at 25%            71db3f4  global route   -0.240    -0.43     -0.73     375       --   --
+   18   Band above the row store at 35%     71db3f4  global route   +0.892    --        --        2,320     --   --
+   19   Closure RTL, first full layout      cde7dfd  routed         +0.200    0.00      +0.060    180       0    --
+   20   Column gap at the east edge         cde7dfd  global route   --        --        --        395       --   --
+   21   Port buffers fixed as instances     8fbf6f4  routed         +0.582    0.00      +0.072    1,068     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -39,9 +48,13 @@ The records are:
 * 006_outline_for_62.rst (runs 6 and 7)
 * 007_first_clock_tree_and_global_route.rst (run 8)
 * 008_first_routed_signoff.rst (runs 10 to 12)
+* 009_outline_62.rst (runs 13 to 18)
+* 010_closure_layout.rst (runs 19 to 21)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
-tracks. Run 11's setup is the worst over both modes and all corners, recovery included.
+tracks. From run 13 on, overflow is that of the first global route, before repair reroutes,
+and runs 13 to 18 give placement slack with ideal clocks, runs 19 and 21 routed slack, worst
+over both modes. Run 11's setup is the worst over both modes and all corners, recovery included.
 
 Run 9 is continuous integration on a clean clone with an empty HOME (13 minutes 46 seconds);
 its synthesis reads undefined values as fixed for the equivalence proof, which made the
