@@ -348,7 +348,7 @@ picture-routed: $(FINAL_DONE)
 # and any failure fails the target
 signoff: $(FINAL_DONE)
 	status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) --record --out $(SIGNOFF_DIR)/full || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --record --out $(SIGNOFF_DIR)/full || status=1; \
 	for check in scan-shift reset-x clock-report-final check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
