@@ -346,9 +346,11 @@ picture-routed: $(FINAL_DONE)
 # Sign-off of the block: the layout rebuilt to GDS from committed files, the
 # sign-off command in full, then the project's own checks; every step runs
 # and any failure fails the target
+# Twelve parallel checks ran out of 47 GB of memory; five fit
+SIGNOFF_JOBS ?= 5
 signoff: $(FINAL_DONE)
 	status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) -j $(THREADS) --record --out $(SIGNOFF_DIR)/full || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/full || status=1; \
 	for check in scan-shift reset-x clock-report-final check-floorplan; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
