@@ -20,20 +20,20 @@ the west and east sides and by 7.56 um on the south and north sides.
 
 The outline was fixed at RTL freeze at W = 5000 um and H = 2740.48 um, 16 rows (60.48 um)
 taller than the trial outline of 5000 x 2680 um. The cells at freeze fill 63.4% of the trial
-L and 62% of the final one. The current layout was built on the trial outline, so every
-layout, timing, clock and drop figure in these notes comes from it (runs 10 to 12) and will
-be measured again on the final outline. The two outlines are compared in the table below.
+L. Layout, timing and clock figures in these notes are those of run 21, the routed layout at
+the fixed outline, and drop and power figures those of its sign-off, run 22. The two
+outlines are compared in the table below.
 
 .. table:: Outlines
 
    ==============================  =========================  =========================
-   Figure                          Trial (runs 10 to 12)      Fixed at RTL freeze
+   Figure                          Trial (runs 10 to 12)      Fixed (runs 21 and 22)
    ==============================  =========================  =========================
    W x H                           5000 x 2680 um             5000 x 2740.48 um
    Notch (W/2 x H/2)               2500 x 1340 um             2500 x 1370.24 um
    Bounding-box area               13.400 mm2                 13.702 mm2
    Area of the L                   10.050 mm2                 10.277 mm2
-   Utilization over the L          63.4% (floorplan check)    62% (derived)
+   Utilization over the L          63.4% (floorplan check)    62.4% (floorplan check)
    ==============================  =========================  =========================
 
 The locked die-area goal is 13,675,000 to 13,730,000 um2.
@@ -109,17 +109,17 @@ and TopMetal2 belongs to the chip. The layers of the grid are listed in the tabl
                                                        centres 37.80 apart
    ======================  ==============  ==========  ==============================  =========================================
 
-On the trial layout there are 66 TopMetal1 straps of each net, from x = 23.2 um (VSS) and
+In run 21 there are 66 TopMetal1 straps of each net, from x = 23.2 um (VSS) and
 x = 61.0 um (VDD) to the east edge. Straps in the west half run the full height of the core.
 Straps in the east half stop one TopMetal1 spacing (1.64 um) short of the notch.
 
 2.2 What the chip must provide
 ------------------------------
 
-The drop analysis of sign-off run 11 fed each rail wherever a chip TopMetal2 strap was
+The drop analysis of sign-off run 22 fed each rail wherever a chip TopMetal2 strap was
 taken to cross one of its TopMetal1 straps. The chip's straps were assumed to run west to
-east at a 100 um pitch, at y = 50, 150, 250 um and so on, which gave 1,320 feed points a net
-on the trial outline. The chip must therefore connect TopMetal2 to every TopMetal1 strap of
+east at a 100 um pitch, at y = 50, 150, 250 um and so on, which gave 1,353 feed points a net
+at the fixed outline. The chip must therefore connect TopMetal2 to every TopMetal1 strap of
 each net at least every 100 um along the strap, over both arms of the L.
 
 2.3 Drop budget
@@ -145,8 +145,8 @@ in the table below.
 =========
 
 The core_clk, vin_clk, vout_clk and mem_clk pins each drive a test clock mux, which selects
-cfg_clk in test mode. The clock trees were measured by the clock report of run 10 at the slow corner, on the routed
-and extracted trial layout, as the table below shows. The targets are 2.6 ns of insertion
+cfg_clk in test mode. The clock trees were measured by the clock report of run 21 at the
+slow corner, on the routed and extracted layout, as the table below shows. The targets are 2.6 ns of insertion
 for core_clk, 2.7 ns for the other clocks and 0.6 ns of skew within each domain.
 
 .. table:: Clocks
@@ -155,14 +155,14 @@ for core_clk, 2.7 ns for the other clocks and 0.6 ns of skew within each domain.
    Clock     Source                     Frequency           Sinks   Insertion  Skew    Stops
                                                                     (ns)       (ns)
    ========  =========================  ==================  ======  =========  ======  ===================================
-   core_clk  chip clock generator       108 MHz             21,544  2.122      0.251   at its root gate inside the block
-   vin_clk   video receiver, forwarded  74.25 / 74.176 MHz  1,649   1.149      0.055   on loss of signal
+   core_clk  chip clock generator       108 MHz             21,544  2.009      0.217   at its root gate inside the block
+   vin_clk   video receiver, forwarded  74.25 / 74.176 MHz  1,649   1.547      0.124   on loss of signal
              with the data
-   vout_clk  output video clock,        74.25 / 74.176 MHz  888     1.438      0.057   never
+   vout_clk  output video clock,        74.25 / 74.176 MHz  891     1.798      0.069   never
              genlocked
-   mem_clk   DRAM controller            100 MHz             5,093   1.629      0.100   during recalibration
-   cfg_clk   register host              25 MHz              339     2.143      0.038   never
-   cfg_clk   tester, every flop in      25 MHz              29,513  2.235      0.335   --
+   mem_clk   DRAM controller            100 MHz             5,093   1.808      0.163   during recalibration
+   cfg_clk   register host              25 MHz              339     2.394      0.093   never
+   cfg_clk   tester, every flop in      25 MHz              29,516  2.394      0.457   --
    (shift)   shift                                                  (max)
    ========  =========================  ==================  ======  =========  ======  ===================================
 
@@ -256,8 +256,8 @@ worst output hold slack of +0.164 ns over both modes and all corners, and a port
 ============
 
 In functional use test_mode and scan_en must be held at 0, and scan_out is then 0. The
-functional constraints drop hold on the scan paths through the lockup latches on the
-strength of scan_en being 0. For shift both are 1. Every domain root then selects cfg_clk, the
+functional constraints drop hold on scan paths through a lockup latch only between two
+different asynchronous clocks, as for every other crossing. For shift both are 1. Every domain root then selects cfg_clk, the
 core root gate is held open, every reset synchronizer passes rst_cfg_n, the input clock
 monitor's reset is masked and every SRAM is disabled. Chain i runs from scan_in[i] to
 scan_out[i], and every chain starts and ends in a flop on the cfg_clk tree beside the test
@@ -269,12 +269,12 @@ port. The chains are described in the table below.
    Item                                    Value                                 Run
    ======================================  ====================================  ========
    Chains                                  16                                    --
-   Flops in a chain                        1,841 to 1,842                        10
-   Lockup latches (sg13g2_dllrq_1)         36, where a chain changes clock       10
+   Flops in a chain                        1,841 to 1,842                        21
+   Lockup latches (sg13g2_dllrq_1)         36, where a chain changes clock       21
                                            root and at each chain's ends
    Shift clock                             cfg_clk, 25 MHz                       --
-   Shift cycles to load every chain        1,842 (73.7 us)                       10
-   Four-state shift through every chain    pass                                  12
+   Shift cycles to load every chain        1,842 (73.7 us)                       21
+   Four-state shift through every chain    pass                                  22
    on the final netlist
    ======================================  ====================================  ========
 
@@ -303,10 +303,29 @@ The corners are those of the kit's standard cells, slow (1.08 V, 125 C), typical
 7.1 Limits of the timing model
 ------------------------------
 
-The timing model does not represent these:
+Each mode has its own model, written at each corner in a session of its own from the routed
+layout and its parasitics. The models do not represent these:
 
-* the internal clock-domain crossings, which the block's own constraints bound to one
-  core_clk period,
+* register-to-register paths inside the block, among them every crossing between the five
+  asynchronous clocks, which the block's constraints bound to one core_clk period, and the
+  reset synchronizers' own paths,
+* the memories' internal checks, and memory pins except where a port path reaches them,
+* the port budgets themselves, which the chip's own constraints must give, and clock
+  uncertainty in the port checks, which enters only the minimum period,
+* on-chip variation beyond the constraints' flat derate of 0.95 and 1.05, which is already
+  in the arcs, so that a derate at the chip would count twice; there is no credit for clock
+  pessimism across the boundary,
+* removal on the reset pins: each reset has only a setup check on its release against its
+  own domain's clock (cfg_clk in shift), following the hold false path of the constraints,
+  and the check has the clock's insertion delay taken off, so a chip that times resets as
+  the block does, without clock latency, must add the pin's insertion back,
+* scan_out, scan_en and test_mode in the func models, and the four functional clocks in the
+  shift models; capture with scan_en switching is not modeled,
+* exceptions through or to the lockup latches, which the writer drops, so the func model can
+  be too tight there,
+* outputs tied to a constant and the unused axi_bid inputs, power and signal integrity,
+* corner-specific parasitics: the kit's extraction has one rule set, so every corner's SPEF
+  holds the same extraction,
 * the behavior across resets and clock stops, given in the ladyfish_dnc reset and
   clock-stop note.
 
@@ -315,19 +334,14 @@ The timing model does not represent these:
 
 The items below were not checked or are still open:
 
-* Sign-off run 11 ended SIGNOFF FAIL. Its one real miss is 18 ports with no buffer between
-  the pin and the logic (scan_out[15:0], axi_arready and axi_rdata[12]). The run has not
-  been repeated.
-* The final outline of 5000 x 2740.48 um has not been laid out.
-* Global routing ends with 194 gcell edges over the adjusted capacity by 259 tracks (run
-  10). No edge is short of real tracks, and detailed routing is clean.
+* Global routing of run 21 ends over the router's adjusted capacity (1,068 tracks in its
+  first pass), in the row store's column gaps and at its east edge. No edge is short of
+  real tracks, and detailed routing is clean.
 * The kit's extra DRC rules and the density rules were not run.
 * The drop analysis assumes the chip's TopMetal2 straps at a 100 um pitch. The chip's real
   grid and current density in the block were not analysed.
-* The functional constraints' hold exception through the lockup latches rests on scan_en
-  being 0 in functional use, which no proof or assertion covers.
 * The reset pins are timed by their 9.259 ns bound alone.
 * No scan capture mode is constrained, and no test patterns were generated.
 * Netlist simulations ran without delays.
-* The bounds of the clock stops are seen only indirectly, as the reset and clock-stop note
-  states.
+* The clock-stop bounds are checked by simulation assertions in the RTL bench, not on the
+  netlist.

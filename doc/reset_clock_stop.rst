@@ -80,26 +80,28 @@ the last line of a field, a core stop that overflows the input and ends just bef
 and two vin_clk stops of 220 core cycles, just above the bound. The three frames hit by the
 last three stops must be cut, and the field of every other frame must complete. The DRAM
 model checks the order of every burst and the content of every complete field, and each
-output field is compared with the fields that the model allows. The run passed in sign-off
-run 11, with the 16 other runs of the testbench. Its figures are given in the table below.
+output field is compared with the fields that the model allows. Assertions in clock control
+check the root gate and vin reset bounds on every cycle and print the worst count at the end.
+The run passed in sign-off run 22 with the other runs of the testbench, and the same figures
+came from ``make check-clock-bounds`` on that commit. Its figures are given in the table
+below.
 
 .. table:: Clock-stop figures
 
    ==============================  =====================  ===========  ==========================================  ===
    Bound                           Limit                  RTL          Measured                                    Run
    ==============================  =====================  ===========  ==========================================  ===
-   vin_clk stop to vin reset       216 core cycles        32 cycles    not measured yet. Each 220-cycle stop cut   11
+   vin_clk stop to vin reset       216 core cycles        32 cycles    35 core cycles at worst, by the assertion   22
+                                                                       in clock control. Each 220-cycle stop cut
                                                                        its frame and set STATUS.VIN_LOST.
-   Input after a vin_clk stop      next frame start       next         the next frame's field completed and        11
+   Input after a vin_clk stop      next frame start       next         the next frame's field completed and        22
                                                           vin_sof      matched the model after both stops
-   CTRL write to root gate open    5 core cycles          3 edges      not measured yet. STATUS.CORE_RUNNING read  11
-                                                                       1 at the first possible read, about 13
-                                                                       core cycles after the write.
-   Core stop of 300 cycles         no break               --           the field completed and matched the model   11
-   AXI across two 2 us mem_clk     none lost or repeated  --           every burst in order, both fields complete  11
+   CTRL write to root gate open    5 core cycles          3 edges      3 core cycles at worst, by the assertion    22
+                                                                       in clock control
+   Core stop of 300 cycles         no break               --           the field completed and matched the model   22
+   AXI across two 2 us mem_clk     none lost or repeated  --           every burst in order, both fields complete  22
    stops                                                               and equal to the model
-   Output while input or core is   last complete field    --           every field shown matched a field that the  11
+   Output while input or core is   last complete field    --           every field shown matched a field that the  22
    stopped                         repeated                            model allows
-   Length of the run               50,000 core cycles     --           under the limit, which the run checks.      11
-                                                                       The count is not recorded yet.
+   Length of the run               50,000 core cycles     --           45,603 core cycles from the first frame     22
    ==============================  =====================  ===========  ==========================================  ===
