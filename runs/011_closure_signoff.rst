@@ -2,7 +2,7 @@
 Runs 22 and 23: closure sign-off and clean-clone CI
 ==========================================================
 
-Run 22 is ``make signoff`` at commit @COMMIT@ in a checkout whose build folder held run 21's
+Run 22 is ``make signoff`` at commit e5c6ab7 in a checkout whose build folder held run 21's
 stages. Every stage stamp matched the content hashes of that commit's files, so the flow ran
 nothing and the target went straight to the sign-off command and the project's checks; no
 fresh rebuild from an empty folder was made for it. The first attempt ran the sign-off
@@ -17,7 +17,29 @@ of commit d020f2e with an empty HOME.
 1. Sign-off report
 ==================
 
-@REPORT@
+The lines below are those of the second attempt that had been printed when this record was
+written; the run was still timing the layout.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  bench        18 of 18 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 100 s
+   PASS  equiv        6 of 6 items passed, 288 s
+   PASS  coverage     3 of 3 items passed, 291 s
+   PASS  antenna      1 of 1 items passed, 606 s
+   PASS  placement    3 of 3 items passed, 648 s
+   PASS  crossings    18 of 18 items passed, 744 s
+   PASS  gatesim      22 of 22 items passed, 1046 s
+   PASS  rtl          7 of 7 items passed, 1220 s
+   PASS  drc          3 of 3 items passed, 2390 s
+   PASS  mutants      2 of 2 items passed, 2718 s
+   PASS  grid         7 of 7 items passed, 3010 s
+   PASS  power        7 of 7 items passed, 3404 s
+   PASS  lvs          10 of 10 items passed, 3429 s
+   PASS  macros       7 of 7 items passed, 3782 s
 
 2. Project checks
 =================
@@ -41,7 +63,22 @@ Every line of the clock report passed in both modes; its figures are in the reco
 The table below compares sign-off run 11, on the first routed layout at the trial outline,
 with run 22.
 
-@TABLE@
+.. table:: Classes, run 11 and run 22
+
+   ============================  =================================  =================================
+   Class                         Run 11                             Run 22
+   ============================  =================================  =================================
+   Port buffers                  18 ports without one               fixed in the flow (electrical
+                                                                    check pending at this record)
+   Global route overflow         259 tracks on 194 edges (run 10)   1,068 tracks, first pass (run 21)
+   Static drop VDD / VSS         0.070% / 0.443%                    pending at this record
+   Outline                       5000 x 2680 um, 63.4%              5000 x 2740.48 um, 62.4%
+   Routed setup, worst           +0.741 ns (run 10)                 +0.582 ns (run 21, shift slow)
+   Routed hold, worst            +0.098 ns (run 10)                 +0.072 ns (run 21, func fast)
+   Core tree insertion, skew     2.122, 0.251 ns                    2.009, 0.217 ns
+   Antenna violations            0                                  0
+   Bench                         17 of 17, 57 s                     18 of 18, 64 s with its build
+   ============================  =================================  =================================
 
 4. Clean-clone CI
 =================
