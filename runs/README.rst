@@ -36,6 +36,8 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    19   Closure RTL, first full layout      cde7dfd  routed         +0.200    0.00      +0.060    180       0    --
    20   Column gap at the east edge         cde7dfd  global route   --        --        --        395       --   --
    21   Port buffers fixed as instances     8fbf6f4  routed         +0.582    0.00      +0.072    1,068     0    --
+   22   make signoff on run 21              e5c6ab7  sign-off       --        --        --        --        --   --
+   23   CI from a clean clone               d020f2e  routed         +0.582    0.00      +0.072    1,068     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -50,6 +52,7 @@ The records are:
 * 008_first_routed_signoff.rst (runs 10 to 12)
 * 009_outline_62.rst (runs 13 to 18)
 * 010_closure_layout.rst (runs 19 to 21)
+* 011_closure_signoff.rst (runs 22 and 23)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
 tracks. From run 13 on, overflow is that of the first global route, before repair reroutes,
