@@ -128,17 +128,17 @@ each net at least every 100 um along the strap, over both arms of the L.
 The specification limits the static drop to 3% of the supply on each rail. Drops in the
 block and in the chip's grid add, so the limit is shared between the two levels, and the
 chip's drop from its supply to the TopMetal2 feed points must stay within what the block
-leaves. Run 11 computed the block's drop at the typical corner (1.20 V) with the power of the
-workload run of the testbench, 209.9 mW (about 175 mA). The share left to the chip is given
+leaves. Run 22 computed the block's drop at the typical corner (1.20 V) with the power of the
+workload run of the testbench, 190.2 mW (about 159 mA). The share left to the chip is given
 in the table below.
 
 .. table:: Static drop per rail
 
    ====  ========================  ===============  =======================
-   Rail  Block drop (run 11)       Limit            Left to the chip
+   Rail  Block drop (run 22)       Limit            Left to the chip
    ====  ========================  ===============  =======================
-   VDD   0.070% (0.839 mV)         3% (36 mV)       2.930% (35.2 mV)
-   VSS   0.443% (5.31 mV)          3% (36 mV)       2.557% (30.7 mV)
+   VDD   0.08% (1.00 mV)           3% (36 mV)       2.92% (35.0 mV)
+   VSS   0.11% (1.33 mV)           3% (36 mV)       2.89% (34.7 mV)
    ====  ========================  ===============  =======================
 
 3. Clocks
@@ -247,10 +247,9 @@ requirement. Every input is taken as driven by sg13g2_buf_4 and every output as 
    =====================  ====================================  ========  ===============  ===============
 
 In shift, the tester holds the functional inputs and ignores the functional outputs.
-test_mode is static, 0 in func and 1 in shift. With these budgets, sign-off run 11 gave a
-worst setup slack of +0.694 ns (recovery included), a worst hold slack of +0.084 ns and a
-worst output hold slack of +0.164 ns over both modes and all corners, and a port skew of
-0.225 ns on cfg_clk in shift.
+test_mode is static, 0 in func and 1 in shift. With these budgets, sign-off run 22 gave a
+worst setup slack of +0.309 ns (recovery included) and a worst hold slack of +0.055 ns over
+both modes and all corners.
 
 6. Test mode
 ============

@@ -36,7 +36,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    19   Closure RTL, first full layout      cde7dfd  routed         +0.200    0.00      +0.060    180       0    --
    20   Column gap at the east edge         cde7dfd  global route   --        --        --        395       --   --
    21   Port buffers fixed as instances     8fbf6f4  routed         +0.582    0.00      +0.072    1,068     0    --
-   22   make signoff on run 21              e5c6ab7  sign-off       --        --        --        --        --   --
+   22   make signoff on run 21              e5c6ab7  sign-off       +0.309    0.00      +0.055    --        0    3.64
    23   CI from a clean clone               d020f2e  routed         +0.582    0.00      +0.072    1,068     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
