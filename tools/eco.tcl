@@ -26,6 +26,63 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Capacitance limits with margin
+# ----------------------------------------------------------------------------
+
+# The repair mends limits only where they are broken, and -cap_margin of
+# repair_design does not make it start. Sign-off times the slow corner on
+# the nominal extraction times 1.12, which put two delay cells at 309 and
+# 315 fF against their 300 fF limit (run 22). Each standard cell output pin
+# therefore gets its Liberty limit less ECO_CAP_MARGIN percent as its own
+# limit, so that the repair judges the nominal extraction with that margin.
+proc liberty_output_limits {files} {
+  set limits [dict create]
+  foreach file $files {
+    set handle [open $file r]
+    set cell ""
+    set pin  ""
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*(bus|bundle)\s*\(} $line]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} {
+      } elseif {$cell ne "" && $pin ne ""
+                && [regexp {^\s*max_capacitance\s*:\s*"?([0-9.eE+-]+)"?} $line -> value]} {
+        dict set limits $cell $pin $value
+      }
+    }
+    close $handle
+  }
+  return $limits
+}
+
+proc tighten_capacitance_limits {files margin} {
+  set limits [liberty_output_limits $files]
+  if {[dict size $limits] == 0} {
+    error "no output capacitance limits read from $files"
+  }
+  set by_master [dict create]
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    if {[dict exists $limits $master]} {
+      dict lappend by_master $master [get_full_name $inst]
+    }
+  }
+  set count 0
+  dict for {master names} $by_master {
+    dict for {pin limit} [dict get $limits $master] {
+      set pins [get_pins [lmap name $names { string cat $name / $pin }]]
+      set_max_capacitance [expr {$limit * (100.0 - $margin) / 100.0}] $pins
+      incr count [llength $pins]
+    }
+  }
+  puts "capacitance limits less $margin% on $count standard cell pins"
+}
+
+tighten_capacitance_limits [lsearch -all -inline $::env(ECO_LIBS) *sg13g2_stdcell*] $::env(ECO_CAP_MARGIN)
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -37,10 +37,25 @@ flow_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 layout_run    = $(PNR_EXE) -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 layout_script = $(call layout_run,$(1),$(2)) || { tail -20 $(2); exit 1; }
 
-# Timing repair on the routed database at one corner; $(call layout_eco,IN,OUT,SDC,LIBS,LOG)
+# ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+# The repair reads the memory's Liberty from a run-time copy whose read data
+# capacitance limit is in the file's unit (scripts/memory_liberty.py).
+ECO_LIB_DIR   = $(BUILD)/libs
+ECO_SLOW_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+ECO_FAST_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ECO_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+
+# Sign-off times the slow corner on the nominal extraction times 1.12, so the
+# repair keeps 15% of each capacitance limit in hand on the nominal one.
 ECO_HOLD_MARGIN ?= 0.05
+ECO_CAP_MARGIN  ?= 15
+
+# One mode and corner; $(call layout_eco,IN,OUT,SDC,LIBS,LOG)
 layout_eco = LAYOUT_IN=$(1) LAYOUT_OUT=$(2) LAYOUT_SDC=$(3) ECO_LIBS="$(4)" \
-             ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DONT_USE_CELLS="$(ECO_DONT_USE)" \
+             ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+             DONT_USE_CELLS="$(ECO_DONT_USE)" \
              $(call layout_script,tools/eco.tcl,$(5))
 
 # ----------------------------------------------------------------------------
