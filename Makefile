@@ -31,7 +31,7 @@ include tests/netlist.mk
 include tests/cases/clock_bounds.mk
 include tests/units.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -58,6 +58,7 @@ grt_hash       := $(shell $(HASH) =$(cts_hash) flow/config.mk@Routing flow/globa
                     "Makefile@Global and detailed routing")
 route_hash     := $(shell $(HASH) =$(grt_hash))
 eco_hash       := $(shell $(HASH) =$(route_hash) tools/eco.tcl constraints/shift.sdc \
+                    "tools/tools.mk@Timing repair on the routed database" scripts/memory_liberty.py \
                     "Makefile@Timing repair on extracted wires, with rerouting")
 final_hash     := $(shell $(HASH) =$(eco_hash) "Makefile@Final database, DEF and GDS")
 
@@ -155,10 +156,14 @@ eco: $(ECO_DONE)
 
 $(ECO_DONE): | $(ROUTE_DONE)
 	rm -f $(STAMPS)/eco.* $(STAMPS)/final.*
+	mkdir -p $(ECO_LIB_DIR)
+	for corner in slow_1p08V_125C fast_1p32V_m55C; do \
+	  python3 scripts/memory_liberty.py $(KIT_DIR)/lib/$(SRAM)_$$corner.lib $(ECO_LIB_DIR)/$(SRAM)_$$corner.lib || exit 1; \
+	done
 	cp $(RESULTS)/5_2_route_router.odb $(RESULTS)/5_2_route_eco.odb
 	for pass in func:slow func:fast shift:fast shift:slow; do \
 	  mode=$${pass%:*}; corner=$${pass#*:}; \
-	  libs="$(SLOW_LIBS)"; test $$corner = slow || libs="$(FAST_LIBS)"; \
+	  libs="$(ECO_SLOW_LIBS)"; test $$corner = slow || libs="$(ECO_FAST_LIBS)"; \
 	  $(call layout_eco,$(RESULTS)/5_2_route_eco.odb,$(RESULTS)/5_2_route_eco.odb,constraints/$$mode.sdc,$$libs,$(RESULTS)/5_2_route_eco_$${mode}_$$corner.log); \
 	done
 	cp $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_route.odb
@@ -270,6 +275,12 @@ slack: $(PLACE_DONE)
 	  python3 scripts/check_slack.py $(CHECK_DIR)/slack_fast.txt signoff/pending
 
 # The slack check must reject a setup miss that the pending list lacks
+memory-liberty-fails:
+	mkdir -p $(CHECK_DIR)
+	if python3 scripts/memory_liberty.py tests/cases/memory_liberty_wrong_bus.lib $(CHECK_DIR)/memory_liberty_bad.lib; then \
+	  echo "memory Liberty copy accepted a limit on the wrong bus"; exit 1; fi
+	echo "memory Liberty copy rejects tests/cases/memory_liberty_wrong_bus.lib"
+
 check-slack-fails:
 	if python3 scripts/check_slack.py tests/cases/slack_unlisted.txt /dev/null; then \
 	  echo "slack check passed an unlisted setup miss"; exit 1; fi
@@ -359,7 +370,7 @@ signoff: $(FINAL_DONE)
 ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
     check-route check-route-fails route-slack clock-report-final equivalence \
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
-    equivalence-units equivalence-units-fails check-handoff-fails
+    equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early
