@@ -38,6 +38,8 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    21   Port buffers fixed as instances     8fbf6f4  routed         +0.582    0.00      +0.072    1,068     0    --
    22   make signoff on run 21              e5c6ab7  sign-off       +0.309    0.00      +0.055    --        0    3.64
    23   CI from a clean clone               d020f2e  routed         +0.582    0.00      +0.072    1,068     0    --
+   24   Write side at the channel mouth     ebbbf71  global route   --        --        --        8,777     --   --
+   25   Routed repair with 15% cap margin   035c5eb  routed         +0.582    0.00      +0.073    1,068     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -53,6 +55,7 @@ The records are:
 * 009_outline_62.rst (runs 13 to 18)
 * 010_closure_layout.rst (runs 19 to 21)
 * 011_closure_signoff.rst (runs 22 and 23)
+* 012_capacitance_margin.rst (runs 24 to 26)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
 tracks. From run 13 on, overflow is that of the first global route, before repair reroutes,
