@@ -325,9 +325,11 @@ layout and its parasitics. The models do not represent these:
 * outputs tied to a constant and the unused axi_bid inputs, power and signal integrity,
 * corner-specific parasitics: the kit's extraction has one rule set, so every corner's SPEF
   holds the same extraction,
-* the input driver that the constraints assume (sg13g2_buf_4 on every input): the models are
-  written without it, so that no arc from a clock port carries the driver's delay, which the
-  chip's own clock tree replaces; the chip's timing gives each input its real slew,
+* the input driver that the constraints assume (sg13g2_buf_4 on every input): the model
+  writer leaves it out, so no arc from a clock port carries the driver's delay, which the
+  chip's own clock tree replaces (on run 25's layout the func fast model came out the same
+  byte for byte with and without the constraints' set_driving_cell lines); the chip's
+  timing gives each input its real slew,
 * the behavior across resets and clock stops, given in the ladyfish_dnc reset and
   clock-stop note.
 
