@@ -21,7 +21,9 @@ the west and east sides and by 7.56 um on the south and north sides.
 The outline was fixed at RTL freeze at W = 5000 um and H = 2740.48 um, 16 rows (60.48 um)
 taller than the trial outline of 5000 x 2680 um. The cells at freeze fill 63.4% of the trial
 L. Layout, timing and clock figures in these notes are those of run 21, the routed layout at
-the fixed outline, and drop and power figures those of its sign-off, run 22. The two
+the fixed outline, whose placement, clock trees and routing run 25 and the release sign-off
+run 26 rebuilt unchanged (run 25's routed repair added 9 buffers for capacitance); drop,
+power and sign-off slack figures are those of run 26. The two
 outlines are compared in the table below.
 
 .. table:: Outlines
@@ -116,7 +118,7 @@ Straps in the east half stop one TopMetal1 spacing (1.64 um) short of the notch.
 2.2 What the chip must provide
 ------------------------------
 
-The drop analysis of sign-off run 22 fed each rail wherever a chip TopMetal2 strap was
+The drop analysis of sign-off run 26 fed each rail wherever a chip TopMetal2 strap was
 taken to cross one of its TopMetal1 straps. The chip's straps were assumed to run west to
 east at a 100 um pitch, at y = 50, 150, 250 um and so on, which gave 1,353 feed points a net
 at the fixed outline. The chip must therefore connect TopMetal2 to every TopMetal1 strap of
@@ -128,16 +130,16 @@ each net at least every 100 um along the strap, over both arms of the L.
 The specification limits the static drop to 3% of the supply on each rail. Drops in the
 block and in the chip's grid add, so the limit is shared between the two levels, and the
 chip's drop from its supply to the TopMetal2 feed points must stay within what the block
-leaves. Run 22 computed the block's drop at the typical corner (1.20 V) with the power of the
+leaves. Run 26 computed the block's drop at the typical corner (1.20 V) with the power of the
 workload run of the testbench, 190.2 mW (about 159 mA). The share left to the chip is given
 in the table below.
 
 .. table:: Static drop per rail
 
    ====  ========================  ===============  =======================
-   Rail  Block drop (run 22)       Limit            Left to the chip
+   Rail  Block drop (run 26)       Limit            Left to the chip
    ====  ========================  ===============  =======================
-   VDD   0.08% (1.00 mV)           3% (36 mV)       2.92% (35.0 mV)
+   VDD   0.083% (0.996 mV)         3% (36 mV)       2.92% (35.0 mV)
    VSS   0.11% (1.33 mV)           3% (36 mV)       2.89% (34.7 mV)
    ====  ========================  ===============  =======================
 
@@ -247,8 +249,8 @@ requirement. Every input is taken as driven by sg13g2_buf_4 and every output as 
    =====================  ====================================  ========  ===============  ===============
 
 In shift, the tester holds the functional inputs and ignores the functional outputs.
-test_mode is static, 0 in func and 1 in shift. With these budgets, sign-off run 22 gave a
-worst setup slack of +0.309 ns (recovery included) and a worst hold slack of +0.055 ns over
+test_mode is static, 0 in func and 1 in shift. With these budgets, sign-off run 26 gave a
+worst setup slack of +0.321 ns (recovery included) and a worst hold slack of +0.056 ns over
 both modes and all corners.
 
 6. Test mode

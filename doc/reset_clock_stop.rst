@@ -83,7 +83,8 @@ model checks the order of every burst and the content of every complete field, a
 output field is compared with the fields that the model allows. Assertions in clock control
 check the root gate and vin reset bounds on every cycle and print the worst count at the end.
 The run passed in sign-off run 22 with the other runs of the testbench, and the same figures
-came from ``make check-clock-bounds`` on that commit. Its figures are given in the table
+came from ``make check-clock-bounds`` on that commit. The RTL and testbench are unchanged
+since, and the testbench passed again in sign-off run 26. Its figures are given in the table
 below.
 
 .. table:: Clock-stop figures

@@ -105,3 +105,117 @@ round; the other three sessions found none.
    ==============================================  ===================  ===================
 
 The clock report, the floorplan check and the router's DRC check passed on run 25.
+
+5. Run 26: make signoff on a clean clone
+========================================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=5`` on a fresh clone of commit fd3acd6 in an empty
+build folder: synthesis, the flow to GDS with the routed repair, the sign-off command in
+full with ``--record``, then the scan shift, the reset check, the clock report and the
+floorplan check. The target passed in 107 min 53 s. The layout is the same as run 25's.
+The report, notes shortened to those that bear on the result::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  bench        18 of 18 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 119 s
+   PASS  placement    3 of 3 items passed, 183 s
+   PASS  antenna      1 of 1 items passed, 305 s
+   PASS  coverage     3 of 3 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 370 s
+   PASS  grid         7 of 7 items passed, 1064 s
+   PASS  gatesim      22 of 22 items passed, 1300 s
+   PASS  macros       7 of 7 items passed, 2054 s
+   PASS  rtl          7 of 7 items passed, 2305 s
+           note: not a full proof: 28 of 91514 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 2412 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design
+                 of over 10,000 cells
+           note: density was not checked
+   PASS  mutants      2 of 2 items passed, 2850 s
+           note: survivor 24 (all): rtl/lane_filter.sv:74: 'rounded > 15'd1023' stuck at 0
+           note: survivor 102 (control): rtl/row_store.sv:202: u_row_store.flush_seen stuck at 0
+           note: survivor 110 (control): rtl/axi_master.sv:602: bit 1 of 'error_gap - 4'd1'
+                 stuck at 0
+   PASS  lvs          10 of 10 items passed, 3125 s
+   PASS  parasitics   3 of 3 items passed, 3170 s
+   PASS  electrical   19 of 19 items passed, 3171 s
+           note: 640 listed macro pins are held to the SDC's limits in place of their own
+   PASS  slack        39 of 39 items passed, 3180 s
+   PASS  corners      12 of 12 items passed, 3181 s
+           note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance
+                 times 1.12 and 0.88
+   PASS  crossings    18 of 18 items passed, 3431 s
+   PASS  power        7 of 7 items passed, 4069 s
+   PASS  exceptions   3 of 3 items passed, 4635 s
+   PASS  clocks       19 of 19 items passed, 4636 s
+   PASS  constrained  19 of 19 items passed, 4636 s
+           note: timed by set_max_delay alone, with no port budget: rst_cfg_n, rst_core_n,
+                 rst_mem_n, rst_vin_n, rst_vout_n
+   PASS  sdc          26 of 26 items passed, 4636 s
+           note: [[timing.clock]] core_clk_* matches no clock (and the same for vin_clk_*,
+                 vout_clk_*, mem_clk_*, cfg_clk_*)
+   PASS  ir           2 of 2 items passed, 5587 s
+   PASS  routing      6 of 6 items passed, 6115 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_field_line_cycles=1885 bench_cycles=51357 synth_cells=1.7828e+05
+   die_area_um2=1.3702e+07 core_area_um2=1.3555e+07 cell_area_um2=3.6438e+06
+   wire_length_um=1.3768e+07 power_mw=190.21 period_ns=9.259 setup_slack_ns=0.32116
+   hold_slack_ns=0.055597 timed_endpoints=1.56e+05 exceptions=14 excepted_endpoints=39324
+   max_delays_ns=9.259
+   SIGNOFF PASS ladyfish_dnc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The notes on [[timing.clock]] name the locked entries' patterns for generated clocks under
+each master, which the locked limits mark as optional; the design has no generated clock.
+The project's scripts then passed: scan shift 16 of 16 chains after 3,716 shift cycles, the
+reset check with 0 unknown in 1,509,727 samples, the clock report in both modes and the
+floorplan check.
+
+Worst items of the report by mode and corner (ns)::
+
+   setup/func/slow       +0.640  u_window_feed.clamped -> u_window_feed.next_word[446]/D
+   recovery/shift/slow   +0.321  rst_cfg_n -> u_vin_capture.u_halfband.out_word[48]/RESET_B
+   hold/func/fast        +0.056  u_ram_even.write_data_q[37] -> u_ram_even.u_macro/A_DIN[37]
+   hold/shift/fast       +0.070  u_ocmd_fifo.wr_request -> u_ocmd_fifo.u_rd_sync_handshake.meta[1]
+   hold/func/slow        +0.185  u_ram_c_hi.write_data_q[63] -> u_ram_c_hi.u_macro/A_DIN[63]
+   capacitance (slow)    283.6 fF of 300, rebuffer49673/X
+
+The func slow setup path, shortened (sign-off's setup.rpt, max RC)::
+
+   2.1903 ^ u_window_feed.clamped$_DFFE_PP0P_/CLK (sg13g2_sdfrbp_1)
+   2.7676 ^ u_window_feed.clamped$_DFFE_PP0P_/Q (sg13g2_sdfrbp_1)
+   3.3653 v rebuffer33455/Y (sg13g2_inv_2)            204.8 fF
+   4.8974 ^ remap58232/Y (sg13g2_a21oi_1)             125.4 fF, slew 1.616
+   ...      twelve inverters and buffers of the select fan-out
+   9.9448 ^ u_window_feed.next_word[446]$_DFFE_PP0P_/D
+  10.5849   data required time (clock at 11.1427, setup 0.3522, CRPR 0.0723)
+   0.6401   slack (MET)
+
+.. table:: Before and after, by class (run 22 against run 26)
+
+   ========================================  ==========================  ==========================
+   Class                                     Run 22                      Run 26
+   ========================================  ==========================  ==========================
+   Verdict                                   SIGNOFF FAIL, 28 passed     SIGNOFF PASS, 29 passed
+   Capacitance, slow max RC                  2 pins over, 315.4 fF       0 over, worst 283.6 fF
+   Setup-type slack, worst (ns)              +0.309                      +0.321
+   Hold slack, worst (ns)                    +0.055                      +0.056
+   Static IR drop VDD / VSS                  0.08% / 0.11%               0.083% / 0.111%
+                                                                         (0.996 / 1.33 mV)
+   Power at the workload                     190.21 mW                   190.21 mW
+   Standard-cell area                        3.6437 mm2                  3.6438 mm2
+   DRC, LVS, antenna, routing                pass                        pass
+   ========================================  ==========================  ==========================
+
+6. Release run
+==============
+
+``signoff run signoff/ladyfish_dnc.toml --release`` ran on the same clone's build after
+run 26, with the clone moved to commit b1b871e, whose flow inputs are those of fd3acd6
+(``make -n final`` had nothing to do). Its result follows in section 7.

@@ -40,6 +40,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    23   CI from a clean clone               d020f2e  routed         +0.582    0.00      +0.072    1,068     0    --
    24   Write side at the channel mouth     ebbbf71  global route   --        --        --        8,777     --   --
    25   Routed repair with 15% cap margin   035c5eb  routed         +0.582    0.00      +0.073    1,068     0    --
+   26   make signoff on a clean clone       fd3acd6  sign-off       +0.321    0.00      +0.056    --        0    3.64
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:

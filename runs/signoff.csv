@@ -1,16 +1,16 @@
 name,figure,value
 ladyfish_dnc,bench_cycles,51357
 ladyfish_dnc,bench_field_line_cycles,1885
-ladyfish_dnc,cell_area_um2,3.64369e+06
+ladyfish_dnc,cell_area_um2,3.64378e+06
 ladyfish_dnc,core_area_um2,1.35549e+07
 ladyfish_dnc,die_area_um2,1.37024e+07
 ladyfish_dnc,excepted_endpoints,39324
 ladyfish_dnc,exceptions,14
-ladyfish_dnc,hold_slack_ns,0.055476
+ladyfish_dnc,hold_slack_ns,0.055597
 ladyfish_dnc,max_delays_ns,9.259
 ladyfish_dnc,period_ns,9.259
-ladyfish_dnc,power_mw,190.21
-ladyfish_dnc,setup_slack_ns,0.308774
+ladyfish_dnc,power_mw,190.214
+ladyfish_dnc,setup_slack_ns,0.321162
 ladyfish_dnc,synth_cells,178283
 ladyfish_dnc,timed_endpoints,156002
-ladyfish_dnc,wire_length_um,1.37694e+07
+ladyfish_dnc,wire_length_um,1.37681e+07
