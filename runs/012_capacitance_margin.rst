@@ -1,10 +1,11 @@
-==================================================================
-Runs 24 to 26: capacitance margin in the routed repair, sign-off
-==================================================================
+=========================================================================
+Runs 24 to 28: capacitance margin in the routed repair, sign-off, release
+=========================================================================
 
 Run 22 failed sign-off on capacitance alone (runs/011_closure_signoff.rst). Run 24 was one
 more attempt at the global route overflow, judged at global route and dropped; run 25 is
-the flow with the capacitance fix; run 26 is ``make signoff`` on a clean clone.
+the flow with the capacitance fix; run 26 is ``make signoff`` on a clean clone; run 27 is
+continuous integration on a clean clone; run 28 is the release run of the sign-off command.
 
 1. Capacitance at sign-off (run 22): diagnosis
 ==============================================
@@ -68,8 +69,9 @@ committed, from placement to global route on run 23's floorplan::
      [expr {$mouth_x + 100 * $dbu}] [expr {$mouth_y + 360 * $dbu}]
    set group [odb::dbGroup_create $region row_store_write_group]
    # members: u_vin_fifo.* and u_row_store.hold_data*; mouth_x, mouth_y: the
-   # west edge and top edge of the lower west memory Global
-placement then moved most of the design: the first global route gave 70,654 tracks of
+   # west edge and top edge of the lower west memory
+
+Global placement then moved most of the design: the first global route gave 70,654 tracks of
 overflow before its extra passes and ended at 8,777 tracks on 2,597 gcell edges (5,541
 after repair), with the worst areas in the field block's column gap (4,912 tracks near
 x 1,000 to 1,250 um, y 1,750 to 2,250 um) and still 3,342 in the row store's gaps. The
@@ -213,9 +215,19 @@ The func slow setup path, shortened (sign-off's setup.rpt, max RC)::
    DRC, LVS, antenna, routing                pass                        pass
    ========================================  ==========================  ==========================
 
-6. Release run
-==============
+6. Run 27: continuous integration
+=================================
 
-``signoff run signoff/ladyfish_dnc.toml --release`` ran on the same clone's build after
-run 26, with the clone moved to commit b1b871e, whose flow inputs are those of fd3acd6
-(``make -n final`` had nothing to do). Its result follows in section 7.
+``.ci/run`` on a clean clone of commit 78b3905 with an empty HOME passed in 17 min 47 s. The
+run before it, on commit c1a2cca, failed at ``make slack``: the placement-stage hold of
+-0.724 ns at the slow corner, which the flow repairs after the tree, had lost its row in
+signoff/pending (flow_hold_slack) when the capacitance row was removed; the row was put
+back.
+
+7. Run 28: release run
+======================
+
+``signoff run signoff/ladyfish_dnc.toml --release -j 5`` ran on run 26's clone and build
+after run 26, with the clone moved to commit b1b871e, whose flow inputs are those of fd3acd6
+(``make -n final`` had nothing to do). ``make handoff`` and ``make check-handoff`` ran on the
+same clone and build at that commit and passed (1 min 41 s).

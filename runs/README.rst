@@ -14,7 +14,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
 .. table:: Runs
 
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
-   #    Run                                 Commit   Stage          WNS (ns)  TNS (ns)  Hold (ns) Overflow  DRC  Area (mm2)
+   #    Run                                 Commit   Stage          WNS (ns)  TNS (ns)  Hold ns   Overflow  DRC  Area (mm2)
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
    1    First synthesis, LANES 2 and 1      0ad6bb3  synthesis      --        --        --        --        --   2.55
    2    First placement                     0ad6bb3  placement      -2.95     -124.1    -0.65     --        --   --
@@ -41,6 +41,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    24   Write side at the channel mouth     ebbbf71  global route   --        --        --        8,777     --   --
    25   Routed repair with 15% cap margin   035c5eb  routed         +0.582    0.00      +0.073    1,068     0    --
    26   make signoff on a clean clone       fd3acd6  sign-off       +0.321    0.00      +0.056    --        0    3.64
+   27   CI from a clean clone               78b3905  routed         +0.582    0.00      +0.073    1,068     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -56,7 +57,7 @@ The records are:
 * 009_outline_62.rst (runs 13 to 18)
 * 010_closure_layout.rst (runs 19 to 21)
 * 011_closure_signoff.rst (runs 22 and 23)
-* 012_capacitance_margin.rst (runs 24 to 26)
+* 012_capacitance_margin.rst (runs 24 to 28)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
 tracks. From run 13 on, overflow is that of the first global route, before repair reroutes,
