@@ -231,3 +231,24 @@ back.
 after run 26, with the clone moved to commit b1b871e, whose flow inputs are those of fd3acd6
 (``make -n final`` had nothing to do). ``make handoff`` and ``make check-handoff`` ran on the
 same clone and build at that commit and passed (1 min 41 s).
+
+The release run took 103 min 55 s and ended::
+
+   PASS  lvs          10 of 10 items passed, 2117 s
+   PASS  drc          3 of 3 items passed, 2476 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  electrical   19 of 19 items passed, 2625 s
+   PASS  slack        39 of 39 items passed, 2637 s
+   PASS  clocks       19 of 19 items passed, 4513 s
+   PASS  ir           2 of 2 items passed, 5828 s
+   PASS  routing      6 of 6 items passed, 6214 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ladyfish_dnc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check that run 26 ran passed again with the same figures (setup-type +0.321 ns, hold
++0.056 ns, IR 0.083% / 0.111%, power 190.21 mW). The record check compared the 15 figures
+with runs/signoff.csv as committed at b1b871e, which still held run 22's figures, and
+found each within its tolerance. The release bars treated the project's own rows of
+signoff/pending (grt_overflow, flow_hold_slack) as no open sign-off item; nothing under a
+sign-off key was pending.

@@ -42,6 +42,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    25   Routed repair with 15% cap margin   035c5eb  routed         +0.582    0.00      +0.073    1,068     0    --
    26   make signoff on a clean clone       fd3acd6  sign-off       +0.321    0.00      +0.056    --        0    3.64
    27   CI from a clean clone               78b3905  routed         +0.582    0.00      +0.073    1,068     0    --
+   28   Release run of the sign-off         b1b871e  sign-off       +0.321    0.00      +0.056    --        0    3.64
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
