@@ -252,3 +252,9 @@ with runs/signoff.csv as committed at b1b871e, which still held run 22's figures
 found each within its tolerance. The release bars treated the project's own rows of
 signoff/pending (grt_overflow, flow_hold_slack) as no open sign-off item; nothing under a
 sign-off key was pending.
+
+8. Run 29: continuous integration on the release documents
+==========================================================
+
+``.ci/run`` on a clean clone of commit c6416fe, which differs from 78b3905 in documents and
+run records only, passed in 18 min 8 s with an empty HOME.

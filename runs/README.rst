@@ -43,6 +43,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    26   make signoff on a clean clone       fd3acd6  sign-off       +0.321    0.00      +0.056    --        0    3.64
    27   CI from a clean clone               78b3905  routed         +0.582    0.00      +0.073    1,068     0    --
    28   Release run of the sign-off         b1b871e  sign-off       +0.321    0.00      +0.056    --        0    3.64
+   29   CI from a clean clone               c6416fe  routed         +0.582    0.00      +0.073    1,068     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -58,7 +59,7 @@ The records are:
 * 009_outline_62.rst (runs 13 to 18)
 * 010_closure_layout.rst (runs 19 to 21)
 * 011_closure_signoff.rst (runs 22 and 23)
-* 012_capacitance_margin.rst (runs 24 to 28)
+* 012_capacitance_margin.rst (runs 24 to 29)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
 tracks. From run 13 on, overflow is that of the first global route, before repair reroutes,
