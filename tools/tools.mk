@@ -125,3 +125,19 @@ tools-present:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "tools present: $(TOOL_COMMANDS)"
+
+# ----------------------------------------------------------------------------
+# Synthesis and layout steps of an ECO
+# ----------------------------------------------------------------------------
+
+# The release's synthesis of other sources; $(call synthesize_files,OUTPUT_DIR,FILES)
+synthesize_files = DESIGN=$(DESIGN) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) \
+                   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_FILES="$(2)" \
+                   SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+                   $(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 \
+                   || { tail -20 $(1)/synth.log; exit 1; }
+
+# Flow steps in another work folder; $(call flow_steps_in,WORK_HOME,STEPS)
+flow_steps_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
+                OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(2)
