@@ -31,7 +31,7 @@ include tests/netlist.mk
 include tests/cases/clock_bounds.mk
 include tests/units.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff signoff-1.0 handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -71,6 +71,9 @@ GRT_DONE       := $(STAMPS)/grt.$(grt_hash)
 ROUTE_DONE     := $(STAMPS)/route.$(route_hash)
 ECO_DONE       := $(STAMPS)/eco.$(eco_hash)
 FINAL_DONE     := $(STAMPS)/final.$(final_hash)
+
+# Release 1.1, the flush ECO on the final database of these stages
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -354,12 +357,22 @@ power-sources: $(FINAL_DONE)
 picture-routed: $(FINAL_DONE)
 	PICTURE_RESOLUTION=4 scripts/layout_picture.sh $(FINAL_DEF) doc/layout_routed.png
 
-# Sign-off of the block: the layout rebuilt to GDS from committed files, the
-# sign-off command in full, then the project's own checks; every step runs
-# and any failure fails the target
+# Sign-off of release 1.1: release 1.0's layout rebuilt to GDS from
+# committed files, the flush ECO applied to it, the sign-off command in full
+# on the ECO's configuration, then the project's own checks on the ECO
+# layout; every step runs and any failure fails the target
 # Twelve parallel checks ran out of 47 GB of memory; five fit
 SIGNOFF_JOBS ?= 5
-signoff: $(FINAL_DONE)
+signoff: $(FINAL_DONE) $(ECO_FINAL_DONE)
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/eco1 || status=1; \
+	for check in eco-check-except eco-scan-shift eco-reset-x eco-clock-report eco-check-floorplan; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Sign-off of release 1.0 on its own configuration
+signoff-1.0: $(FINAL_DONE)
 	status=0; \
 	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/full || status=1; \
 	for check in scan-shift reset-x clock-report-final check-floorplan; do \
@@ -373,4 +386,5 @@ ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails ch
     equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails
 
 clean:
-	rm -rf $(BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early
+	rm -rf $(BUILD) $(ECO_BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early
+
