@@ -31,7 +31,7 @@ include tests/netlist.mk
 include tests/cases/clock_bounds.mk
 include tests/units.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff signoff-1.0 handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff signoff-1.0 handoff handoff-1.0 check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -188,41 +188,47 @@ $(FINAL_DONE): | $(ECO_DONE)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_LOGS    := $(BUILD)/handoff_logs
+HANDOFF_FROM    ?= $(ECO_RESULTS)
+HANDOFF         ?= $(ECO_BUILD)/handoff
+HANDOFF_LOGS    ?= $(ECO_BUILD)/handoff_logs
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typ fast
 TYP_LIBS        = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 RESET_PORTS     := rst_core_n rst_vin_n rst_vout_n rst_mem_n rst_cfg_n
 PYTHON_EXE      ?= python3
 
-# Views for the chip's integration from the final database, whose folder
-# RESULTS may name. The kit's extraction has one rule set, so each corner's
+# Views for the chip's integration from the final database of release 1.1,
+# or from the results folder that HANDOFF_FROM names (make handoff-1.0 for
+# release 1.0). The kit's extraction has one rule set, so each corner's
 # SPEF is a copy of the flow's one extraction. Each mode's SDC is written in
 # its slow-corner session, which picks the reference pins of the port budgets.
 handoff:
-	@for file in $(RESULTS)/6_final.odb $(FINAL_GDS) $(RESULTS)/6_final.spef; do \
-	  test -s $$file || { echo "no routed view $$file: run make final, or give RESULTS"; exit 1; }; \
+	@for file in $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.spef; do \
+	  test -s $$file || { echo "no routed view $$file: run make eco-final, or give HANDOFF_FROM"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	$(PYTHON_EXE) scripts/handoff_gds.py $(FINAL_GDS) $(HANDOFF)/$(DESIGN).gds --macro $(KIT_DIR)/gds/$(SRAM).gds
-	LAYOUT_IN=$(RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/$(DESIGN).lef NETLIST_OUT=$(HANDOFF)/$(DESIGN).v \
+	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/$(DESIGN).gds --macro $(KIT_DIR)/gds/$(SRAM).gds
+	LAYOUT_IN=$(HANDOFF_FROM)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/$(DESIGN).lef NETLIST_OUT=$(HANDOFF)/$(DESIGN).v \
 	  $(call layout_script,scripts/handoff_abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN)_$$corner.spef; \
+	  cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF)/$(DESIGN)_$$corner.spef; \
 	done
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; *) libs="$(TYP_LIBS)";; esac; \
 	    sdc=; test $$corner != slow || sdc=$(HANDOFF)/$(DESIGN)_$$mode.sdc; \
-	    DESIGN=$(DESIGN) LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_LIBS="$$libs" \
-	      LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_SPEF=$(RESULTS)/6_final.spef SDC_OUT=$$sdc \
+	    DESIGN=$(DESIGN) LAYOUT_IN=$(HANDOFF_FROM)/6_final.odb LAYOUT_LIBS="$$libs" \
+	      LAYOUT_SDC=constraints/$$mode.sdc LAYOUT_SPEF=$(HANDOFF_FROM)/6_final.spef SDC_OUT=$$sdc \
 	      MODEL_LIBRARY=$(DESIGN)_$${mode}_$$corner MODEL_OUT=$(HANDOFF)/$(DESIGN)_$${mode}_$$corner.lib \
 	      $(call layout_script,scripts/handoff_timing.tcl,$(HANDOFF_LOGS)/timing_$${mode}_$$corner.log); \
 	  done; \
 	done
 	ls -l $(HANDOFF)
+
+# Release 1.0's views, from its own final database
+handoff-1.0: $(FINAL_DONE)
+	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(RESULTS) HANDOFF=$(BUILD)/handoff HANDOFF_LOGS=$(BUILD)/handoff_logs
 
 check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF) --design $(DESIGN) --modes $(HANDOFF_MODES) \
