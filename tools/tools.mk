@@ -141,3 +141,42 @@ synthesize_files = DESIGN=$(DESIGN) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) \
 flow_steps_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
                 OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(2)
+
+# ----------------------------------------------------------------------------
+# Equivalence of an ECO
+# ----------------------------------------------------------------------------
+
+# A job file of tools/ as DIR/job.yaml, with the session's thread count;
+# $(call eco_equiv_job,JOB,DIR)
+eco_equiv_job = sed -e 's|@KIT_DIR@|$(KIT_DIR)|g' -e 's|^threads: .*|threads: $(THREADS)|' tools/$(1) > $(2)/job.yaml
+
+# The unit macros above, with the RTL files given
+# $(call elaborate_hierarchy_files,OUTPUT,FILES)
+elaborate_hierarchy_files = $(SYNTH_EXE) elab --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) --keep-hier \
+                            --ignore-assertions -o $(1) $(2) > $(1).log 2>&1 \
+                            || { tail -20 $(1).log; exit 1; }
+
+# $(call synthesize_units_files,OUTPUT_DIR,UNIT_MODULES,FILES)
+synthesize_units_files = DESIGN=$(DESIGN) SYNTH_DIR=$(1) SYNTH_UNITS="$(2)" SYNTH_THREADS=$(THREADS) \
+                         SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_FILES="$(3)" \
+                         SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+                         $(SYNTH_EXE) tools/synth_units.tcl > $(1)/synth.log 2>&1 \
+                         || { tail -20 $(1)/synth.log; exit 1; }
+
+# $(call unit_reference_files,DIR,MODULE,PARAMETERS,BOXES,FILES)
+unit_reference_files = mkdir -p $(1)/ref && $(SYNTH_EXE) ref --top $(2) \
+                       $$(for value in $(3); do printf -- '-G %s ' "$$value"; done) \
+                       $$(for box in $(4); do printf -- '--blackbox %s ' "$$box"; done) \
+                       --boxes-by-parameters --ignore-assertions $(addprefix --lib ,$(SLOW_LIBS)) \
+                       -o $(1)/ref/ref.v --findings $(1)/ref/findings.txt $(5) > $(1)/ref.log 2>&1
+
+# Job of DIR, one unit of two unit netlists, the release's as DIR/net/net.v
+# and the ECO's as DIR/eco/net.v;
+# $(call unit_release_job,DIR,MODULE,CLOCKS)
+unit_release_job = sed -e 's|@KIT_DIR@|$(KIT_DIR)|g' -e "s|@TOP@|$(2)|" \
+                       -e "s|@CLOCKS@|$$(echo $(3) | sed 's/ /, /g')|" tools/equiv_unit_release.yaml > $(1)/job.yaml
+
+# Points that the difference in DIR names, one a line; $(call equiv_points,DIR)
+equiv_points = sed -n -e 's/.*Found difference for PO: \([^ ]*\).*/\1/p' \
+                      -e 's/.*points that differ[^:]*: \(.*\)/\1/p' $(1)/eqcheck.log \
+               | sed 's/ and [0-9]* more$$//' | tr ',' '\n' | sed 's/^ *//' | sort -u
