@@ -74,6 +74,7 @@ FINAL_DONE     := $(STAMPS)/final.$(final_hash)
 
 # Release 1.1, the flush ECO on the final database of these stages
 include eco/eco.mk
+include tests/eco_equivalence.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -216,6 +216,40 @@ def report(arguments):
     return 1 if failed else 0
 
 
+def release(arguments):
+    # Both netlists must hold the same units, and every unit but the changed
+    # ones must match the release's, by its text or by a proof
+    units = {"ECO": {}, "release": {}}
+    for side, path in (("ECO", arguments.table), ("release", arguments.release_table)):
+        with open(path) as handle:
+            next(handle)
+            for row in handle:
+                fields = row.split("\t")
+                units[side][fields[0]] = fields[2]
+    apart = sorted(set(units["ECO"]) ^ set(units["release"]))
+    for unit in apart:
+        side = "ECO" if unit in units["ECO"] else "release"
+        print(f"netlist_units: unit {unit} only in the {side} netlist", file=sys.stderr)
+    expected = [unit for unit, module in units["ECO"].items() if module not in arguments.changed]
+    rows = []
+    with open(arguments.results) as handle:
+        for line in handle:
+            rows.append(tuple(line.rstrip("\n").split("\t")))
+
+    heading = ("unit", "module", "against the release", "seconds")
+    widths = [max(len(row[column]) for row in rows + [heading]) for column in range(len(heading))]
+    for row in [heading] + rows:
+        print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+
+    matched = {row[0] for row in rows if row[2] in ("same text", "proved")}
+    same = sum(1 for row in rows if row[2] == "same text")
+    proved = sum(1 for row in rows if row[2] == "proved")
+    failed = sum(1 for unit in expected if unit not in matched)
+    print(f"release units: {same} same text, {proved} proved, {failed} failed, "
+          f"{len(rows)} of {len(expected)} compared")
+    return 1 if failed or apart or len(rows) != len(expected) else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -260,6 +294,13 @@ def main():
     command.add_argument("table")
     command.add_argument("results")
     command.set_defaults(run=report)
+
+    command = commands.add_parser("release")
+    command.add_argument("table")
+    command.add_argument("release_table")
+    command.add_argument("results")
+    command.add_argument("--changed", nargs="+", default=[])
+    command.set_defaults(run=release)
 
     arguments = parser.parse_args()
     return arguments.run(arguments)
