@@ -9,11 +9,14 @@ differs, and write the edit that carries the new logic into the layout.
     eco_cones.py compare OLD.v NEW.v --lib A.lib [--lib B.lib] --layout FINAL.v
                  --tcl EDIT.tcl --report CONES.txt [--prefix eco1_]
 
-A net is known by its structure: the cell and pin that drive it and, for a
-gate, the structures of its inputs. Registers, memories, ports and constant
-cells end a cone. A net of the new netlist whose structure also exists in
-the old one, and whose driving gate or register is still in the layout, is
-taken from the layout; every other gate of a changed cone is added.
+Each net is simulated over random assignments of the cones' ends, which are
+register, memory and port outputs, the same in both netlists. A register
+input, memory input or output port whose values differ is a changed
+endpoint. A net of the new netlist whose values over the random
+assignments are those of a net of the old one, and whose driving gate or
+register is still in the layout, is taken from the layout; every other gate
+of a changed cone is added. The equivalence proof of the edited layout
+against the new netlist settles what the simulation suggests.
 """
 
 import argparse
@@ -139,7 +142,7 @@ class Netlist:
 
 FUNCTIONS = {}
 OUTPUTS = {}
-WORDS = 128
+WORDS = 256
 
 
 def compile_function(text):
@@ -149,10 +152,21 @@ def compile_function(text):
     return compile(expression, text, "eval")
 
 
+# Shares of ones in the random assignments; the skewed ones reach carries,
+# comparisons and wide decodes that an even draw seldom sets
+BIASES = (0.5, 0.5, 0.9, 0.1, 0.97, 0.03, 0.75, 0.25)
+
+
 def leaf_words(name):
     """Random words of a register output, port or memory output, the same in both netlists."""
     seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
-    return numpy.random.default_rng(seed).integers(0, 2**64, size=WORDS, dtype=numpy.uint64)
+    generator = numpy.random.default_rng(seed)
+    share = WORDS // len(BIASES)
+    parts = []
+    for bias in BIASES:
+        bits = generator.random((share, 64)) < bias
+        parts.append(numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(share))
+    return numpy.concatenate(parts)
 
 
 class Simulation:
@@ -294,6 +308,14 @@ def compare(args):
         if direction == "input":
             old_by_key.setdefault(old_keys.key(port), ("", port, port))
 
+    # A gate's output is never taken for a register's: a function that only
+    # a rare assignment tells from the register's output would pass as equal
+    def gate_for_register(net, match):
+        cell, _, _ = match
+        driver = new.driver.get(net)
+        return (driver is not None and new.cells[driver[0]][0] not in boundary
+                and cell != "" and old.cells[cell][0] in boundary)
+
     # Changed endpoints
     new_ends = endpoints(new, boundary)
     old_ends = {(cell, pin): net for cell, pin, net in endpoints(old, boundary)}
@@ -316,11 +338,11 @@ def compare(args):
         if net in taken or net in added:
             continue
         key = new_keys.key(net)
-        if key in old_by_key:
+        if key in old_by_key and not gate_for_register(net, old_by_key[key]):
             taken[net] = old_by_key[key]
             continue
         if net in new.ports and new.ports[net] == "input":
-            raise SystemExit(f"input port {net} has no structure in the old netlist")
+            raise SystemExit(f"input port {net} has other values in the old netlist")
         if net not in new.driver:
             raise SystemExit(f"net {net} of the new netlist has no driver")
         cell, pin = new.driver[net]
