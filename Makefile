@@ -75,6 +75,7 @@ FINAL_DONE     := $(STAMPS)/final.$(final_hash)
 # Release 1.1, the flush ECO on the final database of these stages
 include eco/eco.mk
 include tests/eco_equivalence.mk
+include tests/flush.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -390,7 +391,10 @@ signoff-1.0: $(FINAL_DONE)
 ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
     check-route check-route-fails route-slack clock-report-final equivalence \
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
-    equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails
+    equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails \
+    bench-eco flush-bench flush-bench-fails field-control-unit field-control-unit-fails \
+    eco-check-except eco-check-route eco-route-slack eco-clock-report eco-check-floorplan eco-check-floorplan-fails \
+    eco-scan-shift eco-reset-x eco-equivalence eco-equivalence-fails eco-equivalence-units
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early

@@ -22,14 +22,13 @@ ECO_FIX_PATCH     := eco/field_control_flush.patch
 
 .PHONY: eco-sources eco-synth eco-edit eco-repair eco-final eco-check-route eco-route-slack \
         eco-clock-report eco-check-floorplan eco-check-floorplan-fails eco-scan-shift eco-reset-x \
-        eco-check-except eco-checks
+        eco-check-except eco-checks bench-eco
 
 # ----------------------------------------------------------------------------
 # Stage hashes of the ECO
 # ----------------------------------------------------------------------------
 
-HASH ?= python3 scripts/stage_hash.py
-eco_sources_hash := $(shell $(HASH) $(RTL_FILES) $(ECO_RTL_PATCHES) $(wildcard $(ECO_BENCH_PATCHES)) "eco/eco.mk@Patched sources")
+eco_sources_hash := $(shell $(HASH) $(RTL_FILES) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES) "eco/eco.mk@Patched sources")
 eco_synth_hash   := $(shell $(HASH) =$(synth_hash) $(ECO_RTL_PATCHES) "eco/eco.mk@Patched sources" \
                       "eco/eco.mk@Synthesis of the patched RTL")
 eco_edit_hash    := $(shell $(HASH) =$(eco_synth_hash) =$(final_hash) eco/eco_cones.py eco/eco_layout.tcl \
@@ -56,10 +55,10 @@ $(ECO_SOURCES_DONE):
 	mkdir -p $(ECO_SRC) $(ECO_BAD) $(ECO_STAMPS)
 	cp -r rtl tb $(ECO_SRC)
 	cp -r rtl tb $(ECO_BAD)
-	for patch in $(ECO_RTL_PATCHES) $(wildcard $(ECO_BENCH_PATCHES)); do \
+	for patch in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do \
 	  patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; \
 	done
-	for patch in $(filter-out $(ECO_FIX_PATCH),$(ECO_RTL_PATCHES)) $(wildcard $(ECO_BENCH_PATCHES)); do \
+	for patch in $(filter-out $(ECO_FIX_PATCH),$(ECO_RTL_PATCHES)) $(ECO_BENCH_PATCHES); do \
 	  patch -s -p1 -d $(ECO_BAD) < $$patch || exit 1; \
 	done
 	touch $@
@@ -193,3 +192,12 @@ eco-check-except: | $(ECO_EDIT_DONE)
 	python3 eco/frozen_except.py $(ECO_REPORTS)/eco_cells.txt signoff/$(DESIGN)_$(ECO_NAME).frozen.toml --check
 
 eco-checks: eco-check-except eco-check-route eco-route-slack eco-clock-report eco-check-floorplan eco-scan-shift eco-reset-x
+
+# ----------------------------------------------------------------------------
+# Bench of the patched copy
+# ----------------------------------------------------------------------------
+
+# The sign-off command's lock, design, bench and coverage checks on the
+# patched copy with the flush_pending run; its mutants run in make signoff
+bench-eco: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/eco1_bench
