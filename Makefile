@@ -77,6 +77,9 @@ include eco/eco.mk
 include tests/eco_equivalence.mk
 include tests/flush.mk
 
+# The scan and reset checks write their netlist from the final database
+sim-netlist: | $(FINAL_DONE)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
