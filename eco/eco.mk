@@ -22,7 +22,7 @@ ECO_FIX_PATCH     := eco/field_control_flush.patch
 
 .PHONY: eco-sources eco-synth eco-edit eco-repair eco-final eco-check-route eco-route-slack \
         eco-clock-report eco-check-floorplan eco-check-floorplan-fails eco-scan-shift eco-reset-x \
-        eco-check-except eco-checks bench-eco
+        eco-check-except eco-checks bench-eco picture-eco
 
 # ----------------------------------------------------------------------------
 # Stage hashes of the ECO
@@ -201,3 +201,14 @@ eco-checks: eco-check-except eco-check-route eco-route-slack eco-clock-report ec
 # patched copy with the flush_pending run; its mutants run in make signoff
 bench-eco: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_DIR)/eco1_bench
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO
+# ----------------------------------------------------------------------------
+
+# The added cells beside the row store's west memory, in um; the output is
+# committed
+ECO_PICTURE_AREA := 2090 930 2330 1310
+
+picture-eco: | $(ECO_FINAL_DONE)
+	eco/eco_picture.sh $(ECO_RESULTS)/6_final.def eco1_ "$(ECO_PICTURE_AREA)" doc/layout_eco.png

@@ -12,4 +12,9 @@ read_def $::env(LAYOUT_DEF)
 # um a pixel: 10 by default, about 500 pixels across the 5 mm outline
 set resolution 10
 if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
-save_image -resolution $resolution $::env(PICTURE)
+# PICTURE_AREA, x0 y0 x1 y1 in um, gives a close view
+set options {}
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE)
