@@ -40,6 +40,10 @@ outlines are compared in the table below.
 
 The locked die-area goal is 13,675,000 to 13,730,000 um2.
 
+Release 1.1 is a functional ECO of this layout (section 8). Its outline, pins, clock trees
+and the place of every cell that it keeps are those of release 1.0, so the figures of these
+notes hold for both releases except where section 8 gives another.
+
 1.2 Signal pins
 ---------------
 
@@ -335,7 +339,31 @@ layout and its parasitics. The models do not represent these:
 * the behavior across resets and clock stops, given in the ladyfish_dnc reset and
   clock-stop note.
 
-8. Not checked
+8. Release 1.1 and spare cells
+==============================
+
+Release 1.1 changes field control so that an input FIFO flush drops a frame that waits to
+start also in the cycle in which the frame would be activated (ladyfish_dnc reset and
+clock-stop note, section 1). The change was made on release 1.0's routed database: the new
+logic of 77 field control registers takes 230 new cells, placed inside field control's
+region at the west end of the upper row store memories, and the 186 cells that fed only the
+old logic are removed. Every other cell keeps its place, and 468 nets were routed again.
+Release 1.0 has no spare cells, so the ECO changes the base layers as well as the metal. The
+views of release 1.1 replace those of release 1.0 as a set. The LEF, the pins and the
+outline are the same, and the timing models, netlist, SPEF and GDS are written again from
+the ECO's layout.
+
+The next full build should carry spare cells, so that a later fix can be made in metal
+alone. They belong where a fix is most likely and its wires short: field control's region,
+the window feed and the row store's read side above the row store channel, the temporal
+stage and field writer in the north-west quarter, and the register file and configuration
+copies by the south edge. A group of about 16 cells (four inverters, four nand2, four nor2,
+two a21oi and two mux2) in each 250 um x 250 um tile of the L, with two scan flops with reset
+in each tile of those regions, costs about 1% of the standard-cell area. The spares are
+placed after global placement with their inputs tied and are set dont_touch, except the
+flops, which the clock tree builder must be free to reach.
+
+9. Not checked
 ==============
 
 The items below were not checked or are still open:
@@ -351,3 +379,5 @@ The items below were not checked or are still open:
 * Netlist simulations ran without delays.
 * The clock-stop bounds are checked by simulation assertions in the RTL bench, not on the
   netlist.
+* Release 1.1's netlist was simulated for the scan shift and the reset check only. Its
+  function rests on the equivalence proofs against the patched RTL and on the RTL bench.

@@ -18,7 +18,8 @@ effect of each reset alone is given in the table below.
    Reset       Effect
    ==========  ==========================================================================================
    rst_vin_n   Input is dropped until the first vin_sof after release. The field in progress is cut,
-               and a frame waiting to start is dropped.
+               and a frame waiting to start is dropped, also in the cycle in which it would have
+               been activated (release 1.1; release 1.0 activated it there).
    rst_core_n  The field in progress is cut with its open write burst. A burst that the mem side has
                started is completed with stale data into the cut field's buffer. The frame parity
                restarts at 0, and frames are skipped until the output side's field record arrives. The
@@ -50,7 +51,8 @@ stop does is given in the table below.
    ========  =====================  ===============================================================  ================================
    vin_clk   loss of signal         The monitor, on the ungated core_clk, resets the vin domain      vin reset within 216 core
                                     after 32 cycles without a vin_clk toggle and sets                cycles, restart at the next
-                                    STATUS.VIN_LOST. The field in progress is cut. The reset is      frame start
+                                    STATUS.VIN_LOST. The field in progress is cut, and a frame       frame start
+                                    waiting to start is dropped as for rst_vin_n. The reset is
                                     released two vin_clk edges after the toggle changes again,
                                     and input is taken from the next vin_sof.
    core_clk  CTRL.CORE_RUN at the   The gate changes on the third core_clk edge after the cfg_clk    root gate open within 5 core
@@ -105,4 +107,12 @@ below.
    Output while input or core is   last complete field    --           every field shown matched a field that the  22
    stopped                         repeated                            model allows
    Length of the run               50,000 core cycles     --           45,603 core cycles from the first frame     22
+   Frame held at an input flush    dropped                --           dropped, no field written, at a rst_vin_n   33
+   in its activation cycle                                             and at a vin_clk stop (flush_pending run)
    ==============================  =====================  ===========  ==========================================  ===
+
+Release 1.1's flush_pending run holds a frame pending behind a bottom field and steps an
+input flush across that field's end until the flush lands in the cycle in which the held
+frame would be activated. It hit that cycle once by rst_vin_n and once by a vin_clk stop,
+and in both the held frame was dropped and the next frame's field completed and matched the
+model. Release 1.0 activated the held frame there and later wrote and showed its field.

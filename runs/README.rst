@@ -44,6 +44,11 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    27   CI from a clean clone               78b3905  routed         +0.582    0.00      +0.073    1,068     0    --
    28   Release run of the sign-off         b1b871e  sign-off       +0.321    0.00      +0.056    --        0    3.64
    29   CI from a clean clone               c6416fe  routed         +0.582    0.00      +0.073    1,068     0    --
+   30   flush_pending on the released RTL   --       RTL bench      --        --        --        --        --   --
+   31   Flush ECO on release 1.0's layout   dff1311  routed         +0.582    0.00      +0.073    1 (*)     0    3.64
+   32   Partial sign-off of the first edit  550abbc  sign-off       +0.321    0.00      +0.056    --        --   3.64
+   33   make signoff, release 1.1           dff1311  sign-off       +0.321    0.00      +0.056    --        0    3.64
+   34   CI from a clean clone               236fac0  routed         +0.582    0.00      +0.073    1 (*)     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -60,9 +65,10 @@ The records are:
 * 010_closure_layout.rst (runs 19 to 21)
 * 011_closure_signoff.rst (runs 22 and 23)
 * 012_capacitance_margin.rst (runs 24 to 29)
+* 013_flush_eco.rst (runs 30 to 34)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
-tracks. From run 13 on, overflow is that of the first global route, before repair reroutes,
+tracks. For runs 31 and 34 it is the ECO's incremental route of its touched nets. From run 13 on, overflow is that of the first global route, before repair reroutes,
 and runs 13 to 18 give placement slack with ideal clocks, runs 19 and 21 routed slack, worst
 over both modes. Run 11's setup is the worst over both modes and all corners, recovery included.
 
