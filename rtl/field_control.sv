@@ -249,8 +249,10 @@ module field_control (
   assign slot_needed = (current | frame_begin) ? slot_current[write_slot] : slot_previous[write_slot];
   assign overrun     = row_begin & active & slot_needed & (slot_row[write_slot] >= need_row);
 
+  // A flush of the input FIFO drops a pending frame also in the cycle in
+  // which it would be activated.
   assign cut      = active & (flush_break | stale | overrun | (early_end & current));
-  assign activate = ~active & frame_pending & ~frame_begin;
+  assign activate = ~active & frame_pending & ~frame_begin & ~input_lost;
 
   // Window rows of the next line. Only the last line of a bottom field is
   // clamped, to rows FRAME_ROWS - 2 and three copies of FRAME_ROWS - 1.
@@ -302,9 +304,11 @@ module field_control (
       prev_parity    <= 1'b0;
       notice_seen    <= 1'b0;
     end else begin
-      if (frame_begin) begin
+      if (input_lost) begin
+        frame_pending <= 1'b0;
+      end else if (frame_begin) begin
         frame_pending <= 1'b1;
-      end else if (activate | input_lost) begin
+      end else if (activate) begin
         frame_pending <= 1'b0;
       end
 
@@ -431,5 +435,42 @@ module field_control (
       end
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+
+  // A flush of the input FIFO drops a frame that waits to start, so no
+  // frame is activated in a cycle of input_lost and none is pending after it.
+  flush_no_activation : assert property (@(posedge clk) disable iff (!rst_n) input_lost |-> !activate)
+    else $error("field_control: frame activated in a cycle of input_lost");
+
+  flush_no_pending : assert property (@(posedge clk) disable iff (!rst_n) input_lost |=> !frame_pending)
+    else $error("field_control: frame still pending after a cycle of input_lost");
+
+  // Flushes that meet a held frame in the cycle in which it would be
+  // activated, or in the cycle of its frame start
+  int flush_at_activation  = 0;
+  int flush_at_frame_start = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && input_lost) begin
+      if (!active && frame_pending && !frame_begin) begin
+        flush_at_activation = flush_at_activation + 1;
+      end
+      if (frame_begin) begin
+        flush_at_frame_start = flush_at_frame_start + 1;
+      end
+    end
+  end
+
+  final begin
+    $display("field_control: input flush at a held frame's activation %0d, at a frame start %0d",
+             flush_at_activation, flush_at_frame_start);
+  end
+
+`endif
 
 endmodule

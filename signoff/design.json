@@ -121,7 +121,8 @@
       "+test=registers",
       "+test=axi_stress",
       "+test=frame_heights",
-      "+test=live_changes"
+      "+test=live_changes",
+      "+test=flush_pending"
     ]
   },
   "spec": "doc/spec.rst",
