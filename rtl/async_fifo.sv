@@ -9,6 +9,7 @@ module async_fifo #(
   // Write side
   input  logic                   wr_clk,
   input  logic                   wr_rst_n,
+  input  logic                   test_enable,
   input  logic                   wr_en,
   input  logic [WIDTH-1:0]       wr_data,
   input  logic                   wr_publish,

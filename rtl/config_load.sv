@@ -8,6 +8,7 @@ module config_load #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             load_request,
   input  logic [WIDTH-1:0] committed,
   output logic [WIDTH-1:0] config_data,

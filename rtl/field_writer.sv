@@ -8,6 +8,7 @@ module field_writer #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
 
   // feed
   input  logic                          line_start,

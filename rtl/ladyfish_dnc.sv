@@ -308,6 +308,7 @@ module ladyfish_dnc #(
   ) u_core_config (
     .clk          (core_clk_gated),
     .rst_n        (core_rst_n[CORE_RESET_CONTROL]),
+    .test_enable  (test_mode),
     .load_request (core_load_request),
     .committed    (core_committed),
     .config_data  (core_config),
@@ -323,6 +324,7 @@ module ladyfish_dnc #(
   ) u_mem_config (
     .clk          (mem_clk_root),
     .rst_n        (mem_rst_n),
+    .test_enable  (test_mode),
     .load_request (mem_load_request),
     .committed    (mem_committed),
     .config_data  (mem_config),
@@ -338,6 +340,7 @@ module ladyfish_dnc #(
   ) u_vout_config (
     .clk          (vout_clk_root),
     .rst_n        (vout_rst_n),
+    .test_enable  (test_mode),
     .load_request (vout_load_request),
     .committed    (vout_committed),
     .config_data  (vout_config),
@@ -419,6 +422,7 @@ module ladyfish_dnc #(
   vin_capture u_vin_capture (
     .clk            (vin_clk_root),
     .rst_n          (vin_rst_n),
+    .test_enable    (test_mode),
     .vin_data       (vin_data),
     .vin_valid      (vin_valid),
     .vin_sof        (vin_sof),
@@ -438,6 +442,7 @@ module ladyfish_dnc #(
   ) u_vin_fifo (
     .wr_clk     (vin_clk_root),
     .wr_rst_n   (vin_rst_n),
+    .test_enable (test_mode),
     .wr_en      (vin_fifo_write),
     .wr_data    (vin_fifo_data),
     .wr_publish (1'b1),
@@ -537,6 +542,7 @@ module ladyfish_dnc #(
   row_store u_row_store (
     .clk            (core_clk_gated),
     .rst_n          (core_rst_n[CORE_RESET_ROWS]),
+    .test_enable    (test_mode),
     .scan_en        (scan_en),
     .fifo_rd_en     (vin_fifo_rd_en),
     .fifo_rd_data   (vin_fifo_rd_data),
@@ -618,6 +624,7 @@ module ladyfish_dnc #(
   ) u_window_feed (
     .clk            (core_clk_gated),
     .rst_n          (core_rst_n[CORE_RESET_FEED]),
+    .test_enable    (test_mode),
     .line_go        (line_go),
     .line_pair_base (line_pair_base),
     .line_clamped   (line_clamped),
@@ -653,6 +660,7 @@ module ladyfish_dnc #(
     ) u_lane (
       .clk       (core_clk_gated),
       .rst_n     (core_rst_n[CORE_RESET_LANE + lane]),
+      .test_enable (test_mode),
       .s0_y      (steer_y[7:0]),
       .s1_y      (steer_y[15:8]),
       .s0_c      (steer_c[7:0]),
@@ -700,6 +708,7 @@ module ladyfish_dnc #(
   ) u_temporal (
     .clk                (core_clk_gated),
     .rst_n              (core_rst_n[CORE_RESET_TEMPORAL]),
+    .test_enable        (test_mode),
     .lane_out_valid     (lane_out_valid[0]),
     .lane_out_y         (lane_out_y),
     .lane_out_c         (lane_out_c),
@@ -724,6 +733,7 @@ module ladyfish_dnc #(
   prev_field_store u_prev_store (
     .clk                (core_clk_gated),
     .rst_n              (core_rst_n[CORE_RESET_PREVIOUS]),
+    .test_enable        (test_mode),
     .scan_en            (scan_en),
     .field_start        (field_start),
     .field_parity       (field_parity),
@@ -758,6 +768,7 @@ module ladyfish_dnc #(
   ) u_field_writer (
     .clk            (core_clk_gated),
     .rst_n          (core_rst_n[CORE_RESET_WRITER]),
+    .test_enable    (test_mode),
     .line_start     (line_start),
     .line_number    (line_number),
     .line_parity    (line_parity),
@@ -824,6 +835,7 @@ module ladyfish_dnc #(
   ) u_wdata_fifo (
     .wr_clk     (core_clk_gated),
     .wr_rst_n   (core_rst_n[CORE_RESET_WRITER]),
+    .test_enable (test_mode),
     .wr_en      (wdata_write),
     .wr_data    (wdata),
     .wr_publish (wdata_publish),
@@ -848,6 +860,7 @@ module ladyfish_dnc #(
   ) u_wcmd_fifo (
     .wr_clk     (core_clk_gated),
     .wr_rst_n   (core_rst_n[CORE_RESET_WRITER]),
+    .test_enable (test_mode),
     .wr_en      (wcmd_write),
     .wr_data    (wcmd_data),
     .wr_publish (1'b1),
@@ -872,6 +885,7 @@ module ladyfish_dnc #(
   ) u_prev_cmd_fifo (
     .wr_clk     (core_clk_gated),
     .wr_rst_n   (core_rst_n[CORE_RESET_PREVIOUS]),
+    .test_enable (test_mode),
     .wr_en      (prev_cmd_write),
     .wr_data    (prev_cmd_data),
     .wr_publish (1'b1),
@@ -896,6 +910,7 @@ module ladyfish_dnc #(
   ) u_prev_fifo (
     .wr_clk     (mem_clk_root),
     .wr_rst_n   (mem_rst_n),
+    .test_enable (test_mode),
     .wr_en      (prev_wr_en),
     .wr_data    (prev_wr_data),
     .wr_publish (1'b1),
@@ -1130,6 +1145,7 @@ module ladyfish_dnc #(
   output_fetch u_output_fetch (
     .clk            (vout_clk_root),
     .rst_n          (vout_rst_n),
+    .test_enable    (test_mode),
     .scan_en        (scan_en),
     .field_start    (out_field_start),
     .field_show     (out_field_show),
@@ -1164,6 +1180,7 @@ module ladyfish_dnc #(
   ) u_ocmd_fifo (
     .wr_clk     (vout_clk_root),
     .wr_rst_n   (vout_rst_n),
+    .test_enable (test_mode),
     .wr_en      (ocmd_wr_en),
     .wr_data    (ocmd_wr_data),
     .wr_publish (1'b1),
@@ -1188,6 +1205,7 @@ module ladyfish_dnc #(
   ) u_odata_fifo (
     .wr_clk     (mem_clk_root),
     .wr_rst_n   (mem_rst_n),
+    .test_enable (test_mode),
     .wr_en      (odata_wr_en),
     .wr_data    (odata_wr_data),
     .wr_publish (1'b1),

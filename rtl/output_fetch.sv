@@ -5,6 +5,7 @@
 module output_fetch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        scan_en,
 
   // field and line control

@@ -5,6 +5,7 @@
 module prev_field_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        scan_en,
 
   // field descriptor

@@ -5,6 +5,7 @@
 module row_store (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
   input  logic           scan_en,
 
   // input FIFO read side

@@ -8,6 +8,7 @@ module steer_lane #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic [7:0]           s0_y,
   input  logic [7:0]           s1_y,
   input  logic [7:0]           s0_c,

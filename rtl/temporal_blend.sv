@@ -7,6 +7,7 @@ module temporal_blend #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   // lanes, pixels in order of x
   input  logic                  lane_out_valid,

@@ -5,6 +5,7 @@
 module vin_capture (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // video in
   input  logic [159:0] vin_data,

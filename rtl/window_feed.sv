@@ -7,6 +7,7 @@ module window_feed #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   // line control
   input  logic                    line_go,
