@@ -31,7 +31,7 @@ include tests/netlist.mk
 include tests/cases/clock_bounds.mk
 include tests/units.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff signoff-1.0 handoff handoff-1.0 check-handoff check-handoff-fails memory-liberty-fails ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -72,9 +72,6 @@ ROUTE_DONE     := $(STAMPS)/route.$(route_hash)
 ECO_DONE       := $(STAMPS)/eco.$(eco_hash)
 FINAL_DONE     := $(STAMPS)/final.$(final_hash)
 
-# Release 1.1, the flush ECO on the final database of these stages
-include eco/eco.mk
-include tests/eco_equivalence.mk
 include tests/flush.mk
 
 # The scan and reset checks write their netlist from the final database
@@ -193,23 +190,22 @@ $(FINAL_DONE): | $(ECO_DONE)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_FROM    ?= $(ECO_RESULTS)
-HANDOFF         ?= $(ECO_BUILD)/handoff
-HANDOFF_LOGS    ?= $(ECO_BUILD)/handoff_logs
+HANDOFF_FROM    ?= $(RESULTS)
+HANDOFF         ?= $(BUILD)/handoff
+HANDOFF_LOGS    ?= $(BUILD)/handoff_logs
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typ fast
 TYP_LIBS        = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 RESET_PORTS     := rst_core_n rst_vin_n rst_vout_n rst_mem_n rst_cfg_n
 PYTHON_EXE      ?= python3
 
-# Views for the chip's integration from the final database of release 1.1,
-# or from the results folder that HANDOFF_FROM names (make handoff-1.0 for
-# release 1.0). The kit's extraction has one rule set, so each corner's
+# Views for the chip's integration from the final database, or from the
+# results folder that HANDOFF_FROM names. The kit's extraction has one rule set, so each corner's
 # SPEF is a copy of the flow's one extraction. Each mode's SDC is written in
 # its slow-corner session, which picks the reference pins of the port budgets.
 handoff:
 	@for file in $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.gds $(HANDOFF_FROM)/6_final.spef; do \
-	  test -s $$file || { echo "no routed view $$file: run make eco-final, or give HANDOFF_FROM"; exit 1; }; \
+	  test -s $$file || { echo "no routed view $$file: run make final, or give HANDOFF_FROM"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
@@ -230,10 +226,6 @@ handoff:
 	  done; \
 	done
 	ls -l $(HANDOFF)
-
-# Release 1.0's views, from its own final database
-handoff-1.0: $(FINAL_DONE)
-	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(RESULTS) HANDOFF=$(BUILD)/handoff HANDOFF_LOGS=$(BUILD)/handoff_logs
 
 check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF) --design $(DESIGN) --modes $(HANDOFF_MODES) \
@@ -368,25 +360,60 @@ power-sources: $(FINAL_DONE)
 picture-routed: $(FINAL_DONE)
 	PICTURE_RESOLUTION=4 scripts/layout_picture.sh $(FINAL_DEF) doc/layout_routed.png
 
-# Sign-off of release 1.1: release 1.0's layout rebuilt to GDS from
-# committed files, the flush ECO applied to it, the sign-off command in full
-# on the ECO's configuration, then the project's own checks on the ECO
-# layout; every step runs and any failure fails the target
+# ----------------------------------------------------------------------------
+# Earlier releases, each built from its own commit
+# ----------------------------------------------------------------------------
+
+# Each release is checked out of the repository's history into its own
+# folder under build/releases and built there by its own Makefile, so that
+# nothing of the present tree takes part. Release 1.1 is release 1.0's
+# layout with the flush ECO, so its make targets build release 1.0 first.
+RELEASES        := build/releases
+RELEASE_1.0     := adca6fe
+RELEASE_1.1     := b0323d1
+RELEASE_1.1_DEF := $(RELEASES)/1.1/src/build/eco1/orfs/results/ihp-sg13g2/$(DESIGN)/base/6_final.def
+
+.PHONY: release-sources-1.0 release-sources-1.1 release-1.0 release-1.1 signoff-1.0 signoff-1.1 handoff-1.0 handoff-1.1
+
+release-sources-1.0 release-sources-1.1: release-sources-%:
+	git rev-parse --verify -q "$(RELEASE_$*)^{commit}" > /dev/null \
+	  || { echo "commit $(RELEASE_$*) of release $* is not in this repository's history"; exit 1; }
+	test "$$(cat $(RELEASES)/$*/commit 2>/dev/null)" = "$$(git rev-parse $(RELEASE_$*))" || { \
+	  rm -rf $(RELEASES)/$*; \
+	  mkdir -p $(RELEASES)/$*/src; \
+	  git archive $(RELEASE_$*) | tar -x -C $(RELEASES)/$*/src; \
+	  git rev-parse $(RELEASE_$*) > $(RELEASES)/$*/commit; }
+
+# Final databases
+release-1.0: release-sources-1.0
+	$(MAKE) --no-print-directory -C $(RELEASES)/1.0/src final THREADS=$(THREADS)
+
+release-1.1: release-sources-1.1
+	$(MAKE) --no-print-directory -C $(RELEASES)/1.1/src final eco-final THREADS=$(THREADS)
+
+# Sign-off and hand-off views, as each release's own Makefile makes them
+signoff-1.0 signoff-1.1: signoff-%: release-%
+	$(MAKE) --no-print-directory -C $(RELEASES)/$*/src signoff THREADS=$(THREADS)
+
+handoff-1.0 handoff-1.1: handoff-%: release-%
+	$(MAKE) --no-print-directory -C $(RELEASES)/$*/src handoff THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The layout rebuilt to GDS from committed files and release 1.1's final
+# database rebuilt from its commit, for the frozen pins and outline; then
+# the sign-off command in full and the project's own checks on the final
+# layout. Every step runs, and any failure fails the target.
 # Twelve parallel checks ran out of 47 GB of memory; five fit
 SIGNOFF_JOBS ?= 5
-signoff: $(FINAL_DONE) $(ECO_FINAL_DONE)
+signoff: $(FINAL_DONE) release-1.1
+	test -s $(RELEASE_1.1_DEF)
 	status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/eco1 || status=1; \
-	for check in eco-check-except eco-scan-shift eco-reset-x eco-clock-report eco-check-floorplan; do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
-	done; \
-	exit $$status
-
-# Sign-off of release 1.0 on its own configuration
-signoff-1.0: $(FINAL_DONE)
-	status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/full || status=1; \
-	for check in scan-shift reset-x clock-report-final check-floorplan; do \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/full || status=1; \
+	for check in scan-shift reset-x clock-report-final check-floorplan check-floorplan-final \
+	             power-breakdown; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -395,10 +422,7 @@ ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails ch
     check-route check-route-fails route-slack clock-report-final equivalence \
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
     equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails \
-    bench-eco flush-bench flush-bench-fails field-control-unit field-control-unit-fails \
-    eco-check-except eco-check-route eco-route-slack eco-clock-report eco-check-floorplan eco-check-floorplan-fails \
-    eco-scan-shift eco-reset-x eco-equivalence eco-equivalence-fails eco-equivalence-units
+    flush-bench flush-bench-fails field-control-unit field-control-unit-fails
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early
-
+	rm -rf $(BUILD) $(RELEASES) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early

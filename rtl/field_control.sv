@@ -440,8 +440,6 @@ module field_control (
   // Checks
   // ==========================================================================
 
-`ifndef SYNTHESIS
-
   // A flush of the input FIFO drops a frame that waits to start, so no
   // frame is activated in a cycle of input_lost and none is pending after it.
   flush_no_activation : assert property (@(posedge clk) disable iff (!rst_n) input_lost |-> !activate)
@@ -449,28 +447,5 @@ module field_control (
 
   flush_no_pending : assert property (@(posedge clk) disable iff (!rst_n) input_lost |=> !frame_pending)
     else $error("field_control: frame still pending after a cycle of input_lost");
-
-  // Flushes that meet a held frame in the cycle in which it would be
-  // activated, or in the cycle of its frame start
-  int flush_at_activation  = 0;
-  int flush_at_frame_start = 0;
-
-  always @(posedge clk) begin
-    if (rst_n && input_lost) begin
-      if (!active && frame_pending && !frame_begin) begin
-        flush_at_activation = flush_at_activation + 1;
-      end
-      if (frame_begin) begin
-        flush_at_frame_start = flush_at_frame_start + 1;
-      end
-    end
-  end
-
-  final begin
-    $display("field_control: input flush at a held frame's activation %0d, at a frame start %0d",
-             flush_at_activation, flush_at_frame_start);
-  end
-
-`endif
 
 endmodule

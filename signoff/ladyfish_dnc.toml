@@ -11,14 +11,35 @@ patience = 3
 
 # Build and stage of the layout, e.g. -D build=build/flow/ci -D stage=3_place
 [vars]
-build  = "build/flow"
-layout = "$build/orfs/results/ihp-sg13g2/ladyfish_dnc/base"
-stage  = "6_final"
+build    = "build/flow"
+layout   = "$build/orfs/results/ihp-sg13g2/ladyfish_dnc/base"
+stage    = "6_final"
+previous = "build/releases/1.1/src/build/eco1/orfs/results/ihp-sg13g2/ladyfish_dnc/base"
 
 [files]
 synth = "$build/synth/ladyfish_dnc.v"
 def   = "$layout/$stage.def"
 gds   = "$layout/$stage.gds"
+
+# ----------------------------------------------------------------------------
+# Release 1.1's abstract held
+# ----------------------------------------------------------------------------
+
+# Release 1.2 is a new full build that chip integration takes with release
+# 1.1's LEF geometry, so the outline, the pins and their order stay. make
+# signoff builds release 1.1's final database from its commit first.
+[frozen]
+start = "$previous/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------------
+# Power at the workload
+# ----------------------------------------------------------------------------
+
+# Release 1.1 used 190.2 mW at the workload; clock gating is to save 16%
+[[goal]]
+figure = "power_mw"
+max    = 160
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,233 +1,0 @@
-# ============================================================================
-# ladyfish_dnc_eco1.toml : sign-off configuration of release 1.1, the flush ECO
-# ============================================================================
-
-include  = ["signoff/ladyfish_dnc.limits.toml", "signoff/ladyfish_dnc.power.toml", "signoff/ladyfish_dnc_eco1.frozen.toml"]
-name     = "ladyfish_dnc-eco1"
-design   = "signoff/design_eco1.json"
-
-# Every time-out is tripled for about 180,000 cells, as for release 1.0
-patience = 3
-
-# Release 1.0's build, and the ECO's build and stage
-[vars]
-build   = "build/flow"
-release = "$build/orfs/results/ihp-sg13g2/ladyfish_dnc/base"
-eco     = "build/eco1"
-layout  = "$eco/orfs/results/ihp-sg13g2/ladyfish_dnc/base"
-stage   = "6_final"
-
-[files]
-synth = "$eco/synth/ladyfish_dnc.v"
-def   = "$layout/$stage.def"
-gds   = "$layout/$stage.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen release 1.0 layout
-# ----------------------------------------------------------------------------
-
-# The ECO adds the new logic of the changed registers and sweeps the cells
-# that fed only their old logic; everything else keeps its place
-[frozen]
-start = "$release/6_final.def"
-keep  = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-# ----------------------------------------------------------------------------
-# Targets of the ECO
-# ----------------------------------------------------------------------------
-
-# The fix changes the next state of 77 field control registers. Their new
-# cones need 228 gates beyond the nets that the layout already carries, and
-# 188 cells fed only the old cones. The edit touches 470 nets, and the
-# router moves some of their neighbours as it reroutes them.
-[[goal]]
-figure = "cells_added"
-max    = 250
-
-[[goal]]
-figure = "cells_removed"
-max    = 200
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 750
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Memories
-# ----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-# The memory's Liberty gives A_DOUT a limit of 6.4e-14 pF where 64 fF is meant,
-# so the design-wide set_max_capacitance of the constraints applies there
-[[timing.macro_pin]]
-name   = ["*.u_macro/A_DOUT*"]
-reason = "the memory's Liberty states the read data limit in the wrong unit, 0.064 fF for 64 fF, which no wire meets"
-
-# ----------------------------------------------------------------------------
-# Power and drop
-# ----------------------------------------------------------------------------
-
-# Feed points are in ladyfish_dnc.power.toml, where the chip's TopMetal2 straps
-# cross the TopMetal1 straps
-[power]
-mode     = "func"
-workload = "test=workload"
-
-# ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-
-[decks]
-extra_rules = false
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain changes clock domain root, and at each chain's head and tail"
-
-# ----------------------------------------------------------------------------
-# AXI fields fixed by the burst format
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "constant_output"
-names  = ["axi_awid", "axi_awlen", "axi_awsize", "axi_awburst", "axi_awcache", "axi_awprot", "axi_wstrb",
-          "axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
-reason = "every burst is INCR with 16 beats of 8 full bytes, writes use ID 0, and cache and protection attributes are fixed"
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_bid"]
-reason = "all writes use ID 0, so B responses return in burst order and their ID is not needed"
-
-# ----------------------------------------------------------------------------
-# Resets
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_vin_n", "rst_vout_n", "rst_mem_n", "rst_cfg_n"]
-modes  = ["func"]
-reason = "each domain reset asserts asynchronously and is released by reset_sync in that domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_vin_n", "rst_vout_n", "rst_mem_n", "rst_cfg_n"]
-modes  = ["shift"]
-reason = "in test mode every reset synchronizer is bypassed to rst_cfg_n, which the tester holds high through the shift"
-
-# Out-of-reset flag of each event source, seen through the event's synchronizer
-[[crossing]]
-scheme = "reset"
-from   = ["*_event.src_ready", "u_*.u_event.src_ready"]
-reason = "the source side's out-of-reset flag crosses through the event synchronizer and masks the toggle while that side is reset"
-
-# The monitor holds the vin domain in reset through that domain's reset synchronizer
-[[crossing]]
-scheme = "reset"
-from   = ["u_clock_control.vin_monitor_reset_n"]
-reason = "the input clock monitor asserts the vin reset asynchronously and u_vin_reset releases it on vin_clk"
-
-# ----------------------------------------------------------------------------
-# Asynchronous FIFOs
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["*_fifo.wr_sent_gray", "*_fifo.rd_pointer_gray"]
-reason = "Gray pointers that step by one bit, each through a two-flop synchronizer on the other side's clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["*_fifo.wr_request", "*_fifo.wr_acknowledge", "*_fifo.rd_request", "*_fifo.rd_acknowledge"]
-reason = "flush request and acknowledge of each side, through a two-flop synchronizer on the other side's clock"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["*_fifo.storage"]
-reason = "FIFO words are read only after the write pointer that published them has crossed, so they are stable for two read clocks"
-
-# ----------------------------------------------------------------------------
-# Events, held buses and configuration loads
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["*_event.src_toggle", "u_*.u_event.src_toggle"]
-reason = "one toggle per event, spaced so that the destination sees every change, through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_*.src_held"]
-reason = "held bus, captured on the pulse of its own event synchronizer two destination cycles after it last changed"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg.core_load_request", "u_cfg.mem_load_request", "u_cfg.vout_load_request"]
-reason = "configuration load request, held until the domain acknowledges, through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_*_config.loaded", "u_*_config.load_ack"]
-reason = "loaded flag and acknowledge of each domain's copy, through the register file's two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg.config_valid"]
-reason = "valid mark of the committed set, held from COMMIT to a cfg reset, through a two-flop synchronizer on vout_clk"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cfg.core_committed", "u_cfg.mem_committed", "u_cfg.vout_committed"]
-reason = "the committed set is held while its load is pending and is captured on the synchronized request's rise"
-
-# ----------------------------------------------------------------------------
-# Clock control
-# ----------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg.core_run"]
-reason = "CTRL.CORE_RUN reaches the root gate enable through two flops on the ungated core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clock_control.u_sync_run.stable"]
-reason = "the synchronized root gate enable is read back as status through a two-flop synchronizer on cfg_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clock_control.vin_toggle"]
-reason = "the vin_clk toggle flop of the input clock monitor, through a two-flop synchronizer on the ungated core_clk"
