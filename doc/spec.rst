@@ -101,7 +101,8 @@ released in any order, and the effect of each one alone is given in the table be
    Reset       Effect
    ==========  ===================================================================================
    rst_vin_n   The input is dropped until the first vin_sof after release. The input FIFO flush
-               cuts the active field and drops a frame that waits to start (section 8.2).
+               cuts the active field and drops a frame that waits to start, also in the cycle
+               in which the frame would be activated (section 8.2).
    rst_core_n  The field in progress is cut, including the open write burst. A burst that the
                mem side has already started is completed with stale data (section 9.3). The
                frame parity restarts at 0, and frames are skipped until the output side's field
@@ -159,8 +160,10 @@ The core root gate is an enable-latch clock gate behind core_clk's test clock mu
 enable is CTRL.CORE_RUN, synchronized by two flops on the ungated core_clk, so the gate
 opens or closes on the third core_clk edge after the cfg_clk edge that writes CTRL. The
 requirement allows five. The enable synchronizer resets to open, matching the reset value
-of CTRL.CORE_RUN. The monitor, the enable synchronizer and the root gate are the only
-core_clk logic that the gate does not stop.
+of CTRL.CORE_RUN. If rst_core_n is asserted while CTRL.CORE_RUN is 0, the gate is therefore
+open during the reset and closes again within five core_clk edges of the release. The
+monitor, the enable synchronizer and the root gate are the only core_clk logic that the gate
+does not stop.
 
 3.5 Breaks and complete fields
 ------------------------------
@@ -181,16 +184,60 @@ no input word is not a break.
 
 While the input or the core is stopped, no field completes. At each output field start the
 output side takes the newest complete field of that field's parity, so the output repeats
-the last complete top and bottom fields.
+the last complete top and bottom fields and keeps its raster.
 
 3.6 mem_clk stop
 ----------------
 
-A mem_clk stop freezes the AXI master between handshakes, so no transaction is lost or
-repeated. A write burst is issued only when its sixteen beats are in the write FIFO, and a
-read burst only when its FIFO has room for all of its beats. A stop of up to 2 us loses no
-pixel (section 13.4). A longer one can overrun the row store, which drops the field in
-progress.
+A mem_clk stop freezes the AXI master between handshakes with its outputs held, so no
+transaction is lost or repeated. A pending transfer stays pending, and when mem_clk returns
+the master continues from the state it stopped in. A write burst is issued only when its
+sixteen beats are in the write FIFO, and a read burst only when its FIFO has room for all of
+its beats. A stop of up to 2 us loses no pixel (section 13.4). A longer one can overrun the
+row store, which drops the field in progress.
+
+3.7 Clock-stop figures
+----------------------
+
+The clock_stops run of the testbench stops each of the three clocks twice under traffic at
+FRAME_ROWS = 4 over nine frames and checks the result against the reference model. It makes
+two mem_clk stops of 216 core cycles while fields are written, a core stop of 300 cycles in
+the last line of a field, a core stop that overflows the input and ends just before vin_sof,
+and two vin_clk stops of 220 core cycles, just above the bound. The three frames hit by the
+last three stops must be cut, and the field of every other frame must complete. The DRAM
+model checks the order of every burst and the content of every complete field, and each
+output field is compared with the fields that the model allows. Assertions in clock_control
+check the root gate and vin reset bounds on every cycle and print the worst count at the end.
+
+The run passed in sign-off run 22 with the other runs of the testbench, and ``make
+check-clock-bounds`` gave the same figures on that commit. The testbench passed again in
+sign-off run 26. The worst counts of the two bounds are given in the ladyfish_dnc reset and
+clock-stop note, section 2. The other results are given in the table below.
+
+.. table:: Clock-stop results
+
+   ==============================  =====================  ==========================================  ===
+   Case                            Required               Measured                                    Run
+   ==============================  =====================  ==========================================  ===
+   vin_clk stop of 220 cycles      frame cut              each stop cut its frame and set             22
+                                                          STATUS.VIN_LOST
+   Input after a vin_clk stop      next frame start       the next frame's field completed and        22
+                                                          matched the model after both stops
+   Core stop of 300 cycles         no break               the field completed and matched the model   22
+   AXI across two 2 us mem_clk     none lost or repeated  every burst in order, both fields complete  22
+   stops                                                  and equal to the model
+   Output while input or core is   last complete field    every field shown matched a field that the  22
+   stopped                         repeated               model allows
+   Length of the run               50,000 core cycles     45,603 core cycles from the first frame     22
+   Frame held at an input flush    dropped                dropped, no field written, at a rst_vin_n   33
+   in its activation cycle                                and at a vin_clk stop (flush_pending run)
+   ==============================  =====================  ==========================================  ===
+
+Release 1.1's flush_pending run holds a frame pending behind a bottom field and steps an
+input flush across that field's end until the flush lands in the cycle in which the held
+frame would be activated. It hit that cycle once by rst_vin_n and once by a vin_clk stop,
+and in both the held frame was dropped and the next frame's field completed and matched the
+model. Release 1.0 activated the held frame there and later wrote and showed its field.
 
 4. Input path
 =============
