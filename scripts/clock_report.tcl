@@ -42,17 +42,23 @@ foreach pin [all_registers -level_sensitive -clock_pins] {
   dict set latch_pins [get_full_name $pin] 1
 }
 
-# Sinks as {pin kind}, and the load count of every net from the port on
+# Sinks as {pin kind}, the load count of every net from the port on, and
+# the leaf clock gates with the sinks behind them. The core root gate stops
+# the whole core domain and is not counted as a leaf gate.
 proc walk_tree {port} {
   global test_inputs latch_pins
   set sinks {}
   set fanout {}
+  set gated_nets {}
+  set leaf_gates {}
+  set gated_sinks 0
   set nets [get_nets -of_objects [get_ports $port]]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
       set net_name [get_full_name $net]
       if {[dict exists $fanout $net_name]} continue
+      set behind_gate [dict exists $gated_nets $net_name]
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
       dict set fanout $net_name [llength $loads]
       if {[get_property $net wire_capacitance] <= 0.0} {
@@ -65,22 +71,35 @@ proc walk_tree {port} {
         set instance [$pin instance]
         set cell [get_lib_cells -of_objects $instance]
         set clock_pin [get_property $pin is_clock]
+        set leaf_gate [expr {[get_property $cell is_clock_gate] && $clock_pin
+                             && ![string match *u_core_root_gate* [get_full_name $instance]]}]
         if {[get_property $cell is_memory]} {
           if {$clock_pin} { lappend sinks $pin sram }
         } elseif {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
           if {$clock_pin} {
             lappend sinks $pin [expr {[dict exists $latch_pins $pin_name] ? "latch" : "flop"}]
+            if {$behind_gate} {
+              incr gated_sinks
+            }
           }
         } elseif {![get_property $cell is_clock_gate] || $clock_pin} {
+          if {$leaf_gate} {
+            dict set leaf_gates [get_full_name $instance] 1
+          }
           foreach output [get_pins -quiet -of_objects $instance -filter "direction == output"] {
-            lappend next {*}[get_nets -quiet -of_objects $output]
+            foreach next_net [get_nets -quiet -of_objects $output] {
+              lappend next $next_net
+              if {$behind_gate || $leaf_gate} {
+                dict set gated_nets [get_full_name $next_net] 1
+              }
+            }
           }
         }
       }
     }
     set nets $next
   }
-  return [list $sinks $fanout]
+  return [list $sinks $fanout [dict size $leaf_gates] $gated_sinks]
 }
 
 # Midway, early and late arrival of the clock's rising source edge, or an
@@ -120,9 +139,11 @@ set sram_rows {}
 set all_sinks {}
 set all_flops {}
 set compare {}
+set gated_rows {}
 foreach domain $domains {
   set clock [expr {$mode eq "shift" ? "cfg_clk" : $domain}]
-  lassign [walk_tree $domain] sinks fanout
+  lassign [walk_tree $domain] sinks fanout gate_count gated_count
+  lappend gated_rows [list $domain $gate_count $gated_count]
 
   set count [dict create flop 0 latch 0 sram 0]
   set unclocked 0
@@ -258,6 +279,13 @@ foreach row $rows {
 puts $report [format $sram_layout # instance domain arrival_ns registers register_mean_ns offset_ns]
 foreach row $sram_rows {
   puts $report [format $sram_layout sram {*}$row]
+}
+
+# Leaf clock gates and the sinks behind them, which the rows above include
+puts $report "# Leaf clock gates and the flops and latches behind them"
+foreach row $gated_rows {
+  puts $report [format "# gated %-8s gates %5d sinks %6d" {*}$row]
+  puts [format "gated %-8s gates %5d sinks %6d" {*}$row]
 }
 
 # Derated extremes, comparable with report_clock_latency
