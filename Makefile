@@ -31,7 +31,7 @@ include tests/netlist.mk
 include tests/cases/clock_bounds.mk
 include tests/units.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
+.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-final check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -73,6 +73,7 @@ ECO_DONE       := $(STAMPS)/eco.$(eco_hash)
 FINAL_DONE     := $(STAMPS)/final.$(final_hash)
 
 include tests/flush.mk
+include tests/power.mk
 
 # The scan and reset checks write their netlist from the final database
 sim-netlist: | $(FINAL_DONE)
@@ -259,15 +260,35 @@ check-floorplan: $(PLACE_DONE)
 	  openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.txt 2>&1; \
 	  status=$$?; grep "^PASS\|^FAIL\|^NOTE\|CHECK" $(CHECK_DIR)/floorplan.txt; exit $$status
 
-# The check must reject a layout with a row in the notch and a pin on the wrong edge
+# The same check on the routed layout: the notch from the floorplan's own
+# outline, and chains through the buffers and delay cells of the repair
+check-floorplan-final: $(FINAL_DONE)
+	mkdir -p $(CHECK_DIR)
+	LAYOUT_DEF=$(FINAL_DEF) FLOW_CONFIG=flow/config.mk \
+	  openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_final.txt 2>&1; \
+	  status=$$?; grep "^PASS\|^FAIL\|^NOTE\|CHECK" $(CHECK_DIR)/floorplan_final.txt; exit $$status
+
+# The check must reject a layout with a row in the notch and a pin on the
+# wrong edge, and a routed layout with a cell, a pin, a signal wire and
+# supply shapes in or too near the notch
 check-floorplan-fails:
 	mkdir -p $(CHECK_DIR)
 	if LAYOUT_DEF=tests/cases/notch_row.def FLOW_CONFIG=flow/config.mk \
-	     openroad -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_bad.txt 2>&1; then \
+	     openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_bad.txt 2>&1; then \
 	  echo "floorplan check passed a bad layout"; exit 1; fi
 	grep -q "row .* in the notch" $(CHECK_DIR)/floorplan_bad.txt
 	grep -q "vin_sof .* west edge" $(CHECK_DIR)/floorplan_bad.txt
-	echo "floorplan check rejects tests/cases/notch_row.def"
+	if LAYOUT_DEF=tests/cases/notch_wire.def FLOW_CONFIG=flow/config.mk \
+	     openroad -threads 1 -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_bad_routed.txt 2>&1; then \
+	  echo "floorplan check passed a bad routed layout"; exit 1; fi
+	grep -q "instance notch_fill lies in the notch" $(CHECK_DIR)/floorplan_bad_routed.txt
+	grep -q "pin vin_valid .* lies in the notch" $(CHECK_DIR)/floorplan_bad_routed.txt
+	grep -q "wire of west_net on Metal2 enters it" $(CHECK_DIR)/floorplan_bad_routed.txt
+	grep -q "VDD Metal5 stripe .* enters it" $(CHECK_DIR)/floorplan_bad_routed.txt
+	grep -q "VDD TopMetal1 stripe .* comes within 0.84 um" $(CHECK_DIR)/floorplan_bad_routed.txt
+	grep -q "supply pin VDD .* comes within 1.24 um" $(CHECK_DIR)/floorplan_bad_routed.txt
+	grep -q "TopMetal1 strap at x = 2592.50 um ends 70.24 um short" $(CHECK_DIR)/floorplan_bad_routed.txt
+	echo "floorplan check rejects tests/cases/notch_row.def and tests/cases/notch_wire.def"
 
 slack: $(PLACE_DONE)
 	mkdir -p $(CHECK_DIR)
@@ -413,7 +434,7 @@ signoff: $(FINAL_DONE) release-1.1
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/full || status=1; \
 	for check in scan-shift reset-x clock-report-final check-floorplan check-floorplan-final \
-	             power-breakdown; do \
+	             power-breakdown load-counts; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -422,7 +443,8 @@ ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails ch
     check-route check-route-fails route-slack clock-report-final equivalence \
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
     equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails \
-    flush-bench flush-bench-fails field-control-unit field-control-unit-fails
+    flush-bench flush-bench-fails field-control-unit field-control-unit-fails \
+    check-floorplan-final power-breakdown-fails load-counts
 
 clean:
 	rm -rf $(BUILD) $(RELEASES) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early

@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl : placed layout against the floorplan and scan targets
+# check_floorplan.tcl : layout against the floorplan and scan targets
 # ============================================================================
 
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -35,15 +35,40 @@ proc um {value} {
   return [format %.2f [expr {$value / $dbu}]]
 }
 
-# Flow settings: the lines 'export NAME = VALUE' of the flow configuration
+# Flow settings: the assignments of the flow configuration, with make's
+# $(NAME) references to other settings expanded when read
 set settings [dict create]
 set config [open $::env(FLOW_CONFIG)]
 foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+  if {[regexp {^(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
     dict set settings $name $value
   }
 }
 close $config
+
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} {
+    puts "FAIL  flow settings: $::env(FLOW_CONFIG) does not set $name"
+    puts "FLOORPLAN CHECK FAILED"
+    exit 1
+  }
+  set value [dict get $settings $name]
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set references [regexp -all -inline {\$\((\w+)\)} $value]
+    set expanded $value
+    foreach {reference key} $references {
+      if {[dict exists $settings $key]} {
+        set expanded [string map [list $reference [dict get $settings $key]] $expanded]
+      }
+    }
+    if {$expanded eq $value} {
+      break
+    }
+    set value $expanded
+  }
+  return $value
+}
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -54,27 +79,49 @@ set die_x0 [$die xMin]
 set die_y0 [$die yMin]
 set die_x1 [$die xMax]
 set die_y1 [$die yMax]
-set notch_x [expr {($die_x0 + $die_x1) / 2}]
-set notch_y [expr {($die_y0 + $die_y1) / 2}]
+
+# Die area as the flow sets it, in database units
+set planned {}
+foreach value [setting DIE_AREA] {
+  if {![string is double -strict $value]} {
+    fail "outline: the flow's DIE_AREA '[setting DIE_AREA]' is not four numbers"
+    puts "FLOORPLAN CHECK FAILED"
+    exit 1
+  }
+  lappend planned [expr {round($value * $dbu)}]
+}
+if {[llength $planned] != 4} {
+  fail "outline: the flow's DIE_AREA '[setting DIE_AREA]' is not four numbers"
+  puts "FLOORPLAN CHECK FAILED"
+  exit 1
+}
+lassign $planned plan_x0 plan_y0 plan_x1 plan_y1
 
 set width  [expr {($die_x1 - $die_x0) / $dbu}]
-set height [expr {($die_y1 - $die_y0) / $dbu}]
-if {abs($width - [dict get $settings DIE_WIDTH]) < 0.01 && abs($height - [dict get $settings DIE_HEIGHT]) < 0.01} {
+if {[list $die_x0 $die_y0 $die_x1 $die_y1] eq $planned} {
   pass "outline: bounding box [um [expr {$die_x1 - $die_x0}]] x [um [expr {$die_y1 - $die_y0}]] um as set in the flow"
 } else {
-  fail "outline: bounding box $width x $height um, the flow sets [dict get $settings DIE_WIDTH] x [dict get $settings DIE_HEIGHT]"
+  fail "outline: die area [um $die_x0] [um $die_y0] [um $die_x1] [um $die_y1] um, the flow sets [setting DIE_AREA]"
 }
 
-# Overlap of a box with the notch, the north-east quarter
+# Notch: the north-east quarter of the flow's die area, divided as the
+# floorplan divides it, whatever the layout's own die area
+set notch_x  [expr {($plan_x0 + $plan_x1) / 2}]
+set notch_y  [expr {($plan_y0 + $plan_y1) / 2}]
+set notch_x1 $plan_x1
+set notch_y1 $plan_y1
+
+# Overlap of a box with the notch
 proc in_notch {box} {
-  global notch_x notch_y die_x1 die_y1
-  expr {[$box xMax] > $notch_x && [$box yMax] > $notch_y && [$box xMin] < $die_x1 && [$box yMin] < $die_y1}
+  global notch_x notch_y notch_x1 notch_y1
+  expr {[$box xMax] > $notch_x && [$box yMax] > $notch_y && [$box xMin] < $notch_x1 && [$box yMin] < $notch_y1}
 }
 
 # ----------------------------------------------------------------------------
 # Keep-out of the notch
 # ----------------------------------------------------------------------------
 
+# Rows, cells of every kind, fill included, and pins
 set intruders 0
 foreach row [$block getRows] {
   if {[in_notch [$row getBBox]]} {
@@ -88,45 +135,139 @@ foreach inst [$block getInsts] {
     incr intruders
   }
 }
-set layers {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box xMin] <= $notch_x && [$box yMin] <= $notch_y && [$box xMax] >= $die_x1 && [$box yMax] >= $die_y1} {
-    lappend layers [[$box getTechLayer] getName]
-  }
-}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
-  if {$layer ni $layers} {
-    fail "notch: no routing obstruction over it on $layer"
-    incr intruders
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN RING} && [in_notch $box]} {
-        fail "notch: [$net getName] strap on [[$box getTechLayer] getName] enters it"
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[in_notch $box]} {
+        fail "pin [$bterm getName] on [[$box getTechLayer] getName] lies in the notch"
         incr intruders
-        break
       }
     }
   }
 }
 if {!$intruders} {
-  pass "notch: no row, cell or strap in it, obstructed on Metal1 to TopMetal1"
+  pass "notch: no row, cell or pin in it"
+}
+
+# Signal routing, shape by shape
+set routed 0
+set entered 0
+set walker [odb::dbWirePathItr]
+set path   [odb::dbWirePath]
+set piece  [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr routed
+  $walker begin $wire
+  set inside 0
+  while {!$inside && [$walker getNextPath $path]} {
+    while {[$walker getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape xMax] > $notch_x && [$shape yMax] > $notch_y && [$shape xMin] < $notch_x1 && [$shape yMin] < $notch_y1} {
+        fail "notch: a wire of [$net getName] on [[$piece cget -layer] getName] enters it"
+        set inside 1
+        incr entered
+        break
+      }
+    }
+  }
+}
+
+# Without routing, the obstructions that keep the router out
+if {$routed} {
+  if {!$entered} {
+    pass "notch: no signal wire in it, $routed routed nets"
+  }
+} else {
+  set layers {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $notch_x && [$box yMin] <= $notch_y && [$box xMax] >= $notch_x1 && [$box yMax] >= $notch_y1} {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  set open_layers 0
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    if {$layer ni $layers} {
+      fail "notch: no routing obstruction over it on $layer"
+      incr open_layers
+    }
+  }
+  if {!$open_layers} {
+    pass "notch: not routed yet, obstructed on Metal1 to TopMetal1"
+  }
+}
+
+# Supply shapes stay out of the notch. The TopMetal1 straps under it end one
+# TopMetal1 spacing short of its south edge, and no other supply shape east
+# of its west edge reaches above that line.
+set top          [$tech findLayer TopMetal1]
+set strap_limit  [expr {$notch_y - [$top getSpacing]}]
+set strap_ends   [dict create]
+set supply_wrong 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set what [expr {[$box isVia] ? "via" : "[[$box getTechLayer] getName] [string tolower [$box getWireShapeType]]"}]
+      if {[in_notch $box]} {
+        fail "notch: [$net getName] $what at ([um [$box xMin]], [um [$box yMin]]) enters it"
+        incr supply_wrong
+      } elseif {[$box xMax] > $notch_x && [$box yMax] > $strap_limit} {
+        fail "notch: [$net getName] $what at ([um [$box xMin]], [um [$box yMin]]) comes within [um [expr {$notch_y - [$box yMax]}]] um of it, planned [um [$top getSpacing]] um"
+        incr supply_wrong
+      }
+      if {![$box isVia] && [$box getTechLayer] eq $top && [$box getWireShapeType] eq "STRIPE" &&
+          [$box xMin] >= $notch_x && [$box yMin] < $notch_y} {
+        set x [$box xMin]
+        if {![dict exists $strap_ends $x] || [dict get $strap_ends $x] < [$box yMax]} {
+          dict set strap_ends $x [$box yMax]
+        }
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {![in_notch $box] && [$box xMax] > $notch_x && [$box yMax] > $strap_limit} {
+        fail "notch: supply pin [$bterm getName] at ([um [$box xMin]], [um [$box yMin]]) comes within [um [expr {$notch_y - [$box yMax]}]] um of it, planned [um [$top getSpacing]] um"
+        incr supply_wrong
+      }
+    }
+  }
+}
+dict for {x y} $strap_ends {
+  if {$y < $strap_limit} {
+    fail "notch: TopMetal1 strap at x = [um $x] um ends [um [expr {$notch_y - $y}]] um short of it, planned [um [$top getSpacing]] um"
+    incr supply_wrong
+  }
+}
+if {![dict size $strap_ends]} {
+  fail "notch: no TopMetal1 strap under it"
+} elseif {!$supply_wrong} {
+  pass "notch: no supply shape in it, [dict size $strap_ends] TopMetal1 straps under it end [um [$top getSpacing]] um short with nothing above them"
 }
 
 # ----------------------------------------------------------------------------
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Cells count in the quarter of their centre; fill and decap are left out
+# Cells count in the quarter of their centre. Fill, decap, tap and antenna
+# cells are left out by their LEF class, so a final layout counts what a
+# placed one does plus the clock trees and the repair's buffers and delay cells.
 set cell_area  [dict create sw 0.0 se 0.0 nw 0.0]
 set row_area   [dict create sw 0.0 se 0.0 nw 0.0]
 set macro_area 0.0
+set physical   0
 proc quarter {x y} {
   global notch_x notch_y
   if {$y < $notch_y} {
@@ -139,7 +280,9 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+  } elseif {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+    incr physical
+  } else {
     set box [$inst getBBox]
     set key [quarter [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     dict set cell_area $key [expr {[dict get $cell_area $key] + $area}]
@@ -166,6 +309,7 @@ set cells [expr {[dict get $cell_area sw] + [dict get $cell_area se] + [dict get
 set rows  [expr {[dict get $row_area sw] + [dict get $row_area se] + [dict get $row_area nw]}]
 set overall [expr {100.0 * ($cells + $macro_area) / ($rows + $macro_area)}]
 puts "NOTE  utilization over the L: [format %.1f $overall]% of rows and macros, target $utilization_target% at RTL freeze"
+puts "NOTE  utilization: $physical fill, decap, tap and antenna cells not counted"
 
 # Outline for the target at the same width: a taller box adds half the extra
 # height to each arm, so each um adds half the south arm's width plus half
@@ -204,7 +348,7 @@ proc pin_side {name} {
 set reach [expr {$axi_reach * $dbu}]
 set misplaced 0
 set clock_x {}
-set highest [[$tech findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
+set highest [[$tech findLayer [setting MAX_ROUTING_LAYER]] getRoutingLevel]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -229,7 +373,7 @@ foreach bterm [$block getBTerms] {
         incr misplaced
       }
       if {[$layer getRoutingLevel] > $highest} {
-        fail "pins: $name on [$layer getName], above [dict get $settings MAX_ROUTING_LAYER]"
+        fail "pins: $name on [$layer getName], above [setting MAX_ROUTING_LAYER]"
         incr misplaced
       }
       if {$name in {core_clk vin_clk vout_clk mem_clk cfg_clk}} {
@@ -243,7 +387,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {!$misplaced} {
-  pass "pins: every interface on its edge, none above [dict get $settings MAX_ROUTING_LAYER]"
+  pass "pins: every interface on its edge, none above [setting MAX_ROUTING_LAYER]"
 }
 
 # The clock pins together in the east fifth of the south-west quarter
@@ -411,8 +555,8 @@ if {$supply_layers eq "TopMetal1"} {
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set lowest_name [dict get $settings MIN_ROUTING_LAYER]
-set highest_name [dict get $settings MAX_ROUTING_LAYER]
+set lowest_name [setting MIN_ROUTING_LAYER]
+set highest_name [setting MAX_ROUTING_LAYER]
 if {$highest_name eq "Metal5" && $lowest_name in {Metal1 Metal2}} {
   pass "routing layers: signals on $lowest_name to $highest_name, pins on Metal1 to Metal5"
 } else {
@@ -463,13 +607,30 @@ proc clock_root {inst} {
   return NULL
 }
 
-# The scan cell a net feeds through buffers: {flop inst}, {latch inst},
-# {port name} or {} when there is none or more than one
+# Cells that pass a scan bit on: input, output and whether it inverts.
+# Timing repair puts buffers and delay cells on scan paths, and design repair
+# inverter pairs.
+proc relay {master} {
+  switch -glob -- $master {
+    sg13g2_buf_* - sg13g2_dlygate* { return {A X 0} }
+    sg13g2_inv_*                   { return {A Y 1} }
+  }
+  return {}
+}
+
+# The scan cell a net feeds through relay cells: {flop inst relays inverters},
+# {latch inst ...}, {port name ...} or {} when there is none or more than one
 proc scan_successor {net} {
   set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
+  set pending [list [list $net 0 0]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net relays inverters
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -477,21 +638,26 @@ proc scan_successor {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
+      lassign [relay $master] input output inverts
       if {$master eq "sg13g2_sdfrbp_1" && $pin eq "SCD"} {
-        lappend found [list flop $inst]
+        lappend found [list flop $inst $relays $inverters]
       } elseif {$master eq "sg13g2_dllrq_1" && $pin eq "D"} {
-        lappend found [list latch $inst]
-      } elseif {[string match sg13g2_buf_* $master] ||
-                ([string match scan_out_gate_* [$inst getName]] && $pin eq "A")} {
-        set output [$inst findITerm X]
-        if {[$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+        lappend found [list latch $inst $relays $inverters]
+      } elseif {[string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+        set next [[$inst findITerm X] getNet]
+        if {$next ne "NULL"} {
+          lappend pending [list $next $relays $inverters]
+        }
+      } elseif {$pin eq $input} {
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} {
+          lappend pending [list $next [expr {$relays + 1}] [expr {$inverters + $inverts}]]
         }
       }
     }
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
+        lappend found [list port [$bterm getName] $relays $inverters]
       }
     }
   }
@@ -499,6 +665,24 @@ proc scan_successor {net} {
     return [lindex $found 0]
   }
   return {}
+}
+
+# The cell that feeds a pin through relay cells, or NULL for a port or none
+proc feeding_cell {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      return NULL
+    }
+    set cell [$driver getInst]
+    set through [relay [[$cell getMaster] getName]]
+    if {![llength $through]} {
+      return $cell
+    }
+    set net [[$cell findITerm [lindex $through 0]] getNet]
+  }
+  return NULL
 }
 
 set flops {}
@@ -520,6 +704,9 @@ if {$other_flops} {
 set lengths {}
 set chained 0
 set broken 0
+set relayed 0
+set inverting 0
+set inverted_chains 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -529,18 +716,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set step [scan_successor [$bterm getNet]]
   set members {}
-  while {[llength $step] && [lindex $step 0] ne "port" && [llength $members] <= [llength $flops]} {
-    lassign $step kind inst
+  set inverters 0
+  while {[llength $step]} {
+    lassign $step kind inst relays count
+    incr relayed $relays
+    incr inverters $count
+    if {$kind eq "port" || [llength $members] > [llength $flops]} {
+      break
+    }
     if {$kind eq "flop"} {
       lappend members $inst
     }
     set net [[$inst findITerm Q] getNet]
     set step [expr {$net eq "NULL" ? {} : [scan_successor $net]}]
   }
-  if {[lindex $step 1] ne "scan_out\[$chain\]"} {
+  if {[lindex $step 0] ne "port" || [lindex $step 1] ne "scan_out\[$chain\]"} {
     fail "scan: chain $chain from scan_in\[$chain\] does not reach scan_out\[$chain\]"
     incr broken
     continue
+  }
+  incr inverting $inverters
+  if {$inverters % 2} {
+    incr inverted_chains
   }
   lappend lengths [llength $members]
   incr chained [llength $members]
@@ -549,14 +746,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       fail "scan: chain $chain starts or ends on [$end getName], which is not on the cfg_clk tree"
       incr broken
     }
-    set source [net_driver [[$end findITerm D] getNet]]
-    if {$source ne "NULL" && ![string match *dbBTerm* $source]} {
-      set cell [$source getInst]
-      if {[string match sg13g2_tie* [[$cell getMaster] getName]] ||
-          ([[$cell getMaster] getName] eq "sg13g2_sdfrbp_1" && [clock_root $cell] ne [clock_root $end])} {
-        fail "scan: chain $chain starts or ends on the synchronizer stage [$end getName]"
-        incr broken
-      }
+    set cell [feeding_cell [$end findITerm D]]
+    if {$cell ne "NULL" && ([string match sg13g2_tie* [[$cell getMaster] getName]] ||
+        ([[$cell getMaster] getName] eq "sg13g2_sdfrbp_1" && [clock_root $cell] ne [clock_root $end]))} {
+      fail "scan: chain $chain starts or ends on the synchronizer stage [$end getName]"
+      incr broken
     }
   }
 }
@@ -570,6 +764,8 @@ if {!$broken && [llength $lengths] == $chain_count} {
   } else {
     pass "scan: $chain_count chains of $shortest to $longest flops hold all flops, ends on cfg_clk flops"
   }
+  puts "NOTE  scan: the chains pass $relayed buffers, delay cells and inverters ($inverting inverters),\
+    $inverted_chains of $chain_count chains inverted end to end"
 }
 
 if {$failed} {
