@@ -81,6 +81,55 @@ scan_en = 0. In shift, test_mode = 1 and scan_en = 1. Every domain root then sel
 through its test clock mux, the core root gate is held open, the reset synchronizers pass
 rst_cfg_n, every SRAM is disabled, and all flops shift at 40 ns through 16 scan chains.
 
+2.1 Clock gates
+---------------
+
+Release 1.1 clocked every flop on every cycle of its domain, and at the workload 116 of its
+190 mW went into flops, nearly all of it at their clock pins (3.3 uW a flop for a FIFO entry
+that never changes). A leaf clock gate (the wrapper clock_gate, a latch-based gate with test
+enable) therefore stops each register group in the cycles in which it does not load. Every
+gate is enabled by a flop of its own domain, or by a shallow decode of flops (an entry number
+compared with a pointer, an OR of valid bits), never by an input port or by arithmetic, so the
+enable settles early in the cycle. The enables reset to known values.
+
+The test enable of every leaf gate is test_mode, as for the core root gate (section 3.4).
+In shift every gate is therefore open and every flop shifts. In capture with test_mode = 1
+the gates are open as well, so the enable logic is tested through the flops that feed it.
+
+The groups are listed in the table below, with the share of cycles in which the group loads
+in the workload of release 1.1 and the power of its flops there. The expected saving is the
+flops' power in the cycles without a load, less the gates' own, and does not count the clock
+tree buffers that stop with the gates.
+
+.. table:: Gated register groups
+
+   ============================  ==============================================  =======  ========  ==========
+   Group                         Enable                                          Loads    Flops mW  Saving mW
+   ============================  ==============================================  =======  ========  ==========
+   FIFO storage, one per entry   write accepted and write pointer at the entry   0.2-34%  30.7      28
+   Lane input window, holds      the lane's valid bit of that stage              13%      15.7      13
+   Lane tensor, steering,        the valid bit of each stage                     25-30%   26.5      18
+   weights, normalize, filter
+   Window feed words, lane_in    pop or arriving read data, issue                12-13%   9.0       7
+   Temporal stage                shift, queue push, match and blend valid bits   10-30%   11.3      7
+   Field writer, AXI stage       word ready, command and burst loads             25%      3.2       1
+   Memory input registers        request (the macro ignores them otherwise)      8-41%    3.9       2
+   Memory read registers         the cycle after a macro read                    3-8%     1.4       1
+   Configuration copies          load of the committed set                       0.01%    1.0       1
+   Video input, half-band        registered input valid                          39-95%   3.5       0.5
+   ============================  ==============================================  =======  ========  ==========
+
+Most gates replace a hold: their enable is true in every cycle in which the group could
+change before, so the gated register equals the ungated one cycle by cycle. Where a stage of
+a lane or of the temporal stage ran free and its result was used only under a valid bit, the
+gate stops the loads whose values were never used. Those registers are listed in the run
+record of release 1.2 with the bench runs that cover them.
+
+Together the gates are expected to save about 78 mW of flop power at the workload, and some
+of the clock tree's 39 mW. The workload spends 30% of its core cycles on field lines, and
+2160p59.94 spends 56.5%, so at the real format the lanes, the window feed and the temporal
+stage load nearly twice as often and the saving there is smaller.
+
 3. Resets and clock stop
 ========================
 
