@@ -180,3 +180,38 @@ unit_release_job = sed -e 's|@KIT_DIR@|$(KIT_DIR)|g' -e "s|@TOP@|$(2)|" \
 equiv_points = sed -n -e 's/.*Found difference for PO: \([^ ]*\).*/\1/p' \
                       -e 's/.*points that differ[^:]*: \(.*\)/\1/p' $(1)/eqcheck.log \
                | sed 's/ and [0-9]* more$$//' | tr ',' '\n' | sed 's/^ *//' | sort -u
+
+# ----------------------------------------------------------------------------
+# Equivalence of a unit across releases
+# ----------------------------------------------------------------------------
+
+# Job of DIR, the older release's unit as DIR/golden/net.v and the newer
+# one's as DIR/candidate/net.v, registers paired and clock gates read as
+# enables; $(call unit_gated_job,DIR,GOLDEN_TOP,CANDIDATE_TOP,CLOCKS,THREADS)
+unit_gated_job = sed -e 's|@KIT_DIR@|$(KIT_DIR)|g' -e "s|@GOLDEN_TOP@|$(2)|" -e "s|@CANDIDATE_TOP@|$(3)|" \
+                     -e "s|@CLOCKS@|$$(echo $(4) | sed 's/ /, /g')|" -e 's|@THREADS@|$(5)|' \
+                     tools/equiv_unit_gated.yaml > $(1)/job.yaml
+
+# Number of points that the difference in DIR counts, whether or not the
+# log names them all; $(call equiv_point_count,DIR)
+equiv_point_count = sed -n 's/.*points that differ[^(]*(\([0-9]*\)):.*/\1/p' $(1)/eqcheck.log | head -1
+
+# A netlist with its registers named as in the RTL, without the cell kind
+# that synthesis appends ($_DFFE_PN0P_ and the like), so that a register
+# whose enable became a clock gate keeps its name;
+# $(call register_names,NETLIST,OUTPUT)
+register_names = sed 's/\$$_DFFE*_[NP01]*_ / /' $(1) > $(2)
+
+# Points of DIR's report and log, one a line with the side that holds
+# them: both for a point that differs, golden or candidate for a register
+# without partner (clock gates aside). Fails where fewer points are named
+# than were found; $(call equiv_report_points,DIR)
+equiv_report_points = python3 -c 'import json, re, sys; \
+  report = json.load(open(sys.argv[1] + "/eqcheck_report.json")); diagnosis = report.get("diagnosis") or {}; \
+  failing = {entry["golden"] for entry in diagnosis.get("failing") or []}; \
+  failing |= {entry["golden"] for entry in (report.get("comparison") or {}).get("differences") or []}; \
+  failing |= set(re.findall(r"Found difference for PO: (\S+)", open(sys.argv[1] + "/eqcheck.log").read())); \
+  unmatched = [entry["register"] + "\t" + entry["design"] for entry in diagnosis.get("unmatched") or [] \
+               if not entry["cause"].startswith("gate")]; \
+  [print(line) for line in sorted(name + "\tboth" for name in failing) + unmatched]; \
+  sys.exit(len(failing) < (diagnosis.get("failing_found") or 0))' $(1)
