@@ -30,6 +30,7 @@ include flow/clocks.mk
 include tests/netlist.mk
 include tests/cases/clock_bounds.mk
 include tests/units.mk
+include tests/release_equivalence.mk
 
 .PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-final check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
