@@ -353,15 +353,104 @@ views of release 1.1 replace those of release 1.0 as a set. The LEF, the pins an
 outline are the same, and the timing models, netlist, SPEF and GDS are written again from
 the ECO's layout.
 
-The next full build should carry spare cells, so that a later fix can be made in metal
-alone. They belong where a fix is most likely and its wires short: field control's region,
-the window feed and the row store's read side above the row store channel, the temporal
-stage and field writer in the north-west quarter, and the register file and configuration
-copies by the south edge. A group of about 16 cells (four inverters, four nand2, four nor2,
-two a21oi and two mux2) in each 250 um x 250 um tile of the L, with two scan flops with reset
-in each tile of those regions, costs about 1% of the standard-cell area. The spares are
-placed after global placement with their inputs tied and are set dont_touch, except the
-flops, which the clock tree builder must be free to reach.
+From release 1.2 the layout carries spare cells, so that a later fix can be made in metal
+alone. They are made after global placement, ahead of the scan stitch, and detailed placement
+legalizes them with the other cells.
+
+8.1 Spare groups
+----------------
+
+The L is divided into tiles of 250 um x 250 um, counted from the die's south-west corner so
+that the notch's west edge is a tile edge. Each tile holds one cluster of spares, placed as
+close to its centre as the free rows allow. A cluster lies at least 60 um from the pin edge of
+every memory, and outside the gap between two memories whose pin edges face each other (the
+row store channel and the field block channel), each gap widened by 40 um at both ends. A
+tile whose rows leave no room for a cluster gets none. The spares of a tile take at most 10%
+of its free row area, the rows less the cells already placed on them, and a tile with less
+room drops cells from the end of the group's order in the table below. A cluster that lies
+inside field control's region is made a member of that region's group.
+
+Each group is made of the cells below, in this order.
+
+.. table:: Spare group of a tile
+
+   ======  ===============  =====  ===============================================
+   Type    Cell             Cells  Order in the group
+   ======  ===============  =====  ===============================================
+   inv     sg13g2_inv_1     4      1st, 6th, 9th and 14th
+   nand2   sg13g2_nand2_1   4      2nd, 7th, 10th and 15th
+   nor2    sg13g2_nor2_1    4      3rd, 8th, 11th and 16th
+   a21oi   sg13g2_a21oi_1   2      4th and 12th
+   mux2    sg13g2_mux2_1    2      5th and 13th
+   ======  ===============  =====  ===============================================
+
+Every input of a logic spare is tied low by an sg13g2_tielo of its own cluster, with at most
+eight inputs on each tie to keep within the library's fanout limit, so a full group has four
+ties. The logic spares, all tie cells and the tie nets are dont_touch, because repair would
+otherwise merge the ties with those of neighbouring logic.
+
+Spares are named by the column and row of their tile, each with two digits, so that a name
+pattern finds them by place and type. The names are given in the table below.
+
+.. table:: Spare names
+
+   =========================================  ==========================================
+   Object                                     Name
+   =========================================  ==========================================
+   Logic spare                                spare_<column>_<row>_<type>_<n>, for
+                                              example spare_03_07_nand2_1
+   Spare flop                                 spare_<column>_<row>_sdfrbp_<n>
+   Tie cells                                  spare_<column>_<row>_tielo_<n>,
+                                              spare_<column>_<row>_tiehi_0
+   Tie nets                                   spare_<column>_<row>_low_<n>,
+                                              spare_<column>_<row>_high
+   =========================================  ==========================================
+
+8.2 Spare flops
+---------------
+
+Tiles where a fix is most likely also hold two scan flops with reset (sg13g2_sdfrbp_1). A
+tile gets them if its centre lies in field control's region, or if at least 25 of its cells
+after global placement belong to field control, the window feed, the temporal stage, the
+field writer, the register file (u_cfg), the configuration copies, or the row store north of
+the row store channel. The tiles therefore follow these units wherever placement puts them.
+Where a tile is short of room, its flops are served before its logic spares.
+
+RESET_B and D of both flops are tied high by one sg13g2_tiehi, CLK is on the root-gated core
+clock (core_clk_gated, the output of the core root gate) and SCE is on scan_en. The flops are
+not dont_touch, since the clock tree builder must connect their clock pins to its leaf nets.
+The stitcher chains them like every other core flop, by location, so the scan shift loads
+and unloads them through the root gate, which is held open in test mode. Because D comes from
+a tie, the stitcher treats each spare flop as a synchronizer's first stage and never places
+a lockup latch after one. In functional use each spare flop holds 1 from the first core_clk
+edge on. A fix that uses one reconnects D and RESET_B from the tie net and adds its loads to
+Q, which keeps its place in the chain.
+
+8.3 Spares built
+----------------
+
+The first release 1.2 layout carries the spares given in the table below. Clusters were
+placed in 122 tiles and flops in 47 of them. The other 98 tiles lie in the notch, under the
+memories or in the row store channel. No tile had to drop cells.
+
+.. table:: Spares of the release 1.2 layout
+
+   ======  ================  =====  ===========
+   Type    Cell              Cells  Area (um2)
+   ======  ================  =====  ===========
+   inv     sg13g2_inv_1      488    2,656
+   nand2   sg13g2_nand2_1    488    3,542
+   nor2    sg13g2_nor2_1     488    3,542
+   a21oi   sg13g2_a21oi_1    244    2,214
+   mux2    sg13g2_mux2_1     244    4,427
+   flop    sg13g2_sdfrbp_1   94     6,481
+   tie     sg13g2_tielo      488    3,542
+   tie     sg13g2_tiehi      47     341
+   Total                     2,581  26,744
+   ======  ================  =====  ===========
+
+The spares take 0.74% of the standard-cell area of 3.637 mm2 in that layout. The spare flops
+bring the core_clk domain to 21,638 sinks and the scan chains to 1,847 to 1,848 flops each.
 
 9. Not checked
 ==============

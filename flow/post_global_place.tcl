@@ -18,6 +18,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 puts "partial placement blockages removed before detailed placement: $removed"
 
 source [file join $hook_dir macro_registers.tcl]
+
+# Spare flops are made ahead of the stitch, so that it chains them
+source [file join $hook_dir spares.tcl]
 source [file join $hook_dir scan_stitch.tcl]
 
 # ----------------------------------------------------------------------------
