@@ -8,7 +8,8 @@ module booth_multiplier #(
   parameter int TERMS              = 1,
   parameter int RESULT_WIDTH       = MULTIPLICAND_WIDTH + MULTIPLIER_WIDTH + $clog2(TERMS)
 ) (
-  input  logic                                    clk,
+  input  logic                                    partial_clk,
+  input  logic                                    result_clk,
   input  logic                                    rst_n,
   input  logic [TERMS-1:0][MULTIPLICAND_WIDTH-1:0] multiplicand,
   input  logic [TERMS-1:0][MULTIPLIER_WIDTH-1:0]   multiplier,
@@ -161,10 +162,12 @@ module booth_multiplier #(
     end
   end
 
+  // Each stage has a clock of its own, which the user gates to the cycles
+  // in which the stage must load
   logic [RESULT_WIDTH-1:0] sum_q;
   logic [RESULT_WIDTH-1:0] carry_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge partial_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_q   <= '0;
       carry_q <= '0;
@@ -178,7 +181,7 @@ module booth_multiplier #(
   // Stage 2: carry-propagate addition
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
     end else begin

@@ -5,7 +5,8 @@
 module lane_filter (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             luma_phase,
+  input  logic             test_enable,
+  input  logic [21:18]     stage_valid,   // valid[21:18] of the lane
   input  logic [7:0][12:0] coefficient,
   input  logic [7:0][10:0] luma_pairs,
   input  logic [9:0]       luma_tap5,
@@ -22,15 +23,28 @@ module lane_filter (
   // n5 is at least 16, and sum(n) stays below 4096 * 257 / 256, so the floor
   // at zero never acts and the remainder folds into the sum:
   //   acc = 4096 * P5 + sum over pairs of n * (pair - 2 * P5)
+  logic             luma_phase;
   logic [7:0][10:0] pairs;
   logic [9:0]       tap5;
   logic [7:0][11:0] offset_q;
   logic [9:0]       tap5_q;
+  logic             offset_enable;
+  logic             offset_clk;
 
-  assign pairs = luma_phase ? luma_pairs : chroma_pairs;
-  assign tap5  = luma_phase ? luma_tap5 : chroma_tap5;
+  assign luma_phase = stage_valid[18];
+  assign pairs      = luma_phase ? luma_pairs : chroma_pairs;
+  assign tap5       = luma_phase ? luma_tap5 : chroma_tap5;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign offset_enable = stage_valid[18] | stage_valid[19];
+
+  clock_gate u_gate_offset (
+    .clk         (clk),
+    .enable      (offset_enable),
+    .test_enable (test_enable),
+    .gclk        (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset_q <= '0;
       tap5_q   <= '0;
@@ -51,10 +65,31 @@ module lane_filter (
   logic [26:0]      accumulator;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [14:0]      rounded;
+  logic             partial_enable;
+  logic             partial_clk;
+  logic             result_enable;
+  logic             result_clk;
 
   for (genvar tap = 0; tap < 8; tap++) begin : g_tap
     assign coefficient_signed[tap] = {1'b0, coefficient[tap]};
   end
+
+  assign partial_enable = stage_valid[19] | stage_valid[20];
+  assign result_enable  = stage_valid[20] | stage_valid[21];
+
+  clock_gate u_gate_partial (
+    .clk         (clk),
+    .enable      (partial_enable),
+    .test_enable (test_enable),
+    .gclk        (partial_clk)
+  );
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
 
   booth_multiplier #(
     .MULTIPLICAND_WIDTH (14),
@@ -62,7 +97,8 @@ module lane_filter (
     .TERMS              (8),
     .RESULT_WIDTH       (27)
   ) u_taps (
-    .clk          (clk),
+    .partial_clk  (partial_clk),
+    .result_clk   (result_clk),
     .rst_n        (rst_n),
     .multiplicand (coefficient_signed),
     .multiplier   (offset_q),

@@ -27,9 +27,6 @@ module steer_lane #(
   // Stage numbers, counted in cycles after in_valid
   // ==========================================================================
 
-  localparam int TENSOR_FIRST  = 1;
-  localparam int TENSOR_SECOND = 2;
-  localparam int STEER_READY   = 10;
   localparam int LUMA_PAIRS    = 18;
   localparam int LUMA_RESULT   = 21;
   localparam int CHROMA_RESULT = 22;
@@ -57,8 +54,16 @@ module steer_lane #(
   logic [159:0]         luma_q;
   logic [159:0]         chroma_q;
   logic [TAG_WIDTH-1:0] tag_q;
+  logic                 input_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_q   <= '0;
       chroma_q <= '0;
@@ -92,40 +97,56 @@ module steer_lane #(
   logic [PAIR_HOLDS:1][9:0]          luma_tap5_hold;
   logic [PAIR_HOLDS:1][9:0]          chroma_tap5_hold;
   logic [TAG_HOLDS:1][TAG_WIDTH-1:0] tag_hold;
+  logic [TAG_HOLDS:1]                hold_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      luma_pair_hold   <= '0;
-      chroma_pair_hold <= '0;
-      luma_tap5_hold   <= '0;
-      chroma_tap5_hold <= '0;
-    end else begin
-      if (valid[1]) begin
-        luma_pair_hold[1]   <= luma_pairs;
-        chroma_pair_hold[1] <= chroma_pairs;
-        luma_tap5_hold[1]   <= luma_q[10*5 +: 10];
-        chroma_tap5_hold[1] <= chroma_q[10*5 +: 10];
+  // One gate for each hold register, open in the cycle that moves its pixel
+  // on. The valid condition stays in the register too, because test_mode
+  // opens every gate.
+  for (genvar hold = 1; hold <= TAG_HOLDS; hold++) begin : g_hold
+    clock_gate u_gate_hold (
+      .clk         (clk),
+      .enable      (valid[2*hold-1]),
+      .test_enable (test_enable),
+      .gclk        (hold_clk[hold])
+    );
+
+    if (hold == 1) begin : g_first
+      always_ff @(posedge hold_clk[hold] or negedge rst_n) begin
+        if (!rst_n) begin
+          luma_pair_hold[hold]   <= '0;
+          chroma_pair_hold[hold] <= '0;
+          luma_tap5_hold[hold]   <= '0;
+          chroma_tap5_hold[hold] <= '0;
+          tag_hold[hold]         <= '0;
+        end else if (valid[2*hold-1]) begin
+          luma_pair_hold[hold]   <= luma_pairs;
+          chroma_pair_hold[hold] <= chroma_pairs;
+          luma_tap5_hold[hold]   <= luma_q[10*5 +: 10];
+          chroma_tap5_hold[hold] <= chroma_q[10*5 +: 10];
+          tag_hold[hold]         <= tag_q;
+        end
       end
-      for (int hold = 2; hold <= PAIR_HOLDS; hold++) begin
-        if (valid[2*hold-1]) begin
+    end else if (hold <= PAIR_HOLDS) begin : g_pair
+      always_ff @(posedge hold_clk[hold] or negedge rst_n) begin
+        if (!rst_n) begin
+          luma_pair_hold[hold]   <= '0;
+          chroma_pair_hold[hold] <= '0;
+          luma_tap5_hold[hold]   <= '0;
+          chroma_tap5_hold[hold] <= '0;
+          tag_hold[hold]         <= '0;
+        end else if (valid[2*hold-1]) begin
           luma_pair_hold[hold]   <= luma_pair_hold[hold-1];
           chroma_pair_hold[hold] <= chroma_pair_hold[hold-1];
           luma_tap5_hold[hold]   <= luma_tap5_hold[hold-1];
           chroma_tap5_hold[hold] <= chroma_tap5_hold[hold-1];
+          tag_hold[hold]         <= tag_hold[hold-1];
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_hold <= '0;
-    end else begin
-      if (valid[1]) begin
-        tag_hold[1] <= tag_q;
-      end
-      for (int hold = 2; hold <= TAG_HOLDS; hold++) begin
-        if (valid[2*hold-1]) begin
+    end else begin : g_tag
+      always_ff @(posedge hold_clk[hold] or negedge rst_n) begin
+        if (!rst_n) begin
+          tag_hold[hold] <= '0;
+        end else if (valid[2*hold-1]) begin
           tag_hold[hold] <= tag_hold[hold-1];
         end
       end
@@ -145,22 +166,24 @@ module steer_lane #(
   structure_tensor u_tensor (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .luma        (luma_q[149:0]),
-    .load_first  (valid[TENSOR_FIRST]),
-    .load_second (valid[TENSOR_SECOND]),
+    .stage_valid (valid[4:1]),
     .tensor_xx   (tensor_xx),
     .tensor_yy   (tensor_yy),
     .tensor_xy   (tensor_xy)
   );
 
   steering_vector u_steering (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .tensor_xx (tensor_xx),
-    .tensor_yy (tensor_yy),
-    .tensor_xy (tensor_xy),
-    .steer_u   (steer_u),
-    .steer_v   (steer_v)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .stage_valid (valid[9:5]),
+    .tensor_xx   (tensor_xx),
+    .tensor_yy   (tensor_yy),
+    .tensor_xy   (tensor_xy),
+    .steer_u     (steer_u),
+    .steer_v     (steer_v)
   );
 
   // ==========================================================================
@@ -172,21 +195,24 @@ module steer_lane #(
   logic [9:0]       filtered;
 
   tap_weights u_weights (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .steer_u    (steer_u),
-    .steer_v    (steer_v),
-    .load       (valid[STEER_READY]),
-    .s0_y       (s0_y),
-    .s1_y       (s1_y),
-    .s0_c       (s0_c),
-    .s1_c       (s1_c),
-    .weight     (weight)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .steer_u     (steer_u),
+    .steer_v     (steer_v),
+    .stage_valid (valid[14:10]),
+    .s0_y        (s0_y),
+    .s1_y        (s1_y),
+    .s0_c        (s0_c),
+    .s1_c        (s1_c),
+    .weight      (weight)
   );
 
   tap_normalize u_normalize (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .stage_valid (valid[19:14]),
     .weight      (weight),
     .coefficient (coefficient)
   );
@@ -194,7 +220,8 @@ module steer_lane #(
   lane_filter u_filter (
     .clk          (clk),
     .rst_n        (rst_n),
-    .luma_phase   (valid[LUMA_PAIRS]),
+    .test_enable  (test_enable),
+    .stage_valid  (valid[21:18]),
     .coefficient  (coefficient),
     .luma_pairs   (luma_pair_hold[PAIR_HOLDS]),
     .luma_tap5    (luma_tap5_hold[PAIR_HOLDS]),
@@ -207,7 +234,19 @@ module steer_lane #(
   // Output
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_enable;
+  logic output_clk;
+
+  assign output_enable = valid[LUMA_RESULT] | valid[CHROMA_RESULT];
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (test_enable),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_y <= '0;
       out_c <= '0;

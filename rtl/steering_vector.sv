@@ -5,6 +5,8 @@
 module steering_vector (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
+  input  logic [9:5]         stage_valid,   // valid[9:5] of the lane
   input  logic [23:0]        tensor_xx,
   input  logic [23:0]        tensor_yy,
   input  logic signed [24:0] tensor_xy,
@@ -19,8 +21,16 @@ module steering_vector (
   logic [24:0]        trace_q;
   logic signed [24:0] difference_q;
   logic signed [24:0] cross_q;
+  logic               trace_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_trace (
+    .clk         (clk),
+    .enable      (stage_valid[5]),
+    .test_enable (test_enable),
+    .gclk        (trace_clk)
+  );
+
+  always_ff @(posedge trace_clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_q      <= '0;
       difference_q <= '0;
@@ -59,20 +69,47 @@ module steering_vector (
   logic signed [24:0] cross_d1;
   logic [2:0][4:0]    scale_delay;
   logic [2:0]         flat_delay;
+  logic               reciprocal_clk;
+  logic               delay_enable;
+  logic               delay_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_reciprocal (
+    .clk         (clk),
+    .enable      (stage_valid[6]),
+    .test_enable (test_enable),
+    .gclk        (reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk or negedge rst_n) begin
     if (!rst_n) begin
       reciprocal_q  <= '0;
       difference_d1 <= '0;
       cross_d1      <= '0;
-      scale_delay   <= '0;
-      flat_delay    <= '0;
     end else begin
       reciprocal_q  <= reciprocal;
       difference_d1 <= difference_q;
       cross_d1      <= cross_q;
-      scale_delay   <= {scale_delay[1:0], trace_msb};
-      flat_delay    <= {flat_delay[1:0], trace_q[24:8] == '0};
+    end
+  end
+
+  // The delay lines shift in every cycle that a pixel spends in them, so
+  // each pixel's entry still moves one place a cycle.
+  assign delay_enable = stage_valid[6] | stage_valid[7] | stage_valid[8];
+
+  clock_gate u_gate_delay (
+    .clk         (clk),
+    .enable      (delay_enable),
+    .test_enable (test_enable),
+    .gclk        (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_delay <= '0;
+      flat_delay  <= '0;
+    end else begin
+      scale_delay <= {scale_delay[1:0], trace_msb};
+      flat_delay  <= {flat_delay[1:0], trace_q[24:8] == '0};
     end
   end
 
@@ -82,12 +119,29 @@ module steering_vector (
 
   logic signed [35:0] scaled_difference;
   logic signed [35:0] scaled_cross;
+  logic               partial_clk;
+  logic               result_clk;
+
+  clock_gate u_gate_partial (
+    .clk         (clk),
+    .enable      (stage_valid[7]),
+    .test_enable (test_enable),
+    .gclk        (partial_clk)
+  );
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (stage_valid[8]),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
 
   booth_multiplier #(
     .MULTIPLICAND_WIDTH (25),
     .MULTIPLIER_WIDTH   (11)
   ) u_scale_difference (
-    .clk          (clk),
+    .partial_clk  (partial_clk),
+    .result_clk   (result_clk),
     .rst_n        (rst_n),
     .multiplicand (difference_d1),
     .multiplier   ({1'b0, reciprocal_q}),
@@ -100,7 +154,8 @@ module steering_vector (
     .MULTIPLICAND_WIDTH (25),
     .MULTIPLIER_WIDTH   (11)
   ) u_scale_cross (
-    .clk          (clk),
+    .partial_clk  (partial_clk),
+    .result_clk   (result_clk),
     .rst_n        (rst_n),
     .multiplicand (cross_d1),
     .multiplier   ({1'b0, reciprocal_q}),
@@ -125,12 +180,20 @@ module steering_vector (
   logic [4:0]         scale;
   logic signed [35:0] shifted_difference;
   logic signed [35:0] shifted_cross;
+  logic               steer_clk;
 
   assign scale              = scale_delay[2];
   assign shifted_difference = scaled_difference >>> (scale + 5'd1);
   assign shifted_cross      = scaled_cross >>> scale;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_steer (
+    .clk         (clk),
+    .enable      (stage_valid[9]),
+    .test_enable (test_enable),
+    .gclk        (steer_clk)
+  );
+
+  always_ff @(posedge steer_clk or negedge rst_n) begin
     if (!rst_n) begin
       steer_u <= '0;
       steer_v <= '0;

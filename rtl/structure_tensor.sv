@@ -5,9 +5,9 @@
 module structure_tensor (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic [149:0]       luma,
-  input  logic               load_first,
-  input  logic               load_second,
+  input  logic [4:1]         stage_valid,   // valid[4:1] of the lane
   output logic [23:0]        tensor_xx,
   output logic [23:0]        tensor_yy,
   output logic signed [24:0] tensor_xy
@@ -41,17 +41,28 @@ module structure_tensor (
   logic [8:0][10:0] square_q;
   logic [4:0][10:0] cross_x_q;
   logic [4:0][10:0] cross_y_q;
+  logic             operand_enable;
+  logic             operand_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign operand_enable = stage_valid[1] | stage_valid[2];
+
+  clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (test_enable),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_q  <= '0;
       cross_x_q <= '0;
       cross_y_q <= '0;
-    end else if (load_first) begin
+    end else if (stage_valid[1]) begin
       square_q  <= gradient_x;
       cross_x_q <= gradient_x[4:0];
       cross_y_q <= gradient_y[4:0];
-    end else if (load_second) begin
+    end else if (stage_valid[2]) begin
       square_q  <= gradient_y;
       cross_x_q <= {11'd0, gradient_x[8:5]};
       cross_y_q <= {11'd0, gradient_y[8:5]};
@@ -66,6 +77,28 @@ module structure_tensor (
   logic [23:0]        squares_d1;
   logic signed [24:0] cross_sum;
   logic signed [24:0] cross_sum_d1;
+  logic               partial_enable;
+  logic               partial_clk;
+  logic               result_enable;
+  logic               result_clk;
+  logic               delay_clk;
+
+  assign partial_enable = stage_valid[2] | stage_valid[3];
+  assign result_enable  = stage_valid[3] | stage_valid[4];
+
+  clock_gate u_gate_partial (
+    .clk         (clk),
+    .enable      (partial_enable),
+    .test_enable (test_enable),
+    .gclk        (partial_clk)
+  );
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
 
   booth_multiplier #(
     .MULTIPLICAND_WIDTH (11),
@@ -73,7 +106,8 @@ module structure_tensor (
     .TERMS              (9),
     .RESULT_WIDTH       (24)
   ) u_sum_squares (
-    .clk          (clk),
+    .partial_clk  (partial_clk),
+    .result_clk   (result_clk),
     .rst_n        (rst_n),
     .multiplicand (square_q),
     .multiplier   (square_q),
@@ -87,7 +121,8 @@ module structure_tensor (
     .TERMS              (5),
     .RESULT_WIDTH       (25)
   ) u_sum_cross (
-    .clk          (clk),
+    .partial_clk  (partial_clk),
+    .result_clk   (result_clk),
     .rst_n        (rst_n),
     .multiplicand (cross_x_q),
     .multiplier   (cross_y_q),
@@ -95,7 +130,14 @@ module structure_tensor (
     .result       (cross_sum)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_delay (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (test_enable),
+    .gclk        (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
     if (!rst_n) begin
       squares_d1   <= '0;
       cross_sum_d1 <= '0;

@@ -5,9 +5,10 @@
 module tap_weights (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
   input  logic signed [9:0]    steer_u,
   input  logic signed [9:0]    steer_v,
-  input  logic                 load,
+  input  logic [14:10]         stage_valid,   // valid[14:10] of the lane
   input  logic [7:0]           s0_y,
   input  logic [7:0]           s1_y,
   input  logic [7:0]           s0_c,
@@ -17,16 +18,34 @@ module tap_weights (
 
   logic [7:0] s0_selected;
   logic [7:0] s1_selected;
+  logic       select_enable;
+  logic       select_clk;
+  logic       shape_clk;
+  logic       partial_enable;
+  logic       partial_clk;
+  logic       result_enable;
+  logic       result_clk;
+  logic       weight_enable;
+  logic       weight_clk;
 
   // Register selection
-  // The luma derivation runs in the cycle after load and the chroma
+  // The luma derivation runs in the cycle after valid[10] and the chroma
   // derivation in the one after that, so the registers are chosen a cycle
   // ahead and the phase select stays off the multiplier inputs.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign select_enable = stage_valid[10] | stage_valid[11];
+
+  clock_gate u_gate_select (
+    .clk         (clk),
+    .enable      (select_enable),
+    .test_enable (test_enable),
+    .gclk        (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
       s0_selected <= '0;
       s1_selected <= '0;
-    end else if (load) begin
+    end else if (stage_valid[10]) begin
       s0_selected <= s0_y;
       s1_selected <= s1_y;
     end else begin
@@ -34,6 +53,40 @@ module tap_weights (
       s1_selected <= s1_c;
     end
   end
+
+  // Tap clocks
+  clock_gate u_gate_shape (
+    .clk         (clk),
+    .enable      (stage_valid[10]),
+    .test_enable (test_enable),
+    .gclk        (shape_clk)
+  );
+
+  assign partial_enable = stage_valid[11] | stage_valid[12];
+  assign result_enable  = stage_valid[12] | stage_valid[13];
+
+  clock_gate u_gate_partial (
+    .clk         (clk),
+    .enable      (partial_enable),
+    .test_enable (test_enable),
+    .gclk        (partial_clk)
+  );
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (test_enable),
+    .gclk        (result_clk)
+  );
+
+  assign weight_enable = stage_valid[13] | stage_valid[14];
+
+  clock_gate u_gate_weight (
+    .clk         (clk),
+    .enable      (weight_enable),
+    .test_enable (test_enable),
+    .gclk        (weight_clk)
+  );
 
   // Tap t and tap 15 - t sit at opposite offsets and have the same weight,
   // so only taps 0 to 7 are derived.
@@ -50,10 +103,10 @@ module tap_weights (
 
     assign shape = 14'(steer_u) * 14'(E) + 14'(steer_v) * 14'(F);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge shape_clk or negedge rst_n) begin
       if (!rst_n) begin
         shape_q <= '0;
-      end else if (load) begin
+      end else if (stage_valid[10]) begin
         shape_q <= shape;
       end
     end
@@ -70,7 +123,8 @@ module tap_weights (
       .MULTIPLICAND_WIDTH (14),
       .MULTIPLIER_WIDTH   (9)
     ) u_exponent (
-      .clk          (clk),
+      .partial_clk  (partial_clk),
+      .result_clk   (result_clk),
       .rst_n        (rst_n),
       .multiplicand (shape_q),
       .multiplier   ({1'b0, s1_selected}),
@@ -91,7 +145,7 @@ module tap_weights (
 
     logic [15:0] weight_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge weight_clk or negedge rst_n) begin
       if (!rst_n) begin
         weight_q <= '0;
       end else if (exponent_clamped[11:10] != 2'd0) begin

@@ -45,6 +45,7 @@ module window_feed #(
   logic       line_active;
   logic [1:0] pair_base;
   logic       clamped;
+  logic [3:0] row_clamped;
   logic [8:0] word;
   logic [1:0] issue_index;
   logic       cooldown;
@@ -189,10 +190,13 @@ module window_feed #(
 
   // Per window row: the tail of word w - 1 (its last luma and chroma
   // samples), word w, and the two words after it as they arrive.
+  // Each row of a word register has a gate of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][29:0]  tail;
   logic [3:0][119:0] current;
   logic [3:0][119:0] next_word;
   logic [3:0][119:0] later_word;
+  /* verilator lint_on MULTIDRIVEN */
 
   logic              arrive;
   logic              arrive_group_now;
@@ -209,6 +213,7 @@ module window_feed #(
       line_active <= 1'b0;
       pair_base   <= '0;
       clamped     <= 1'b0;
+      row_clamped <= '0;
       word        <= '0;
       issue_index <= '0;
       cooldown    <= 1'b0;
@@ -226,6 +231,7 @@ module window_feed #(
         line_active <= 1'b1;
         pair_base   <= line_pair_base;
         clamped     <= line_clamped;
+        row_clamped <= {4{line_clamped}};
         word        <= '0;
         issue_index <= '0;
         read_next   <= '0;
@@ -255,41 +261,102 @@ module window_feed #(
 
   // Data path. In the clamped line the three copies of the last row all
   // load from the odd half of the bus with group 0.
+  // Each row reads its own copy of clamped, because one register driving
+  // the selects of all four rows was the block's worst setup path.
   logic [3:0][119:0] incoming;
   logic [3:0][1:0]   position;
   logic [3:0]        load;
+  logic [3:0]        load_current;
+  logic [3:0]        load_next;
+  logic [3:0]        load_later;
 
   for (genvar i = 0; i < 4; i++) begin : g_row_load
-    assign incoming[i] = ((i == 0) | ((i == 2) & ~clamped)) ? read_data[119:0] : read_data[239:120];
-    assign position[i] = clamped ? count_popped[0] : count_popped[i/2];
-    assign load[i]     = arrive & (clamped | (arrive_group_now == 1'(i / 2)));
+    assign incoming[i]     = ((i == 0) | ((i == 2) & ~row_clamped[i])) ? read_data[119:0] : read_data[239:120];
+    assign position[i]     = row_clamped[i] ? count_popped[0] : count_popped[i/2];
+    assign load[i]         = arrive & (row_clamped[i] | (arrive_group_now == 1'(i / 2)));
+    assign load_current[i] = load[i] & (position[i] == 2'd0);
+    assign load_next[i]    = load[i] & (position[i] == 2'd1);
+    assign load_later[i]   = load[i] & (position[i] == 2'd2);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Word clocks. A pop moves the words down, and an arriving word lands in
+  // the first free place and takes precedence over the move. The conditions
+  // stay in the registers too, because test_mode opens every gate and the
+  // words must still hold while the core runs in test mode.
+  logic              tail_clk;
+  logic [3:0]        current_enable;
+  logic [3:0]        current_clk;
+  logic [3:0]        next_enable;
+  logic [3:0]        next_clk;
+  logic [3:0]        later_clk;
+
+  clock_gate u_gate_tail (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (test_enable),
+    .gclk        (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tail       <= '0;
-      current    <= '0;
-      next_word  <= '0;
-      later_word <= '0;
-    end else begin
+      tail <= '0;
+    end else if (pop) begin
       for (int i = 0; i < 4; i++) begin
-        if (pop) begin
-          tail[i]      <= {current[i][119:110], current[i][99:90], current[i][79:70]};
-          current[i]   <= next_word[i];
-          next_word[i] <= later_word[i];
-        end
+        tail[i] <= {current[i][119:110], current[i][99:90], current[i][79:70]};
+      end
+    end
+  end
 
-        if (load[i] & (position[i] == 2'd0)) begin
-          current[i] <= incoming[i];
-        end
+  for (genvar i = 0; i < 4; i++) begin : g_row_words
+    assign current_enable[i] = pop | load_current[i];
+    assign next_enable[i]    = pop | load_next[i];
 
-        if (load[i] & (position[i] == 2'd1)) begin
-          next_word[i] <= incoming[i];
-        end
+    clock_gate u_gate_current (
+      .clk         (clk),
+      .enable      (current_enable[i]),
+      .test_enable (test_enable),
+      .gclk        (current_clk[i])
+    );
 
-        if (load[i] & (position[i] == 2'd2)) begin
-          later_word[i] <= incoming[i];
-        end
+    clock_gate u_gate_next (
+      .clk         (clk),
+      .enable      (next_enable[i]),
+      .test_enable (test_enable),
+      .gclk        (next_clk[i])
+    );
+
+    clock_gate u_gate_later (
+      .clk         (clk),
+      .enable      (load_later[i]),
+      .test_enable (test_enable),
+      .gclk        (later_clk[i])
+    );
+
+    always_ff @(posedge current_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        current[i] <= '0;
+      end else if (load_current[i]) begin
+        current[i] <= incoming[i];
+      end else if (pop) begin
+        current[i] <= next_word[i];
+      end
+    end
+
+    always_ff @(posedge next_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        next_word[i] <= '0;
+      end else if (load_next[i]) begin
+        next_word[i] <= incoming[i];
+      end else if (pop) begin
+        next_word[i] <= later_word[i];
+      end
+    end
+
+    always_ff @(posedge later_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        later_word[i] <= '0;
+      end else if (load_later[i]) begin
+        later_word[i] <= incoming[i];
       end
     end
   end
@@ -352,17 +419,30 @@ module window_feed #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_in_valid  <= 1'b0;
+      lane_in_valid <= 1'b0;
+    end else begin
+      lane_in_valid <= issue;
+    end
+  end
+
+  logic lane_in_clk;
+
+  clock_gate u_gate_lane_in (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gclk        (lane_in_clk)
+  );
+
+  always_ff @(posedge lane_in_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lane_in_luma   <= '0;
       lane_in_chroma <= '0;
       lane_in_tag    <= '0;
-    end else begin
-      lane_in_valid <= issue;
-      if (issue) begin
-        lane_in_luma   <= luma_window;
-        lane_in_chroma <= chroma_window;
-        lane_in_tag    <= {first_word & (issue_index == 2'd0), pop & last_word, position_index, 3'b000};
-      end
+    end else if (issue) begin
+      lane_in_luma   <= luma_window;
+      lane_in_chroma <= chroma_window;
+      lane_in_tag    <= {first_word & (issue_index == 2'd0), pop & last_word, position_index, 3'b000};
     end
   end
 

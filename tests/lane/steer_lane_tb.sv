@@ -25,20 +25,21 @@ module steer_lane_tb;
   steer_lane #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .s0_y      (s0_y),
-    .s1_y      (s1_y),
-    .s0_c      (s0_c),
-    .s1_c      (s1_c),
-    .in_valid  (in_valid),
-    .in_luma   (in_luma),
-    .in_chroma (in_chroma),
-    .in_tag    (in_tag),
-    .out_valid (out_valid),
-    .out_y     (out_y),
-    .out_c     (out_c),
-    .out_tag   (out_tag)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .s0_y        (s0_y),
+    .s1_y        (s1_y),
+    .s0_c        (s0_c),
+    .s1_c        (s1_c),
+    .in_valid    (in_valid),
+    .in_luma     (in_luma),
+    .in_chroma   (in_chroma),
+    .in_tag      (in_tag),
+    .out_valid   (out_valid),
+    .out_y       (out_y),
+    .out_c       (out_c),
+    .out_tag     (out_tag)
   );
 
   initial begin
