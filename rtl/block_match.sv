@@ -5,6 +5,7 @@
 module block_match (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             clear,
 
   // one pixel pair x0 = 2m, x0 + 1
@@ -51,30 +52,44 @@ module block_match (
   logic              last_1;
   logic              blend_1;
   logic              bank_1;
+  logic              pair_sad_clk;
 
   function automatic logic [9:0] absolute_difference(input logic [9:0] left, input logic [9:0] right);
     absolute_difference = (left >= right) ? left - right : right - left;
   endfunction
 
+  // Gated blocks keep their load conditions, because test mode opens every
+  // gate while a line may still be in progress.
+  clock_gate u_gate_pair_sad (
+    .clk         (clk),
+    .enable      (step),
+    .test_enable (test_enable),
+    .gclk        (pair_sad_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= step & ~clear;
+    end
+  end
+
+  always_ff @(posedge pair_sad_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pair_sad <= '0;
-      valid_1  <= 1'b0;
       first_1  <= 1'b0;
       last_1   <= 1'b0;
       blend_1  <= 1'b0;
       bank_1   <= 1'b0;
-    end else begin
-      valid_1 <= step & ~clear;
-      if (step) begin
-        for (int o = 0; o < 17; o++) begin
-          pair_sad[o] <= 11'(absolute_difference(luma_even, prev_luma[o])) + 11'(absolute_difference(luma_odd, prev_luma[o+1]));
-        end
-        first_1 <= step_first;
-        last_1  <= step_last;
-        blend_1 <= step_blend;
-        bank_1  <= step_bank;
+    end else if (step) begin
+      for (int o = 0; o < 17; o++) begin
+        pair_sad[o] <= 11'(absolute_difference(luma_even, prev_luma[o])) + 11'(absolute_difference(luma_odd, prev_luma[o+1]));
       end
+      first_1 <= step_first;
+      last_1  <= step_last;
+      blend_1 <= step_blend;
+      bank_1  <= step_bank;
     end
   end
 
@@ -91,6 +106,9 @@ module block_match (
   logic              valid_2;
   logic              blend_2;
   logic              bank_2;
+  logic              score_enable;
+  logic              block_sad_clk;
+  logic              score_clk;
 
   always_comb begin
     for (int o = 0; o < 17; o++) begin
@@ -98,25 +116,49 @@ module block_match (
     end
   end
 
+  assign score_enable = valid_1 & last_1;
+
+  clock_gate u_gate_block_sad (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (test_enable),
+    .gclk        (block_sad_clk)
+  );
+
+  clock_gate u_gate_score (
+    .clk         (clk),
+    .enable      (score_enable),
+    .test_enable (test_enable),
+    .gclk        (score_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_sad <= '0;
-      score     <= '0;
-      valid_2   <= 1'b0;
-      blend_2   <= 1'b0;
-      bank_2    <= 1'b0;
+      valid_2 <= 1'b0;
     end else begin
       valid_2 <= valid_1 & last_1 & ~clear;
-      if (valid_1) begin
-        block_sad <= total;
+    end
+  end
+
+  always_ff @(posedge block_sad_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_sad <= '0;
+    end else if (valid_1) begin
+      block_sad <= total;
+    end
+  end
+
+  always_ff @(posedge score_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score   <= '0;
+      blend_2 <= 1'b0;
+      bank_2  <= 1'b0;
+    end else if (score_enable) begin
+      for (int o = 0; o < 17; o++) begin
+        score[o] <= (total[o] >= 13'd512) ? 10'd512 : total[o][9:0];
       end
-      if (valid_1 && last_1) begin
-        for (int o = 0; o < 17; o++) begin
-          score[o] <= (total[o] >= 13'd512) ? 10'd512 : total[o][9:0];
-        end
-        blend_2 <= blend_1;
-        bank_2  <= bank_1;
-      end
+      blend_2 <= blend_1;
+      bank_2  <= bank_1;
     end
   end
 
@@ -146,6 +188,8 @@ module block_match (
   logic             valid_4;
   logic             blend_4;
   logic             bank_4;
+  logic             stage_3_clk;
+  logic             stage_4_clk;
 
   always_comb begin
     for (int i = 0; i < 17; i++) begin
@@ -212,33 +256,55 @@ module block_match (
     end
   end
 
+  clock_gate u_gate_stage_3 (
+    .clk         (clk),
+    .enable      (valid_2),
+    .test_enable (test_enable),
+    .gclk        (stage_3_clk)
+  );
+
+  clock_gate u_gate_stage_4 (
+    .clk         (clk),
+    .enable      (valid_3),
+    .test_enable (test_enable),
+    .gclk        (stage_4_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_3_score <= '0;
-      stage_3_index <= '0;
-      stage_4_score <= '0;
-      stage_4_index <= '0;
-      valid_3       <= 1'b0;
-      blend_3       <= 1'b0;
-      bank_3        <= 1'b0;
-      valid_4       <= 1'b0;
-      blend_4       <= 1'b0;
-      bank_4        <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
     end else begin
       valid_3 <= valid_2 & ~clear;
       valid_4 <= valid_3 & ~clear;
-      if (valid_2) begin
-        stage_3_score <= level_2_score;
-        stage_3_index <= level_2_index;
-        blend_3       <= blend_2;
-        bank_3        <= bank_2;
-      end
-      if (valid_3) begin
-        stage_4_score <= level_4_score;
-        stage_4_index <= level_4_index;
-        blend_4       <= blend_3;
-        bank_4        <= bank_3;
-      end
+    end
+  end
+
+  always_ff @(posedge stage_3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_3_score <= '0;
+      stage_3_index <= '0;
+      blend_3       <= 1'b0;
+      bank_3        <= 1'b0;
+    end else if (valid_2) begin
+      stage_3_score <= level_2_score;
+      stage_3_index <= level_2_index;
+      blend_3       <= blend_2;
+      bank_3        <= bank_2;
+    end
+  end
+
+  always_ff @(posedge stage_4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_4_score <= '0;
+      stage_4_index <= '0;
+      blend_4       <= 1'b0;
+      bank_4        <= 1'b0;
+    end else if (valid_3) begin
+      stage_4_score <= level_4_score;
+      stage_4_index <= level_4_index;
+      blend_4       <= blend_3;
+      bank_4        <= bank_3;
     end
   end
 

@@ -91,6 +91,7 @@ module field_writer #(
   logic [9:0]  word_index;
   logic        line_done;
   logic        burst_done;
+  logic        held_clk;
 
   assign pixel_even = {blend_c[0], blend_y[0]};
   assign pixel_odd  = {blend_c[1], blend_y[1]};
@@ -101,30 +102,42 @@ module field_writer #(
   assign burst_done = word_ready & (word_index[3:0] == 4'd15);
   assign line_done  = word_ready & (word_index == LAST_WORD);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gated blocks keep their load conditions, because test mode opens every
+  // gate while a line may still be in progress.
+  clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (take_pair),
+    .test_enable (test_enable),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
-      held_count  <= '0;
       held_first  <= '0;
       held_second <= '0;
-      word_index  <= '0;
+    end else if (take_pair) begin
+      if (held_count == 2'd0) begin
+        held_first  <= pixel_even;
+        held_second <= pixel_odd;
+      end else if (held_count == 2'd2) begin
+        held_first <= pixel_odd;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_count <= '0;
+      word_index <= '0;
     end else if (break_field) begin
       held_count <= '0;
       word_index <= '0;
     end else begin
       if (take_pair) begin
         case (held_count)
-          2'd0: begin
-            held_first  <= pixel_even;
-            held_second <= pixel_odd;
-            held_count  <= 2'd2;
-          end
-          2'd2: begin
-            held_first <= pixel_odd;
-            held_count <= 2'd1;
-          end
-          default: begin
-            held_count <= 2'd0;
-          end
+          2'd0:    held_count <= 2'd2;
+          2'd2:    held_count <= 2'd1;
+          default: held_count <= 2'd0;
         endcase
       end
 
@@ -143,26 +156,27 @@ module field_writer #(
   logic [2:0] end_buffer;
   logic [9:0] end_line;
   logic       end_issue;
+  logic       line_enable;
+  logic       line_clk;
 
   // A field end waits for a command slot beyond the one a burst may need.
   assign end_issue = end_pending & ~burst_done & wcmd_active & (wcmd_free >= 3'd2);
 
+  assign line_enable = line_start | line_done;
+
+  clock_gate u_gate_line (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (test_enable),
+    .gclk        (line_clk)
+  );
+
+  // Flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_valid  <= 1'b0;
-      current_number <= '0;
-      current_parity <= 1'b0;
-      current_buffer <= '0;
-      current_last   <= 1'b0;
-      next_valid     <= 1'b0;
-      next_number    <= '0;
-      next_parity    <= 1'b0;
-      next_buffer    <= '0;
-      next_last      <= 1'b0;
-      end_pending    <= 1'b0;
-      end_parity     <= 1'b0;
-      end_buffer     <= '0;
-      end_line       <= '0;
+      current_valid <= 1'b0;
+      next_valid    <= 1'b0;
+      end_pending   <= 1'b0;
     end else if (break_field) begin
       current_valid <= 1'b0;
       next_valid    <= 1'b0;
@@ -171,33 +185,14 @@ module field_writer #(
       if (line_done) begin
         if (current_last) begin
           end_pending <= 1'b1;
-          end_parity  <= current_parity;
-          end_buffer  <= current_buffer;
-          end_line    <= current_number;
         end
-        current_valid  <= next_valid | line_start;
-        current_number <= next_valid ? next_number : line_number;
-        current_parity <= next_valid ? next_parity : line_parity;
-        current_buffer <= next_valid ? next_buffer : line_buffer;
-        current_last   <= next_valid ? next_last : line_last;
-        next_valid     <= next_valid & line_start;
-        next_number    <= line_number;
-        next_parity    <= line_parity;
-        next_buffer    <= line_buffer;
-        next_last      <= line_last;
+        current_valid <= next_valid | line_start;
+        next_valid    <= next_valid & line_start;
       end else if (line_start) begin
         if (current_valid) begin
-          next_valid  <= 1'b1;
-          next_number <= line_number;
-          next_parity <= line_parity;
-          next_buffer <= line_buffer;
-          next_last   <= line_last;
+          next_valid <= 1'b1;
         end else begin
-          current_valid  <= 1'b1;
-          current_number <= line_number;
-          current_parity <= line_parity;
-          current_buffer <= line_buffer;
-          current_last   <= line_last;
+          current_valid <= 1'b1;
         end
       end
 
@@ -207,33 +202,108 @@ module field_writer #(
     end
   end
 
+  // Descriptor fields
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_number <= '0;
+      current_parity <= 1'b0;
+      current_buffer <= '0;
+      current_last   <= 1'b0;
+      next_number    <= '0;
+      next_parity    <= 1'b0;
+      next_buffer    <= '0;
+      next_last      <= 1'b0;
+      end_parity     <= 1'b0;
+      end_buffer     <= '0;
+      end_line       <= '0;
+    end else if (!break_field) begin
+      if (line_done) begin
+        if (current_last) begin
+          end_parity <= current_parity;
+          end_buffer <= current_buffer;
+          end_line   <= current_number;
+        end
+        current_number <= next_valid ? next_number : line_number;
+        current_parity <= next_valid ? next_parity : line_parity;
+        current_buffer <= next_valid ? next_buffer : line_buffer;
+        current_last   <= next_valid ? next_last : line_last;
+        next_number    <= line_number;
+        next_parity    <= line_parity;
+        next_buffer    <= line_buffer;
+        next_last      <= line_last;
+      end else if (line_start) begin
+        if (current_valid) begin
+          next_number <= line_number;
+          next_parity <= line_parity;
+          next_buffer <= line_buffer;
+          next_last   <= line_last;
+        end else begin
+          current_number <= line_number;
+          current_parity <= line_parity;
+          current_buffer <= line_buffer;
+          current_last   <= line_last;
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // FIFO writes
   // ==========================================================================
+
+  logic word_clk;
+  logic command_enable;
+  logic command_clk;
+
+  // The command gate opens for as long as a field end waits, since the
+  // FIFO's free count is too deep a path for a gate enable.
+  assign command_enable = burst_done | end_pending;
+
+  clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_ready),
+    .test_enable (test_enable),
+    .gclk        (word_clk)
+  );
+
+  clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (command_enable),
+    .test_enable (test_enable),
+    .gclk        (command_clk)
+  );
 
   // A burst's sixteenth word, its publish and its command share a cycle, and
   // a cut discards every word not yet published.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wdata_write   <= 1'b0;
-      wdata         <= '0;
       wdata_publish <= 1'b0;
       wdata_discard <= 1'b0;
       wcmd_write    <= 1'b0;
-      wcmd_data     <= '0;
     end else begin
       wdata_write   <= word_ready;
       wdata_publish <= burst_done;
       wdata_discard <= break_field;
       wcmd_write    <= burst_done | (end_issue & ~break_field);
-      if (word_ready) begin
-        wdata <= word;
-      end
-      if (burst_done) begin
-        wcmd_data <= {1'b0, current_parity, 3'b000, current_buffer, current_number, word_index[9:4]};
-      end else if (end_issue) begin
-        wcmd_data <= {1'b1, end_parity, 3'b000, end_buffer, end_line, 6'd0};
-      end
+    end
+  end
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wdata <= '0;
+    end else if (word_ready) begin
+      wdata <= word;
+    end
+  end
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wcmd_data <= '0;
+    end else if (burst_done) begin
+      wcmd_data <= {1'b0, current_parity, 3'b000, current_buffer, current_number, word_index[9:4]};
+    end else if (end_issue) begin
+      wcmd_data <= {1'b1, end_parity, 3'b000, end_buffer, end_line, 6'd0};
     end
   end
 

@@ -5,6 +5,7 @@
 module prev_line_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        clear,
 
   // line descriptor
@@ -109,6 +110,8 @@ module prev_line_stream (
   logic       push_data;
   logic       push;
   logic       pop;
+  logic       line_enable;
+  logic       line_clk;
 
   assign committed = 3'(stored) + 3'(in_flight);
   assign issue_a   = active & ~phase_b & (group < DATA_GROUPS) & (committed < 3'd3);
@@ -117,16 +120,43 @@ module prev_line_stream (
   assign push_data = return_valid_3 & return_is_b_3;
   assign push      = push_data | issue_pad;
 
+  // Gated blocks keep their load conditions, because test mode opens every
+  // gate while a line may still be in progress.
+
+  // Line numbers and slot bases
+  assign line_enable = (line_start & line_blend) | (~active & pending_valid);
+
+  clock_gate u_gate_line (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (test_enable),
+    .gclk        (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_a <= '0;
+      pending_b <= '0;
+      base_a    <= '0;
+      base_b    <= '0;
+    end else if (!clear) begin
+      if (!active && pending_valid) begin
+        base_a <= slot_base(modulo_three(pending_a));
+        base_b <= slot_base(modulo_three(pending_b));
+      end
+      if (line_start && line_blend) begin
+        pending_a <= line_a;
+        pending_b <= line_b;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
-      pending_a     <= '0;
-      pending_b     <= '0;
       active        <= 1'b0;
       group         <= '0;
       phase_b       <= 1'b0;
-      base_a        <= '0;
-      base_b        <= '0;
       in_flight     <= '0;
       line_released <= 1'b0;
     end else if (clear) begin
@@ -142,8 +172,6 @@ module prev_line_stream (
         active        <= 1'b1;
         group         <= '0;
         phase_b       <= 1'b0;
-        base_a        <= slot_base(modulo_three(pending_a));
-        base_b        <= slot_base(modulo_three(pending_b));
         pending_valid <= 1'b0;
       end else if (issue_a) begin
         phase_b <= 1'b1;
@@ -159,8 +187,6 @@ module prev_line_stream (
 
       if (line_start && line_blend) begin
         pending_valid <= 1'b1;
-        pending_a     <= line_a;
-        pending_b     <= line_b;
       end
 
       in_flight <= in_flight + 2'(issue_a) - 2'(push_data);
@@ -210,6 +236,9 @@ module prev_line_stream (
   logic [9:0]      pad_luma;
   logic [9:0]      pad_chroma_even;
   logic [9:0]      pad_chroma_odd;
+  logic            hold_enable;
+  logic            hold_clk;
+  logic            pad_clk;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
@@ -224,23 +253,41 @@ module prev_line_stream (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign hold_enable = return_valid_3 & ~return_is_b_3;
+
+  clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (test_enable),
+    .gclk        (hold_clk)
+  );
+
+  clock_gate u_gate_pad (
+    .clk         (clk),
+    .enable      (push_data),
+    .test_enable (test_enable),
+    .gclk        (pad_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_luma       <= '0;
-      hold_chroma     <= '0;
+      hold_luma   <= '0;
+      hold_chroma <= '0;
+    end else if (hold_enable) begin
+      hold_luma   <= read_luma;
+      hold_chroma <= read_chroma;
+    end
+  end
+
+  always_ff @(posedge pad_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pad_luma        <= '0;
       pad_chroma_even <= '0;
       pad_chroma_odd  <= '0;
-    end else begin
-      if (return_valid_3 && !return_is_b_3) begin
-        hold_luma   <= read_luma;
-        hold_chroma <= read_chroma;
-      end
-      if (push_data) begin
-        pad_luma        <= mean_luma[5];
-        pad_chroma_even <= mean_chroma[4];
-        pad_chroma_odd  <= mean_chroma[5];
-      end
+    end else if (push_data) begin
+      pad_luma        <= mean_luma[5];
+      pad_chroma_even <= mean_chroma[4];
+      pad_chroma_odd  <= mean_chroma[5];
     end
   end
 
@@ -248,38 +295,62 @@ module prev_line_stream (
   // Group buffer
   // ==========================================================================
 
+  // Each slot has a gated clock of its own, which lint reports as multiple
+  // drivers
+  /* verilator lint_off MULTIDRIVEN */
   logic [2:0][5:0][9:0] buffer_luma;
   logic [2:0][5:0][9:0] buffer_chroma;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]           write_slot;
   logic [1:0]           read_slot;
   logic [1:0]           read_entry;
+  logic [2:0]           slot_enable;
+  logic [2:0]           slot_clk;
 
   assign pop = entry_take & (read_entry == 2'd2);
 
+  // Slots
+  for (genvar s = 0; s < 3; s++) begin : g_slot
+    assign slot_enable[s] = push & (write_slot == 2'(s));
+
+    clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (slot_enable[s]),
+      .test_enable (test_enable),
+      .gclk        (slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        buffer_luma[s]   <= '0;
+        buffer_chroma[s] <= '0;
+      end else if (!clear && write_slot == 2'(s)) begin
+        if (push_data) begin
+          buffer_luma[s]   <= mean_luma;
+          buffer_chroma[s] <= mean_chroma;
+        end else if (issue_pad) begin
+          for (int k = 0; k < 6; k++) begin
+            buffer_luma[s][k]   <= pad_luma;
+            buffer_chroma[s][k] <= k[0] ? pad_chroma_odd : pad_chroma_even;
+          end
+        end
+      end
+    end
+  end
+
+  // Pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_luma   <= '0;
-      buffer_chroma <= '0;
-      write_slot    <= '0;
-      read_slot     <= '0;
-      read_entry    <= '0;
-      stored        <= '0;
+      write_slot <= '0;
+      read_slot  <= '0;
+      read_entry <= '0;
+      stored     <= '0;
     end else if (clear) begin
       write_slot <= '0;
       read_slot  <= '0;
       read_entry <= '0;
       stored     <= '0;
     end else begin
-      if (push_data) begin
-        buffer_luma[write_slot]   <= mean_luma;
-        buffer_chroma[write_slot] <= mean_chroma;
-      end else if (issue_pad) begin
-        for (int k = 0; k < 6; k++) begin
-          buffer_luma[write_slot][k]   <= pad_luma;
-          buffer_chroma[write_slot][k] <= k[0] ? pad_chroma_odd : pad_chroma_even;
-        end
-      end
-
       if (push) begin
         write_slot <= next_slot(write_slot);
       end

@@ -118,16 +118,35 @@ module temporal_blend #(
   logic [3:0]                   queue_count;
   logic [39:0]                  queue_head;
   logic                         step;
+  logic                         queue_enable;
+  logic                         queue_clk;
 
-  assign queue_head = queue[0];
+  assign queue_head   = queue[0];
+  assign queue_enable = step | pair_push;
+
+  // Gated blocks keep their load conditions, because test mode opens every
+  // gate while a line may still be in progress.
+  clock_gate u_gate_queue (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (test_enable),
+    .gclk        (queue_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue       <= '0;
       queue_count <= '0;
     end else if (field_cut) begin
       queue_count <= '0;
     end else begin
+      queue_count <= queue_count + 4'(pair_push) - 4'(step);
+    end
+  end
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue <= '0;
+    end else if (!field_cut) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (step) begin
           if (pair_push && 4'(i) == queue_count - 4'd1) begin
@@ -139,7 +158,6 @@ module temporal_blend #(
           queue[i] <= pair_in;
         end
       end
-      queue_count <= queue_count + 4'(pair_push) - 4'(step);
     end
   end
 
@@ -154,6 +172,7 @@ module temporal_blend #(
   prev_line_stream u_stream (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .clear         (field_cut),
     .line_start    (line_start),
     .line_number   (line_number),
@@ -317,12 +336,31 @@ module temporal_blend #(
   logic [31:0][9:0] shift_chroma;
   logic [5:0]       delay_last;
   logic [5:0][39:0] delay_pair;
+  logic             shift_enable;
+  logic             shift_clk;
+  logic             delay_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign shift_enable = shift | entry_take;
+
+  clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (shift_enable),
+    .test_enable (test_enable),
+    .gclk        (shift_clk)
+  );
+
+  clock_gate u_gate_delay (
+    .clk         (clk),
+    .enable      (shift),
+    .test_enable (test_enable),
+    .gclk        (delay_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_luma   <= '0;
       shift_chroma <= '0;
-    end else if (shift || entry_take) begin
+    end else if (shift_enable) begin
       for (int i = 0; i < 30; i++) begin
         shift_luma[i]   <= shift_luma[i+2];
         shift_chroma[i] <= shift_chroma[i+2];
@@ -343,16 +381,22 @@ module temporal_blend #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid <= '0;
-      delay_bank  <= '0;
-      delay_last  <= '0;
-      delay_pair  <= '0;
     end else if (field_cut) begin
       delay_valid <= '0;
     end else if (shift) begin
       delay_valid <= {delay_valid[4:0], step};
-      delay_bank  <= {delay_bank[4:0], step_bank};
-      delay_last  <= {delay_last[4:0], step_last};
-      delay_pair  <= {delay_pair[4:0], queue_head};
+    end
+  end
+
+  always_ff @(posedge delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_bank <= '0;
+      delay_last <= '0;
+      delay_pair <= '0;
+    end else if (shift && !field_cut) begin
+      delay_bank <= {delay_bank[4:0], step_bank};
+      delay_last <= {delay_last[4:0], step_last};
+      delay_pair <= {delay_pair[4:0], queue_head};
     end
   end
 
@@ -369,6 +413,7 @@ module temporal_blend #(
   block_match u_match (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_enable         (test_enable),
     .clear               (field_cut),
     .step                (step),
     .step_first          (step_first),
@@ -391,27 +436,45 @@ module temporal_blend #(
   logic [1:0][4:0] stored_chroma_index;
   logic            blend_now;
   logic            blend_bank;
+  logic            stored_clk;
 
   assign blend_now  = shift & delay_valid[5];
   assign blend_bank = delay_bank[5];
 
+  clock_gate u_gate_stored (
+    .clk         (clk),
+    .enable      (result_valid),
+    .test_enable (test_enable),
+    .gclk        (stored_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_ready        <= '0;
-      stored_weight       <= '0;
-      stored_luma_index   <= '0;
-      stored_chroma_index <= '0;
+      result_ready <= '0;
     end else if (field_cut) begin
       result_ready <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (result_valid && result_bank == 1'(b)) begin
-          result_ready[b]        <= 1'b1;
+          result_ready[b] <= 1'b1;
+        end else if (blend_now && delay_last[5] && blend_bank == 1'(b)) begin
+          result_ready[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge stored_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_weight       <= '0;
+      stored_luma_index   <= '0;
+      stored_chroma_index <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (result_valid && result_bank == 1'(b)) begin
           stored_weight[b]       <= result_weight;
           stored_luma_index[b]   <= result_luma_index;
           stored_chroma_index[b] <= result_chroma_index;
-        end else if (blend_now && delay_last[5] && blend_bank == 1'(b)) begin
-          result_ready[b] <= 1'b0;
         end
       end
     end
@@ -437,67 +500,95 @@ module temporal_blend #(
   logic [1:0][15:0] product_prev_luma;
   logic [1:0][15:0] product_prev_chroma;
   logic [5:0]       complement;
+  logic             operand_clk;
+  logic             product_clk;
+  logic             blend_clk;
 
   assign luma_index   = stored_luma_index[blend_bank];
   assign chroma_index = stored_chroma_index[blend_bank];
   assign complement   = 6'd32 - 6'(operand_weight);
 
+  clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (blend_now),
+    .test_enable (test_enable),
+    .gclk        (operand_clk)
+  );
+
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (test_enable),
+    .gclk        (product_clk)
+  );
+
+  clock_gate u_gate_blend (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (test_enable),
+    .gclk        (blend_clk)
+  );
+
+  // Valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_valid       <= 1'b0;
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+      blend_valid   <= 1'b0;
+    end else begin
+      operand_valid <= blend_now & ~field_cut;
+      product_valid <= operand_valid & ~field_cut;
+      blend_valid   <= product_valid & ~field_cut;
+    end
+  end
+
+  // Operands
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       operand_weight      <= '0;
       operand_luma        <= '0;
       operand_chroma      <= '0;
       operand_prev_luma   <= '0;
       operand_prev_chroma <= '0;
-    end else begin
-      operand_valid <= blend_now & ~field_cut;
-      if (blend_now) begin
-        operand_weight         <= stored_weight[blend_bank];
-        operand_luma[0]        <= delay_pair[5][9:0];
-        operand_chroma[0]      <= delay_pair[5][19:10];
-        operand_luma[1]        <= delay_pair[5][29:20];
-        operand_chroma[1]      <= delay_pair[5][39:30];
-        operand_prev_luma[0]   <= shift_luma[luma_index];
-        operand_prev_luma[1]   <= shift_luma[luma_index + 5'd1];
-        operand_prev_chroma[0] <= shift_chroma[chroma_index];
-        operand_prev_chroma[1] <= shift_chroma[chroma_index + 5'd1];
-      end
+    end else if (blend_now) begin
+      operand_weight         <= stored_weight[blend_bank];
+      operand_luma[0]        <= delay_pair[5][9:0];
+      operand_chroma[0]      <= delay_pair[5][19:10];
+      operand_luma[1]        <= delay_pair[5][29:20];
+      operand_chroma[1]      <= delay_pair[5][39:30];
+      operand_prev_luma[0]   <= shift_luma[luma_index];
+      operand_prev_luma[1]   <= shift_luma[luma_index + 5'd1];
+      operand_prev_chroma[0] <= shift_chroma[chroma_index];
+      operand_prev_chroma[1] <= shift_chroma[chroma_index + 5'd1];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Products
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid       <= 1'b0;
       product_luma        <= '0;
       product_chroma      <= '0;
       product_prev_luma   <= '0;
       product_prev_chroma <= '0;
-    end else begin
-      product_valid <= operand_valid & ~field_cut;
-      if (operand_valid) begin
-        for (int k = 0; k < 2; k++) begin
-          product_luma[k]        <= operand_luma[k] * complement;
-          product_chroma[k]      <= operand_chroma[k] * complement;
-          product_prev_luma[k]   <= operand_prev_luma[k] * operand_weight;
-          product_prev_chroma[k] <= operand_prev_chroma[k] * operand_weight;
-        end
+    end else if (operand_valid) begin
+      for (int k = 0; k < 2; k++) begin
+        product_luma[k]        <= operand_luma[k] * complement;
+        product_chroma[k]      <= operand_chroma[k] * complement;
+        product_prev_luma[k]   <= operand_prev_luma[k] * operand_weight;
+        product_prev_chroma[k] <= operand_prev_chroma[k] * operand_weight;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Rounded sums
+  always_ff @(posedge blend_clk or negedge rst_n) begin
     if (!rst_n) begin
-      blend_valid <= 1'b0;
-      blend_y     <= '0;
-      blend_c     <= '0;
-    end else begin
-      blend_valid <= product_valid & ~field_cut;
-      if (product_valid) begin
-        for (int k = 0; k < 2; k++) begin
-          blend_y[k] <= 10'((product_luma[k] + product_prev_luma[k] + 16'd16) >> 5);
-          blend_c[k] <= 10'((product_chroma[k] + product_prev_chroma[k] + 16'd16) >> 5);
-        end
+      blend_y <= '0;
+      blend_c <= '0;
+    end else if (product_valid) begin
+      for (int k = 0; k < 2; k++) begin
+        blend_y[k] <= 10'((product_luma[k] + product_prev_luma[k] + 16'd16) >> 5);
+        blend_c[k] <= 10'((product_chroma[k] + product_prev_chroma[k] + 16'd16) >> 5);
       end
     end
   end
