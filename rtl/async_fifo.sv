@@ -66,7 +66,14 @@ module async_fifo #(
   pointer_t         wr_committed_next;
   pointer_t         wr_sent_next;
   logic             wr_clear;
+  logic [DEPTH-1:0] storage_enable;
+  logic [DEPTH-1:0] storage_clk;
+
+  // Every entry of the array has its own gated clock, which lint reports as
+  // multiple drivers
+  /* verilator lint_off MULTIDRIVEN */
   logic [WIDTH-1:0] storage [DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
 
   // Read side state
   logic             rd_request;
@@ -182,9 +189,23 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) begin
-      storage[wr_pointer[ADDRESS_WIDTH-1:0]] <= wr_data;
+  // Each entry is clocked only in the cycle that writes it. The write
+  // condition stays on D too, because test mode opens every gate while the
+  // domains keep running, and the entries must then hold as before.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_storage
+    assign storage_enable[entry] = wr_accept & (wr_pointer[ADDRESS_WIDTH-1:0] == ADDRESS_WIDTH'(entry));
+
+    clock_gate u_gate_storage (
+      .clk         (wr_clk),
+      .enable      (storage_enable[entry]),
+      .test_enable (test_enable),
+      .gclk        (storage_clk[entry])
+    );
+
+    always_ff @(posedge storage_clk[entry]) begin
+      if (storage_enable[entry]) begin
+        storage[entry] <= wr_data;
+      end
     end
   end
 

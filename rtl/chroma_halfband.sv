@@ -5,6 +5,7 @@
 module chroma_halfband (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // drop every word already taken
   input  logic         flush,
@@ -50,6 +51,7 @@ module chroma_halfband (
   logic [3:0][9:0] pending_cr;
   logic [1:0][9:0] pending_left_cb;
   logic [1:0][9:0] pending_left_cr;
+  logic            pending_clk;
 
   logic            complete;
   logic            right_clamp;
@@ -63,7 +65,26 @@ module chroma_halfband (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending_valid       <= 1'b0;
+      pending_valid <= 1'b0;
+    end else if (in_valid) begin
+      pending_valid <= 1'b1;
+    end else if (complete | flush) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  // The registers of this filter are clocked only when they load. Each load
+  // condition stays on D as well, because test mode opens the gates while
+  // the domain keeps running.
+  clock_gate u_gate_pending (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_enable),
+    .gclk        (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending_last        <= 1'b0;
       pending_row_start   <= 1'b0;
       pending_frame_start <= 1'b0;
@@ -73,12 +94,6 @@ module chroma_halfband (
       pending_left_cb     <= '0;
       pending_left_cr     <= '0;
     end else begin
-      if (in_valid) begin
-        pending_valid <= 1'b1;
-      end else if (complete | flush) begin
-        pending_valid <= 1'b0;
-      end
-
       if (in_valid) begin
         pending_last        <= in_row_last;
         pending_row_start   <= in_row_start;
@@ -138,10 +153,25 @@ module chroma_halfband (
   logic [11:0]     sum_cb_odd;
   logic [11:0]     sum_cr_even;
   logic [11:0]     sum_cr_odd;
+  logic            sum_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_valid       <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= complete & ~flush;
+    end
+  end
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (complete),
+    .test_enable (test_enable),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_row_start   <= 1'b0;
       sum_frame_start <= 1'b0;
       sum_luma        <= '0;
@@ -149,17 +179,14 @@ module chroma_halfband (
       sum_cb_odd      <= '0;
       sum_cr_even     <= '0;
       sum_cr_odd      <= '0;
-    end else begin
-      sum_valid <= complete & ~flush;
-      if (complete) begin
-        sum_row_start   <= pending_row_start;
-        sum_frame_start <= pending_frame_start;
-        sum_luma        <= pending_luma;
-        sum_cb_even     <= halfband_sum(pending_left_cb[0], pending_left_cb[1], pending_cb[0], pending_cb[1], pending_cb[3]);
-        sum_cb_odd      <= halfband_sum(pending_left_cb[1], pending_cb[1], pending_cb[2], pending_cb[3], right_cb);
-        sum_cr_even     <= halfband_sum(pending_left_cr[0], pending_left_cr[1], pending_cr[0], pending_cr[1], pending_cr[3]);
-        sum_cr_odd      <= halfband_sum(pending_left_cr[1], pending_cr[1], pending_cr[2], pending_cr[3], right_cr);
-      end
+    end else if (complete) begin
+      sum_row_start   <= pending_row_start;
+      sum_frame_start <= pending_frame_start;
+      sum_luma        <= pending_luma;
+      sum_cb_even     <= halfband_sum(pending_left_cb[0], pending_left_cb[1], pending_cb[0], pending_cb[1], pending_cb[3]);
+      sum_cb_odd      <= halfband_sum(pending_left_cb[1], pending_cb[1], pending_cb[2], pending_cb[3], right_cb);
+      sum_cr_even     <= halfband_sum(pending_left_cr[0], pending_left_cr[1], pending_cr[0], pending_cr[1], pending_cr[3]);
+      sum_cr_odd      <= halfband_sum(pending_left_cr[1], pending_cr[1], pending_cr[2], pending_cr[3], right_cr);
     end
   end
 
@@ -178,19 +205,32 @@ module chroma_halfband (
     return scaled[9:0];
   endfunction
 
+  logic out_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid       <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= sum_valid & ~flush;
+    end
+  end
+
+  clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (test_enable),
+    .gclk        (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_word        <= '0;
       out_row_start   <= 1'b0;
       out_frame_start <= 1'b0;
-    end else begin
-      out_valid <= sum_valid & ~flush;
-      if (sum_valid) begin
-        out_word        <= {clip(sum_cr_odd), clip(sum_cr_even), clip(sum_cb_odd), clip(sum_cb_even), sum_luma};
-        out_row_start   <= sum_row_start;
-        out_frame_start <= sum_frame_start;
-      end
+    end else if (sum_valid) begin
+      out_word        <= {clip(sum_cr_odd), clip(sum_cr_even), clip(sum_cb_odd), clip(sum_cb_even), sum_luma};
+      out_row_start   <= sum_row_start;
+      out_frame_start <= sum_frame_start;
     end
   end
 

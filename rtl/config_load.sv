@@ -23,6 +23,8 @@ module config_load #(
   logic [WIDTH-1:0] capture;
   logic [2:0]       hold_count;
   logic             adopt;
+  logic             capture_clk;
+  logic             config_clk;
 
   // Request synchronizer
   sync_2ff #(
@@ -53,10 +55,8 @@ module config_load #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture    <= RESET_VALUE;
       hold_count <= 3'd0;
     end else if (request_rise) begin
-      capture    <= committed;
       hold_count <= 3'd4;
     end else if (!request_seen) begin
       hold_count <= 3'd0;
@@ -65,19 +65,50 @@ module config_load #(
     end
   end
 
+  // The capture and the copy are clocked only when they load. Each load
+  // condition stays on D as well, because test mode opens the gates while
+  // the domain keeps running.
+  clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (request_rise),
+    .test_enable (test_enable),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= RESET_VALUE;
+    end else if (request_rise) begin
+      capture <= committed;
+    end
+  end
+
   // Configuration copy
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (adopt),
+    .test_enable (test_enable),
+    .gclk        (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_data <= RESET_VALUE;
-      loaded      <= 1'b0;
-      load_ack    <= 1'b0;
-      update      <= 1'b0;
+    end else if (adopt) begin
+      config_data <= capture;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded   <= 1'b0;
+      load_ack <= 1'b0;
+      update   <= 1'b0;
     end else begin
       update <= adopt;
       if (adopt) begin
-        config_data <= capture;
-        loaded      <= 1'b1;
-        load_ack    <= 1'b1;
+        loaded   <= 1'b1;
+        load_ack <= 1'b1;
       end else if (!request_seen) begin
         load_ack <= 1'b0;
       end

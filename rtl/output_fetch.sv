@@ -108,6 +108,7 @@ module output_fetch (
   logic [1:0]  store_slot_next;
   logic [2:0]  store_id_next;
   logic        store_issue;
+  logic        store_clk;
 
   // Buffer reads
   logic        read_even;
@@ -307,14 +308,30 @@ module output_fetch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_valid   <= 1'b0;
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= store_valid_next;
+    end
+  end
+
+  // The word and its place change only with a word taken from the FIFO. The
+  // condition stays on D as well, because test mode opens the gate while the
+  // domain keeps running.
+  clock_gate u_gate_store (
+    .clk         (clk),
+    .enable      (odata_rd_en),
+    .test_enable (test_enable),
+    .gclk        (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n) begin
       store_odd     <= 1'b0;
       store_address <= '0;
       store_data    <= '0;
       store_slot    <= '0;
       store_id      <= '0;
-    end else begin
-      store_valid   <= store_valid_next;
+    end else if (odata_rd_en) begin
       store_odd     <= store_odd_next;
       store_address <= store_address_next;
       store_data    <= store_data_next;
@@ -391,6 +408,7 @@ module output_fetch (
   output_buffer u_out_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .scan_en         (scan_en),
     .even_request    (even_request),
     .even_write      (even_write),

@@ -242,6 +242,8 @@ module prev_field_store (
   // waits in the write register while they run. The data register loads only
   // with a word, because the FIFO storage it reads from is written on mem_clk
   // and is stable only once its word is counted.
+  logic       write_data_load;
+  logic       write_data_clk;
   logic       even_request;
   logic       even_write;
   logic       odd_request;
@@ -255,7 +257,6 @@ module prev_field_store (
       write_odd     <= 1'b0;
       write_last    <= 1'b0;
       write_address <= '0;
-      write_data    <= '0;
     end else if (flush || field_cut) begin
       write_pending <= 1'b0;
     end else begin
@@ -269,9 +270,26 @@ module prev_field_store (
         write_last    <= fill_word == LAST_WORD;
         write_address <= fill_base + 10'(fill_word[9:1]);
       end
-      if (accept_word) begin
-        write_data <= prev_rd_data;
-      end
+    end
+  end
+
+  // Data register
+  // The load condition stays on D as well, because test mode opens the gate
+  // while the domain keeps running.
+  assign write_data_load = accept_word & ~flush & ~field_cut;
+
+  clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (write_data_load),
+    .test_enable (test_enable),
+    .gclk        (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else if (write_data_load) begin
+      write_data <= prev_rd_data;
     end
   end
 
@@ -283,25 +301,27 @@ module prev_field_store (
   assign odd_address  = prev_read_request ? prev_read_address : write_address;
 
   sram_1024x64 u_ram_even (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .request    (even_request),
-    .write      (even_write),
-    .address    (even_address),
-    .write_data (write_data),
-    .read_data  (prev_read_even)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .scan_en     (scan_en),
+    .request     (even_request),
+    .write       (even_write),
+    .address     (even_address),
+    .write_data  (write_data),
+    .read_data   (prev_read_even)
   );
 
   sram_1024x64 u_ram_odd (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .request    (odd_request),
-    .write      (odd_write),
-    .address    (odd_address),
-    .write_data (write_data),
-    .read_data  (prev_read_odd)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .scan_en     (scan_en),
+    .request     (odd_request),
+    .write       (odd_write),
+    .address     (odd_address),
+    .write_data  (write_data),
+    .read_data   (prev_read_odd)
   );
 
   // ==========================================================================

@@ -53,6 +53,7 @@ module row_store (
   logic [9:0]   hold_address;
   logic         hold_done;
   logic         hold_free;
+  logic         hold_clk;
 
   logic         aligned;
   logic [11:0]  row;
@@ -128,15 +129,8 @@ module row_store (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid       <= 1'b0;
-      hold_data        <= '0;
-      hold_frame_start <= 1'b0;
-      hold_row         <= '0;
-      hold_slot        <= '0;
-      hold_word        <= '0;
-      hold_pair        <= '0;
-      hold_address     <= '0;
-      aligned          <= 1'b0;
+      hold_valid <= 1'b0;
+      aligned    <= 1'b0;
     end else begin
       if (fifo_rd_flush) begin
         hold_valid <= 1'b0;
@@ -146,19 +140,6 @@ module row_store (
         hold_valid <= 1'b0;
       end
 
-      // The word and its position load whenever the register is free, also
-      // with no word taken, because hold_valid alone marks them. This keeps
-      // the FIFO state off the load enable.
-      if (hold_free) begin
-        hold_data        <= fifo_rd_data[119:0];
-        hold_frame_start <= take_frame_start;
-        hold_row         <= target_row;
-        hold_slot        <= target_slot;
-        hold_word        <= target_word;
-        hold_pair        <= target_pair;
-        hold_address     <= {~target_slot[0], target_word};
-      end
-
       if (fifo_rd_flush) begin
         aligned <= 1'b0;
       end else if (fifo_rd_en && take_frame_start) begin
@@ -166,6 +147,38 @@ module row_store (
       end else if (fifo_rd_en && take_row_start && !keep) begin
         aligned <= 1'b0;
       end
+    end
+  end
+
+  // The word and its position load whenever the register is free, also with
+  // no word taken, because hold_valid alone marks them. This keeps the FIFO
+  // state off the load enables on D. The clock runs only when a word is
+  // taken, since a load without one is never used. The load condition stays
+  // on D because test mode opens the gate while the domain keeps running.
+  clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (fifo_rd_en),
+    .test_enable (test_enable),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_data        <= '0;
+      hold_frame_start <= 1'b0;
+      hold_row         <= '0;
+      hold_slot        <= '0;
+      hold_word        <= '0;
+      hold_pair        <= '0;
+      hold_address     <= '0;
+    end else if (hold_free) begin
+      hold_data        <= fifo_rd_data[119:0];
+      hold_frame_start <= take_frame_start;
+      hold_row         <= target_row;
+      hold_slot        <= target_slot;
+      hold_word        <= target_word;
+      hold_pair        <= target_pair;
+      hold_address     <= {~target_slot[0], target_word};
     end
   end
 
@@ -236,69 +249,75 @@ module row_store (
   end
 
   sram_1024x64 u_ram_a_lo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .request    (pair_read[0] | pair_write[0]),
-    .write      (~pair_read[0]),
-    .address    (pair_address[0]),
-    .write_data (hold_data[63:0]),
-    .read_data  (pair_data_lo[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .scan_en     (scan_en),
+    .request     (pair_read[0] | pair_write[0]),
+    .write       (~pair_read[0]),
+    .address     (pair_address[0]),
+    .write_data  (hold_data[63:0]),
+    .read_data   (pair_data_lo[0])
   );
 
   sram_1024x64 u_ram_a_hi (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .request    (pair_read[0] | pair_write[0]),
-    .write      (~pair_read[0]),
-    .address    (pair_address[0]),
-    .write_data ({8'd0, hold_data[119:64]}),
-    .read_data  (pair_data_hi[0])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .scan_en     (scan_en),
+    .request     (pair_read[0] | pair_write[0]),
+    .write       (~pair_read[0]),
+    .address     (pair_address[0]),
+    .write_data  ({8'd0, hold_data[119:64]}),
+    .read_data   (pair_data_hi[0])
   );
 
   sram_1024x64 u_ram_b_lo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .request    (pair_read[1] | pair_write[1]),
-    .write      (~pair_read[1]),
-    .address    (pair_address[1]),
-    .write_data (hold_data[63:0]),
-    .read_data  (pair_data_lo[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .scan_en     (scan_en),
+    .request     (pair_read[1] | pair_write[1]),
+    .write       (~pair_read[1]),
+    .address     (pair_address[1]),
+    .write_data  (hold_data[63:0]),
+    .read_data   (pair_data_lo[1])
   );
 
   sram_1024x64 u_ram_b_hi (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .request    (pair_read[1] | pair_write[1]),
-    .write      (~pair_read[1]),
-    .address    (pair_address[1]),
-    .write_data ({8'd0, hold_data[119:64]}),
-    .read_data  (pair_data_hi[1])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .scan_en     (scan_en),
+    .request     (pair_read[1] | pair_write[1]),
+    .write       (~pair_read[1]),
+    .address     (pair_address[1]),
+    .write_data  ({8'd0, hold_data[119:64]}),
+    .read_data   (pair_data_hi[1])
   );
 
   sram_1024x64 u_ram_c_lo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .request    (pair_read[2] | pair_write[2]),
-    .write      (~pair_read[2]),
-    .address    (pair_address[2]),
-    .write_data (hold_data[63:0]),
-    .read_data  (pair_data_lo[2])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .scan_en     (scan_en),
+    .request     (pair_read[2] | pair_write[2]),
+    .write       (~pair_read[2]),
+    .address     (pair_address[2]),
+    .write_data  (hold_data[63:0]),
+    .read_data   (pair_data_lo[2])
   );
 
   sram_1024x64 u_ram_c_hi (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .request    (pair_read[2] | pair_write[2]),
-    .write      (~pair_read[2]),
-    .address    (pair_address[2]),
-    .write_data ({8'd0, hold_data[119:64]}),
-    .read_data  (pair_data_hi[2])
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .scan_en     (scan_en),
+    .request     (pair_read[2] | pair_write[2]),
+    .write       (~pair_read[2]),
+    .address     (pair_address[2]),
+    .write_data  ({8'd0, hold_data[119:64]}),
+    .read_data   (pair_data_hi[2])
   );
 
   // ==========================================================================

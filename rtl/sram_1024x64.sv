@@ -5,6 +5,7 @@
 module sram_1024x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        scan_en,
   input  logic        request,
   input  logic        write,
@@ -16,10 +17,13 @@ module sram_1024x64 (
   logic        enable_q;
   logic        write_q;
   logic        read_q;
+  logic        read_done;
+  logic        access_clk;
   logic [9:0]  address_q;
   logic [63:0] write_data_q;
   logic        macro_enable;
   logic [63:0] macro_data;
+  logic        read_register_clk;
   logic [63:0] read_register;
 
   // Input registers
@@ -27,19 +31,28 @@ module sram_1024x64 (
   // the macro's setup on A_MEN and A_WEN is up to 1 ns.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_q <= 1'b0;
-      write_q  <= 1'b0;
-      read_q   <= 1'b0;
+      enable_q  <= 1'b0;
+      write_q   <= 1'b0;
+      read_q    <= 1'b0;
+      read_done <= 1'b0;
     end else begin
-      enable_q <= request;
-      write_q  <= write;
-      read_q   <= ~write;
+      enable_q  <= request;
+      write_q   <= write;
+      read_q    <= ~write;
+      read_done <= enable_q & read_q;
     end
   end
 
   // Address and data need no reset, since the macro ignores them while
-  // A_MEN is low.
-  always_ff @(posedge clk) begin
+  // A_MEN is low. For the same reason they are clocked only with a request.
+  clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (test_enable),
+    .gclk        (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     address_q    <= address;
     write_data_q <= write_data;
   end
@@ -72,9 +85,17 @@ module sram_1024x64 (
 
   // Output register
   // The macro holds A_DOUT from one read to the next, and a write leaves it
-  // unchanged because A_REN is low, so the register loads on every clock and
-  // no enable sits between A_DOUT and its D pin.
-  always_ff @(posedge clk) begin
+  // unchanged because A_REN is low. The register is therefore clocked only
+  // on the edge after each read, through a clock gate rather than a load
+  // enable, so that no logic sits between A_DOUT and its D pin.
+  clock_gate u_gate_read_register (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gclk        (read_register_clk)
+  );
+
+  always_ff @(posedge read_register_clk) begin
     read_register <= macro_data;
   end
 

@@ -35,6 +35,9 @@ module vin_capture (
   logic         sof_q;
   logic         sol_q;
 
+  // data_q has no clock gate. Its only qualifier is vin_valid at the pin,
+  // and a gate enable straight from an input port would leave the gate's
+  // setup to the source's output timing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_q  <= '0;
@@ -103,6 +106,7 @@ module vin_capture (
   chroma_halfband u_halfband (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .flush           (restart),
     .in_valid        (accept),
     .in_data         (data_q),
