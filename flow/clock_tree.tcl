@@ -14,6 +14,7 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set moved 0
+set unloaded {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -51,11 +52,22 @@ foreach inst [$block getInsts] {
   }
   if {$arrival > $mean && $buffer ne "NULL" && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
     set upper [[$buffer findITerm A] getNet]
+    set lower [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $upper
     incr moved
+
+    # Behind clock gates a leaf buffer can have clocked the memory alone;
+    # left without a load it would stay as a dangling clock net
+    if {[llength [$lower getITerms]] == 1} {
+      lappend unloaded $buffer $lower
+    }
   }
   puts [format "memory clock %s: pin %.3f ns, registers %.3f ns (%d)" \
     [$inst getName] $arrival $mean [llength $register_arrivals]]
 }
-puts "memory clock pins moved up one level: $moved"
+foreach {buffer net} $unloaded {
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+puts "memory clock pins moved up one level: $moved, leaf buffers left without a load removed: [expr {[llength $unloaded] / 2}]"
