@@ -15,6 +15,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set moved 0
 set unloaded {}
+set strengthened 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -57,6 +58,18 @@ foreach inst [$block getInsts] {
     $clock_pin connect $upper
     incr moved
 
+    # The upper net is a trunk net, and a far memory clock pin on it took a
+    # 0.52 ns slew behind a buf_4; its driver is made the strongest buffer
+    foreach driver [$upper getITerms] {
+      if {[$driver isOutputSignal]} {
+        set upper_buffer [$driver getInst]
+        if {[string match sg13g2_buf_* [[$upper_buffer getMaster] getName]]} {
+          $upper_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+          incr strengthened
+        }
+      }
+    }
+
     # Behind clock gates a leaf buffer can have clocked the memory alone;
     # left without a load it would stay as a dangling clock net
     if {[llength [$lower getITerms]] == 1} {
@@ -70,4 +83,4 @@ foreach {buffer net} $unloaded {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
 }
-puts "memory clock pins moved up one level: $moved, leaf buffers left without a load removed: [expr {[llength $unloaded] / 2}]"
+puts "memory clock pins moved up one level: $moved, leaf buffers left without a load removed: [expr {[llength $unloaded] / 2}], upper drivers made sg13g2_buf_16: $strengthened"
