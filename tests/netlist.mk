@@ -61,15 +61,23 @@ scan-shift-fails: sim-netlist
 reset-x: sim-netlist
 	rm -rf $(RESET_DIR)
 	mkdir -p $(RESET_DIR)
+	python3 scripts/clock_gates.py $(SIM_NETLIST) --header $(RESET_DIR)/clock_gates.svh
 	$(call netlist_sim,reset_x_tb,tests/reset/reset_x_tb.sv,$(SIM_NETLIST),$(RESET_DIR),$(RESET_DIR)/sim.log); \
 	  status=$$?; tail -24 $(RESET_DIR)/sim.log; exit $$status
 
-# An X into the vout reset synchronizer must show on the vout outputs
+# An X into the vout reset synchronizer must show on the vout outputs, and
+# an X on a FIFO entry's gate enable must be found
 reset-x-fails: sim-netlist
-	rm -rf $(RESET_DIR)_fault
-	mkdir -p $(RESET_DIR)_fault
+	rm -rf $(RESET_DIR)_fault $(RESET_DIR)_gate
+	mkdir -p $(RESET_DIR)_fault $(RESET_DIR)_gate
+	python3 tests/cases/netlist_fault.py gate-enable $(SIM_NETLIST) $(RESET_DIR)_gate/netlist.v
+	python3 scripts/clock_gates.py $(RESET_DIR)_gate/netlist.v --header $(RESET_DIR)_gate/clock_gates.svh
+	if $(call netlist_sim,reset_x_tb,tests/reset/reset_x_tb.sv,$(RESET_DIR)_gate/netlist.v,$(RESET_DIR)_gate,$(RESET_DIR)_gate/sim.log); then \
+	  echo "reset check passed an unknown clock gate enable"; exit 1; fi
+	grep -m 1 "clock gate enable .* is unknown" $(RESET_DIR)_gate/sim.log
 	python3 tests/cases/netlist_fault.py reset-input $(SIM_NETLIST) $(RESET_DIR)_fault/netlist.v
+	python3 scripts/clock_gates.py $(RESET_DIR)_fault/netlist.v --header $(RESET_DIR)_fault/clock_gates.svh
 	if $(call netlist_sim,reset_x_tb,tests/reset/reset_x_tb.sv,$(RESET_DIR)_fault/netlist.v,$(RESET_DIR)_fault,$(RESET_DIR)_fault/sim.log); then \
 	  echo "reset check passed an unknown vout reset"; exit 1; fi
 	grep -m 3 "vout_[a-z]* is" $(RESET_DIR)_fault/sim.log
-	echo "reset check rejects an unknown vout reset"
+	echo "reset check rejects an unknown vout reset and an unknown clock gate enable"

@@ -14,13 +14,16 @@ import sys
 #                in place of its tie-high input
 #   unit-gate    the first two-input NAND of a module becomes a NOR, with
 #                the same pins
+#   gate-enable  the enable of the clock gate of write data FIFO entry 0
+#                takes X
 BROKEN_CHAIN = 5
 RESET_STAGE = "u_vout_reset.stage_1"
+ENTRY_GATE = "u_wdata_fifo.g_storage[0].u_gate_storage.u_gate"
 
 
-def instance_span(text, name_prefix):
-    # Statement of the first scan flop whose (escaped) name starts with the prefix
-    pattern = re.compile(r"^\s*sg13g2_sdfrbp_\w+\s+\\?" + re.escape(name_prefix) + r"\S*\s*\(", re.M)
+def instance_span(text, name_prefix, cell=r"sg13g2_sdfrbp_\w+"):
+    # Statement of the first instance of the cell whose (escaped) name starts with the prefix
+    pattern = re.compile(r"^\s*" + cell + r"\s+\\?" + re.escape(name_prefix) + r"\S*\s*\(", re.M)
     match = pattern.search(text)
     if not match:
         raise SystemExit(f"netlist_fault: no instance {name_prefix}*")
@@ -28,8 +31,8 @@ def instance_span(text, name_prefix):
     return match.start(), end
 
 
-def tie_pin(text, name_prefix, pin, value):
-    start, end = instance_span(text, name_prefix)
+def tie_pin(text, name_prefix, pin, value, cell=r"sg13g2_sdfrbp_\w+"):
+    start, end = instance_span(text, name_prefix, cell)
     statement = text[start:end]
     changed, count = re.subn(r"\." + pin + r"\s*\([^()]*\)", f".{pin}({value})", statement)
     if count != 1:
@@ -65,7 +68,7 @@ def middle_flop(chain_list):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["scan-enable", "reset-input", "unit-gate"])
+    parser.add_argument("fault", choices=["scan-enable", "reset-input", "unit-gate", "gate-enable"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chains", help="chain list of scan_chains.py")
@@ -82,6 +85,8 @@ def main():
         if not arguments.module:
             parser.error("unit-gate needs --module")
         text = swap_gate(text, arguments.module, "sg13g2_nand2_1", "sg13g2_nor2_1")
+    elif arguments.fault == "gate-enable":
+        text = tie_pin(text, ENTRY_GATE + " ", "GATE", "1'bx", r"sg13g2_slgcp_\w+")
     else:
         text = tie_pin(text, RESET_STAGE, "D", "1'bx")
     with open(arguments.output, "w") as handle:

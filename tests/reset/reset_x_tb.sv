@@ -239,12 +239,40 @@ module reset_x_tb;
   endtask
 
   // ==========================================================================
+  // Clock gate enables
+  // ==========================================================================
+
+  // Every leaf gate and the root gate, sampled on each cfg_clk fall; the
+  // header lists their enable pins in the netlist
+  `include "clock_gates.svh"
+
+  int gate_samples;
+
+  always @(negedge cfg_clk) begin
+    if (checking) begin
+      gate_samples++;
+      if ($isunknown(gate_enables)) begin
+        failures++;
+        if (failures <= REPORT_MAX) begin
+          for (int gate = 0; gate < GATE_COUNT; gate++) begin
+            if ($isunknown(gate_enables[gate])) begin
+              $display("%0t ns: clock gate enable %0d of %0d is unknown", $realtime / 1ns, gate, GATE_COUNT);
+              break;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Reset sequence
   // ==========================================================================
 
   initial begin
     checking    = 1'b0;
     samples     = 0;
+    gate_samples = 0;
     failures    = 0;
     read_count  = 0;
     active_clocks = 0;
@@ -305,7 +333,8 @@ module reset_x_tb;
 
     $display("reset X check: %0d samples, %0d register reads, vout_de high on %0d clocks, %0d unknown",
              samples, read_count, active_clocks, failures);
-    if (failures != 0 || read_count != 11 || active_clocks == 0) begin
+    $display("reset X check: %0d clock gate enables sampled on %0d cfg_clk falls", GATE_COUNT, gate_samples);
+    if (failures != 0 || read_count != 11 || active_clocks == 0 || gate_samples == 0) begin
       $fatal(1, "reset X check: FAIL");
     end
     $display("reset X check: PASS");
