@@ -119,6 +119,9 @@ tree buffers that stop with the gates.
    Video input, half-band        registered input valid                          39-95%   3.5       0.5
    ============================  ==============================================  =======  ========  ==========
 
+The groups take 284 leaf gates (196 on core_clk, 11 on vin_clk, 11 on vout_clk and 66 on
+mem_clk, none on cfg_clk), and 26,501 of the design's 29,574 flops sit behind them.
+
 Most gates replace a hold: their enable is true in every cycle in which the group could
 change before, so the gated register equals the ungated one cycle by cycle. Where a stage of
 a lane or of the temporal stage ran free and its result was used only under a valid bit, the
@@ -1003,20 +1006,30 @@ does not starve it.
 ============
 
 All ten memories are RM_IHPSG13_1P_1024x64_c2_bm_bist behind the wrapper sram_1024x64, which
-ties A_DLY high, the BIST inputs low and the bit mask high, and holds A_MEN low while scan_en
-is high. Every input and the read data are registered in the wrapper, so read data is valid three cycles after the request. No logic sits between A_DOUT and its register, because
-clock to A_DOUT is 7.44 ns at the slow corner. The inputs need up to 1.05 ns of hold at the
-slow corner. The memories are used as the table below shows.
+ties A_DLY high, the BIST inputs low and the bit mask high. Every input and the read data are
+registered in the wrapper, so read data is valid three cycles after the request. A_MEN comes
+only from the registered request, and the wrapper holds it low while scan_en is high. The
+inputs need up to 1.05 ns of hold at the slow corner.
+
+The address and write data registers load only on a request, and the read register only in
+the cycle after a read, each behind a leaf clock gate (section 2.1). The macro ignores its
+address and data while A_MEN is low and holds A_DOUT from one read to the next, so gating
+changes no value that is used. The read register is gated rather than given a load enable,
+so no logic sits between A_DOUT and its D pin, because clock to A_DOUT is 7.44 ns at the slow
+corner.
+
+The memories are used as the table below shows, with the accesses of each memory in a field
+line of the workload.
 
 .. table:: Memories
 
-   ======================  =====  ========  ================================================
-   Memory                  Count  Clock     Use
-   ======================  =====  ========  ================================================
-   Row store               6      core_clk  six input rows, three 128-bit pairs
-   Previous-field store    2      core_clk  three lines of the previous field
-   Output buffer           2      vout_clk  three output lines
-   ======================  =====  ========  ================================================
+   ======================  =====  ========  ======================================  ===================================
+   Memory                  Count  Clock     Use                                     Accesses a field line
+   ======================  =====  ========  ======================================  ===================================
+   Row store               6      core_clk  six input rows, three 128-bit pairs     1,320 (pairs a and b), 960 (pair c)
+   Previous-field store    2      core_clk  three lines of the previous field       720
+   Output buffer           2      vout_clk  three output lines                      320
+   ======================  =====  ========  ======================================  ===================================
 
 15. Floorplan
 =============
@@ -1092,12 +1105,14 @@ TopMetal1 straps. TopMetal2 belongs to the chip.
 ========
 
 All flops are scan flops (sg13g2_sdfrbp_1) in 16 chains, balanced to within 10% of each other
-and stitched by placement. A chain stays in one domain where it can and has a lockup latch
+and stitched by placement. The chains hold 29,574 flops, the spare flops included, with 1,848
+to 1,849 in each. A chain stays in one domain where it can and has a lockup latch
 (sg13g2_dllrq_1) where it crosses between domain roots. No chain ends on the first stage of a
 synchronizer. Every chain starts and ends in a flop on the cfg_clk tree beside the test port,
 behind a lockup latch. In test mode the reset synchronizers pass rst_cfg_n, the root gate is
-held open and the memories are disabled. Functional ports carry no test data in shift.
-scan_out is 0 in func.
+held open and the memories are disabled. The test enable of every leaf clock gate is
+test_mode, so every gate is open in shift and in capture, and scan_en alone opens none.
+Functional ports carry no test data in shift. scan_out is 0 in func.
 
 17. Units
 =========
@@ -1128,4 +1143,8 @@ The design is divided into the units of the table below.
 
 SRAMs, clock gates, test clock muxes, synchronizers and reset synchronizers sit behind the
 wrappers sram_1024x64, clock_gate, clock_mux, sync_2ff and reset_sync. Every asynchronous FIFO
-is an async_fifo with Gray pointers and the flush handshake of section 3.2.
+is an async_fifo with Gray pointers and the flush handshake of section 3.2. Leaf clock gates
+(section 2.1) sit in chroma_halfband, row_store, window_feed, steer_lane, temporal_blend,
+prev_field_store, field_writer and output_fetch, in every memory wrapper, in the FIFOs'
+storage entries and in the configuration copies. field_control, axi_master, output_timing
+and cfg_regs have none, and clock_control holds only the core root gate.
