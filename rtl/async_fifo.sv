@@ -69,10 +69,11 @@ module async_fifo #(
   logic [DEPTH-1:0] storage_enable;
   logic [DEPTH-1:0] storage_clk;
 
-  // Every entry of the array has its own gated clock, which lint reports as
-  // multiple drivers
+  // Every entry has its own gated clock, which lint reports as multiple
+  // drivers. The entries are a packed array, so that they stay flops for
+  // tools that cannot map a memory written on several clocks.
   /* verilator lint_off MULTIDRIVEN */
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   /* verilator lint_on MULTIDRIVEN */
 
   // Read side state
