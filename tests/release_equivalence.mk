@@ -86,7 +86,9 @@ release_pair = rm -rf $(1); mkdir -p $(1)/golden $(1)/candidate; touch $(1)/poin
       echo "ports differ" > $(1)/result.txt; \
       diff $(1)/golden/ports.txt $(1)/candidate/ports.txt | grep '^[<>]' > $(1)/ports.diff; \
     else \
-      $(call register_names,$(2),$(1)/golden/net.v); \
+      $(call register_names,$(2),$(1)/golden/named.v); \
+      python3 scripts/flat_array_names.py $(1)/golden/named.v $(1)/golden/net.v > /dev/null; \
+      rm $(1)/golden/named.v; \
       $(call release_tie,$(4),$(1)/candidate/named.v,$(5)); \
       $(call register_names,$(1)/candidate/named.v,$(1)/candidate/net.v); \
       rm $(1)/candidate/named.v; \
