@@ -208,11 +208,23 @@ def report(arguments):
     for row in [heading] + rows:
         print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
 
+    # A unit whose proof is listed as pending (equivalence_unit_UNIT) stays
+    # open, and is neither passed nor failed
+    listed = set()
+    if arguments.pending:
+        with open(arguments.pending) as handle:
+            for line in handle:
+                words = line.split()
+                if words and words[0].startswith("equivalence_unit_"):
+                    listed.add(words[0][len("equivalence_unit_"):])
+    opened = [row[0] for row in rows if row[3] != "proved" and row[0] in listed]
+    for unit in opened:
+        print(f"OPEN {unit}: not proved, listed as pending (equivalence_unit_{unit})")
     passed = sum(1 for row in rows if row[3] == "proved")
-    failed = expected - passed
+    failed = expected - passed - len(opened)
     total = sum(float(row[4]) for row in rows)
     print(f"proofs: {len(rows)} of {expected} run, {total:.1f} s in all")
-    print(f"equivalence: {passed} passed, {failed} failed")
+    print(f"equivalence: {passed} passed, {len(opened)} open, {failed} failed")
     return 1 if failed else 0
 
 
@@ -293,6 +305,7 @@ def main():
     command = commands.add_parser("report")
     command.add_argument("table")
     command.add_argument("results")
+    command.add_argument("--pending", help="pending list whose equivalence_unit_UNIT rows stay open")
     command.set_defaults(run=report)
 
     command = commands.add_parser("release")

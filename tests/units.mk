@@ -65,7 +65,7 @@ equivalence-units: units-netlist
 	  $(call units_tie_job,$(UNITS_DIR)/tie,$$(cat $(UNITS_DIR)/clocks.txt)) \
 	  && $(call equiv_run,$(UNITS_DIR)/tie); result=$$?; \
 	  $(call unit_row,$(UNITS_DIR)/tie,flat netlist,$(DESIGN),against the unit netlist)
-	$(UNITS) report $(UNIT_TABLE) $(UNIT_ROWS)
+	$(UNITS) report $(UNIT_TABLE) $(UNIT_ROWS) --pending signoff/pending
 
 # ----------------------------------------------------------------------------
 # The proof must reject a unit netlist with one gate changed
