@@ -115,8 +115,8 @@ module fifo_storage_count #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 32
 ) (
-  input logic             wr_clk,
-  input logic [WIDTH-1:0] storage [DEPTH]
+  input logic                        wr_clk,
+  input logic [DEPTH-1:0][WIDTH-1:0] storage
 );
 
   logic [DEPTH*WIDTH-1:0] words;
