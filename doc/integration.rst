@@ -20,29 +20,31 @@ the west and east sides and by 7.56 um on the south and north sides.
 
 The outline was fixed at RTL freeze at W = 5000 um and H = 2740.48 um, 16 rows (60.48 um)
 taller than the trial outline of 5000 x 2680 um. The cells at freeze fill 63.4% of the trial
-L. Layout, timing and clock figures in these notes are those of run 21, the routed layout at
-the fixed outline, whose placement, clock trees and routing run 25 and the release sign-off
-run 26 rebuilt unchanged (run 25's routed repair added 9 buffers for capacitance); drop,
-power and sign-off slack figures are those of run 26. The two
-outlines are compared in the table below.
+L. The two outlines are compared in the table below. Utilization is cells and macros over
+the row area of the L, as the floorplan check computes it.
 
 .. table:: Outlines
 
-   ==============================  =========================  =========================
-   Figure                          Trial (runs 10 to 12)      Fixed (runs 21 and 22)
-   ==============================  =========================  =========================
+   ==============================  =========================  ================================
+   Figure                          Trial (runs 10 to 12)      Fixed
+   ==============================  =========================  ================================
    W x H                           5000 x 2680 um             5000 x 2740.48 um
    Notch (W/2 x H/2)               2500 x 1340 um             2500 x 1370.24 um
    Bounding-box area               13.400 mm2                 13.702 mm2
    Area of the L                   10.050 mm2                 10.277 mm2
-   Utilization over the L          63.4% (floorplan check)    62.4% (floorplan check)
-   ==============================  =========================  =========================
+   Utilization at RTL freeze       63.4%                      62.4% (run 21)
+   Utilization, final layout       --                         64.3% (release 1.2, run 37)
+   ==============================  =========================  ================================
 
-The locked die-area goal is 13,675,000 to 13,730,000 um2.
+The final layouts of releases 1.0 and 1.1 give 63.3% by the same rule. The locked die-area
+goal is 13,675,000 to 13,730,000 um2.
 
-Release 1.1 is a functional ECO of this layout (section 8). Its outline, pins, clock trees
-and the place of every cell that it keeps are those of release 1.0, so the figures of these
-notes hold for both releases except where section 8 gives another.
+Release 1.2 is a new full build with the function of release 1.1. It adds 284 leaf clock
+gates (section 3.2) and spare cells (section 8), and keeps the outline, the pins, their order
+and their layers, which the sign-off holds against release 1.1's final layout. Placement,
+clock trees and routing are new. Layout, timing and clock figures in these notes are those
+of run 37, the routed and extracted layout of release 1.2, and drop, power and sign-off slack
+figures are those of the sign-off of run 37.
 
 1.2 Signal pins
 ---------------
@@ -115,18 +117,19 @@ and TopMetal2 belongs to the chip. The layers of the grid are listed in the tabl
                                                        centres 37.80 apart
    ======================  ==============  ==========  ==============================  =========================================
 
-In run 21 there are 66 TopMetal1 straps of each net, from x = 23.2 um (VSS) and
-x = 61.0 um (VDD) to the east edge. Straps in the west half run the full height of the core.
-Straps in the east half stop one TopMetal1 spacing (1.64 um) short of the notch.
+In run 37, as in releases 1.0 and 1.1, there are 66 TopMetal1 straps of each net, from
+x = 23.2 um (VSS) and x = 61.0 um (VDD) to the east edge. Straps in the west half run the
+full height of the core. Straps in the east half stop one TopMetal1 spacing (1.64 um) short
+of the notch.
 
 2.2 What the chip must provide
 ------------------------------
 
-The drop analysis of sign-off run 26 fed each rail wherever a chip TopMetal2 strap was
-taken to cross one of its TopMetal1 straps. The chip's straps were assumed to run west to
-east at a 100 um pitch, at y = 50, 150, 250 um and so on, which gave 1,353 feed points a net
-at the fixed outline. The chip must therefore connect TopMetal2 to every TopMetal1 strap of
-each net at least every 100 um along the strap, over both arms of the L.
+The drop analysis of the sign-off feeds each rail wherever a chip TopMetal2 strap is taken
+to cross one of its TopMetal1 straps. The chip's straps are assumed to run west to east at a
+100 um pitch, at y = 50, 150, 250 um and so on, which gives 1,353 feed points a net at the
+fixed outline. The chip must therefore connect TopMetal2 to every TopMetal1 strap of each
+net at least every 100 um along the strap, over both arms of the L.
 
 2.3 Drop budget
 ---------------
@@ -134,54 +137,99 @@ each net at least every 100 um along the strap, over both arms of the L.
 The specification limits the static drop to 3% of the supply on each rail. Drops in the
 block and in the chip's grid add, so the limit is shared between the two levels, and the
 chip's drop from its supply to the TopMetal2 feed points must stay within what the block
-leaves. Run 26 computed the block's drop at the typical corner (1.20 V) with the power of the
-workload run of the testbench, 190.2 mW (about 159 mA). The share left to the chip is given
-in the table below.
+leaves. The sign-off of run 37 computed the block's drop at the typical corner (1.20 V) with
+the power of the workload run of the testbench, 86.0 mW, against 190.2 mW in
+release 1.1. The share left to the chip is given in the table below.
 
 .. table:: Static drop per rail
 
-   ====  ========================  ===============  =======================
-   Rail  Block drop (run 26)       Limit            Left to the chip
-   ====  ========================  ===============  =======================
-   VDD   0.083% (0.996 mV)         3% (36 mV)       2.92% (35.0 mV)
-   VSS   0.11% (1.33 mV)           3% (36 mV)       2.89% (34.7 mV)
-   ====  ========================  ===============  =======================
+   ====  ===================  ==========  ================
+   Rail  Block drop (run 37)  Limit       Left to the chip
+   ====  ===================  ==========  ================
+   VDD   0.064% (0.77 mV)     3% (36 mV)  2.94% (35.2 mV)
+   VSS   0.054% (0.65 mV)     3% (36 mV)  2.95% (35.3 mV)
+   ====  ===================  ==========  ================
 
 3. Clocks
 =========
 
 The core_clk, vin_clk, vout_clk and mem_clk pins each drive a test clock mux, which selects
-cfg_clk in test mode. The clock trees were measured by the clock report of run 21 at the
-slow corner, on the routed and extracted layout, as the table below shows. The targets are 2.6 ns of insertion
-for core_clk, 2.7 ns for the other clocks and 0.6 ns of skew within each domain.
+cfg_clk in test mode. The clocks are listed in the table below.
 
 .. table:: Clocks
 
-   ========  =========================  ==================  ======  =========  ======  ===================================
-   Clock     Source                     Frequency           Sinks   Insertion  Skew    Stops
-                                                                    (ns)       (ns)
-   ========  =========================  ==================  ======  =========  ======  ===================================
-   core_clk  chip clock generator       108 MHz             21,544  2.009      0.217   at its root gate inside the block
-   vin_clk   video receiver, forwarded  74.25 / 74.176 MHz  1,649   1.547      0.124   on loss of signal
-             with the data
-   vout_clk  output video clock,        74.25 / 74.176 MHz  891     1.798      0.069   never
-             genlocked
-   mem_clk   DRAM controller            100 MHz             5,093   1.808      0.163   during recalibration
-   cfg_clk   register host              25 MHz              339     2.394      0.093   never
-   cfg_clk   tester, every flop in      25 MHz              29,516  2.394      0.457   --
-   (shift)   shift                                                  (max)
-   ========  =========================  ==================  ======  =========  ======  ===================================
-
-The port budgets of section 5 count from the mean arrival of each clock at the block's
-port registers. A chip path that meets the block at its pins must therefore count the
-insertion above when the chip balances that clock with the logic at the other end of the
-interface. The exception is video in, whose budget counts from the vin_clk pin.
+   ========  =======================================  ==================  =================================
+   Clock     Source                                   Frequency           Stops
+   ========  =======================================  ==================  =================================
+   core_clk  chip clock generator                     108 MHz             at its root gate inside the block
+   vin_clk   video receiver, forwarded with the data  74.25 / 74.176 MHz  on loss of signal
+   vout_clk  output video clock, genlocked            74.25 / 74.176 MHz  never
+   mem_clk   DRAM controller                          100 MHz             during recalibration
+   cfg_clk   register host, tester in shift           25 MHz              never
+   ========  =======================================  ==================  =================================
 
 Three clocks stop. vin_clk and mem_clk may stop at their pins. core_clk is stopped only at
 the root gate inside the block, by the host's write of CTRL.CORE_RUN, and the core_clk pin
 must keep running, because the input clock monitor and the gate's enable synchronizer work
 on the ungated clock. vout_clk and cfg_clk never stop in functional use. The effect and bound
 of each stop are given in the ladyfish_dnc reset and clock-stop note.
+
+3.1 Clock trees
+---------------
+
+The clock trees were measured by the clock report of run 37 at the slow corner, on the
+routed and extracted layout. Insertion is the arrival at the clock pins of the flops and
+latches, from the clock pin of the block, as the table below shows. In shift every tree is
+driven from the cfg_clk pin.
+
+.. table:: Clock trees
+
+   ================  ======  =======  =====================  ======  ======  ==============
+   Clock             Flops   Latches  Insertion min / mean   Skew    Leaf    Flops and
+                                      / max (ns)             (ns)    gates   latches behind
+                                                                             gates
+   ================  ======  =======  =====================  ======  ======  ==============
+   core_clk          21,628  12       2.688 / 2.854 / 3.123  0.412   196     20,453
+   vin_clk           1,647   2        1.667 / 1.711 / 1.741  0.074   11      1,432
+   vout_clk          890     1        1.631 / 1.794 / 1.870  0.147   11      441
+   mem_clk           5,089   4        1.880 / 1.969 / 2.027  0.138   66      4,176
+   cfg_clk           322     17       3.216 / 3.248 / 3.548  0.051   0       0
+   cfg_clk, shift    29,576  36       2.556 / 2.855 / 3.548  0.701   --      --
+   ================  ======  =======  =====================  ======  ======  ==============
+
+core_clk also clocks eight memories and vout_clk two. The memories' clock pins lead their
+registers by 0.088 to 0.220 ns on core_clk and by 0.188 to 0.191 ns on vout_clk. The largest
+clock slew at a sink is 0.173 ns.
+
+The targets are 0.6 ns of skew within each domain and 2.7 ns of insertion for every clock but
+core_clk. The specification allows core_clk 3.0 ns, and the project holds it to 2.6 ns for
+shift. Skew is met in every domain. Insertion misses its target on core_clk (3.123 ns), on
+cfg_clk (3.548 ns) and in shift (3.548 ns, and 3.129, 2.875 and 2.703 ns on the vin, vout and mem trees). Each leaf gate adds
+its own delay and a subtree behind it, so the core tree has 13 to 19 levels against 10 to 14
+in release 1.1, and cfg_clk is balanced against the core tree through the test clock muxes.
+Release 1.1 reached 2.009 ns on core_clk with 0.217 ns of skew, and 2.394 ns on cfg_clk.
+
+The port budgets of section 5 count from the mean arrival of each clock at the block's
+port registers. A chip path that meets the block at its pins must therefore count the
+insertion above when the chip balances that clock with the logic at the other end of the
+interface. The chip must balance against these figures of release 1.2, because the trees
+are up to 1.11 ns later (core_clk) than in release 1.1. The exception is video in, whose
+budget counts from the vin_clk pin.
+
+3.2 Leaf clock gates
+--------------------
+
+Most register groups of release 1.2 are clocked through a leaf clock gate in their own
+domain's tree, the kit's latch-based gate with test enable (sg13g2_slgcp_1). There are 284,
+counted by domain in the table of section 3.1. The core_clk gates sit behind the core root
+gate, which is not among them, and cfg_clk has none. In the functional mode a gate opens only
+in the cycles in which its group loads. test_mode = 1 opens every leaf gate, in shift and in
+capture. scan_en alone does not open them, so the tester must hold test_mode at 1 through
+every scan operation.
+
+The gates lie inside the block. The netlist holds them, and the timing models include their
+delay in the arcs from the clock pins and in the insertion of section 3.1. The chip needs no
+constraint of its own for them.
 
 4. Resets
 =========
@@ -253,20 +301,24 @@ requirement. Every input is taken as driven by sg13g2_buf_4 and every output as 
    =====================  ====================================  ========  ===============  ===============
 
 In shift, the tester holds the functional inputs and ignores the functional outputs.
-test_mode is static, 0 in func and 1 in shift. With these budgets, sign-off run 26 gave a
-worst setup slack of +0.321 ns (recovery included) and a worst hold slack of +0.056 ns over
-both modes and all corners.
+test_mode is static, 0 in func and 1 in shift. With these budgets, the sign-off of run 37
+gave a worst setup slack of +0.070 ns (recovery included) and a worst hold slack
+of +0.073 ns over both modes and all corners. On the flow's own extraction the
+routed layout has +0.206 ns of setup slack (func, slow corner) and +0.100 ns of hold slack
+(func, fast corner) at worst.
 
 6. Test mode
 ============
 
 In functional use test_mode and scan_en must be held at 0, and scan_out is then 0. The
 functional constraints drop hold on scan paths through a lockup latch only between two
-different asynchronous clocks, as for every other crossing. For shift both are 1. Every domain root then selects cfg_clk, the
-core root gate is held open, every reset synchronizer passes rst_cfg_n, the input clock
-monitor's reset is masked and every SRAM is disabled. Chain i runs from scan_in[i] to
-scan_out[i], and every chain starts and ends in a flop on the cfg_clk tree beside the test
-port. The chains are described in the table below.
+different asynchronous clocks, as for every other crossing. For shift both are 1. Every domain
+root then selects cfg_clk, the core root gate and every leaf clock gate are held open, every
+reset synchronizer passes rst_cfg_n, the input clock monitor's reset is masked and every SRAM
+is disabled. The gates stay open in capture as long as test_mode is 1 (section 3.2). Chain i
+runs from scan_in[i] to scan_out[i], and every chain starts and ends in a flop on the cfg_clk
+tree beside the test port. The chains hold all 29,576 flops, the spare flops of section 8.2
+included. They are described in the table below.
 
 .. table:: Scan chains
 
@@ -274,13 +326,12 @@ port. The chains are described in the table below.
    Item                                    Value                                 Run
    ======================================  ====================================  ========
    Chains                                  16                                    --
-   Flops in a chain                        1,841 to 1,842                        21
-   Lockup latches (sg13g2_dllrq_1)         36, where a chain changes clock       21
+   Flops in a chain                        1,848 to 1,849                        36
+   Lockup latches (sg13g2_dllrq_1)         36, where a chain changes clock       36
                                            root and at each chain's ends
    Shift clock                             cfg_clk, 25 MHz                       --
-   Shift cycles to load every chain        1,842 (73.7 us)                       21
-   Four-state shift through every chain    pass                                  22
-   on the final netlist
+   Shift cycles to load every chain        1,849 (74.0 us)                       36
+   Four-state shift, final netlist         pass on every chain                   36
    ======================================  ====================================  ========
 
 7. Views
@@ -297,7 +348,8 @@ below.
    GDS             the whole layout with the ten memories merged             --
    LEF             abstract of the outline, pins and obstructions            --
    Liberty         timing model of the block                                 slow, typical, fast
-   Verilog         routed netlist, scan chains and lockup latches included   --
+   Verilog         routed netlist, scan chains, lockup latches and clock     --
+                   gates included
    SPEF            parasitics of the routed layout                           one file a corner
    SDC             constraints of the block                                  func, shift
    ==============  ========================================================  =======================
@@ -312,8 +364,8 @@ Each mode has its own model, written at each corner in a session of its own from
 layout and its parasitics. The models do not represent these:
 
 * register-to-register paths inside the block, among them every crossing between the five
-  asynchronous clocks, which the block's constraints bound to one core_clk period, and the
-  reset synchronizers' own paths,
+  asynchronous clocks, which the block's constraints bound to one core_clk period, the
+  enable checks of the clock gates and the reset synchronizers' own paths,
 * the memories' internal checks, and memory pins except where a port path reaches them,
 * the port budgets themselves, which the chip's own constraints must give, and clock
   uncertainty in the port checks, which enters only the minimum period,
@@ -333,25 +385,22 @@ layout and its parasitics. The models do not represent these:
   holds the same extraction,
 * the input driver that the constraints assume (sg13g2_buf_4 on every input): the model
   writer leaves it out, so no arc from a clock port carries the driver's delay, which the
-  chip's own clock tree replaces (on run 25's layout the func fast model came out the same
-  byte for byte with and without the constraints' set_driving_cell lines); the chip's
-  timing gives each input its real slew,
+  chip's own clock tree replaces (on release 1.0's layout of run 25 the func fast model came
+  out the same byte for byte with and without the constraints' set_driving_cell lines); the
+  chip's timing gives each input its real slew,
 * the behavior across resets and clock stops, given in the ladyfish_dnc reset and
   clock-stop note.
 
-8. Release 1.1 and spare cells
-==============================
+8. Release 1.1 ECO and spare cells
+==================================
 
-Release 1.1 changes field control so that an input FIFO flush drops a frame that waits to
-start also in the cycle in which the frame would be activated (ladyfish_dnc reset and
-clock-stop note, section 1). The change was made on release 1.0's routed database: the new
-logic of 77 field control registers takes 230 new cells, placed inside field control's
-region at the west end of the upper row store memories, and the 186 cells that fed only the
-old logic are removed. Every other cell keeps its place, and 468 nets were routed again.
-Release 1.0 has no spare cells, so the ECO changes the base layers as well as the metal. The
-views of release 1.1 replace those of release 1.0 as a set. The LEF, the pins and the
-outline are the same, and the timing models, netlist, SPEF and GDS are written again from
-the ECO's layout.
+Release 1.1 was a functional ECO of release 1.0's routed layout. It changed field control so
+that an input FIFO flush drops a frame that waits to start also in the cycle in which the
+frame would be activated (ladyfish_dnc reset and clock-stop note, section 1). The ECO added
+230 cells in field control's region and removed 186, and every other cell kept its place.
+Release 1.0 had no spare cells, so the ECO changed the base layers as well as the metal.
+Release 1.2 builds the whole layout again with release 1.1's function, and its views replace
+those of release 1.1 as a set, with the same outline and pins.
 
 From release 1.2 the layout carries spare cells, so that a later fix can be made in metal
 alone. They are made after global placement, ahead of the scan stitch, and detailed placement
@@ -449,24 +498,38 @@ memories or in the row store channel. No tile had to drop cells.
    Total                     2,581  26,744
    ======  ================  =====  ===========
 
-The spares take 0.74% of the standard-cell area of 3.637 mm2 in that layout. The spare flops
-bring the core_clk domain to 21,638 sinks and the scan chains to 1,847 to 1,848 flops each.
+The spares take 0.74% of the standard-cell area of 3.637 mm2 in that layout. The layout of
+run 37 holds the same logic spares and low ties, and spare flops in 45 tiles (90 flops, 45
+sg13g2_tiehi). Its spare flops are counted in the clock trees of section 3.1 and the chains
+of section 6.
 
 9. Not checked
 ==============
 
 The items below were not checked or are still open:
 
-* Global routing of run 21 ends over the router's adjusted capacity (1,068 tracks in its
-  first pass), in the row store's column gaps and at its east edge. No edge is short of
-  real tracks, and detailed routing is clean.
+* Global routing of run 37 ends 1,655 tracks over the router's adjusted capacity after
+  repair, on 859 gcell edges (release 1.1: 1,068). No edge is short of real tracks, and
+  detailed routing is clean. Routed wire is 13.91 m against 13.78 m in release 1.1.
+* Clock insertion misses its target on core_clk (3.123 ns against 2.6 ns, and the
+  specification's 3.0 ns), on cfg_clk (3.548 against 2.7 ns) and in shift (3.548 against
+  2.7 ns), as section 3.1 gives.
+* Scan capture with the leaf clock gates open is not simulated. No scan capture mode is
+  constrained, and no test patterns were generated.
+* The equivalence of release 1.2's RTL with release 1.1's, unit by unit with the clock gates
+  read as enables, is proved for 23 of the 28 units. prev_field_store and output_fetch differ
+  only in the memory wrappers' gated registers (address, write data and read data) and what
+  follows from them. steer_lane, row_store and window_feed were not decided. These five units
+  rest on the RTL bench. Glitches on the gated clocks and the crossings between clocks are
+  outside the proofs.
+* The unit-by-unit proof of output_fetch against its own RTL ends without an answer since
+  its store group and memory registers are gated. Every other unit, the top's connections
+  and the flat netlist are proved.
 * The kit's extra DRC rules and the density rules were not run.
 * The drop analysis assumes the chip's TopMetal2 straps at a 100 um pitch. The chip's real
   grid and current density in the block were not analysed.
 * The reset pins are timed by their 9.259 ns bound alone.
-* No scan capture mode is constrained, and no test patterns were generated.
-* Netlist simulations ran without delays.
+* Netlist simulations ran without delays. The netlist of run 37 was simulated for the scan
+  shift and the reset check only.
 * The clock-stop bounds are checked by simulation assertions in the RTL bench, not on the
   netlist.
-* Release 1.1's netlist was simulated for the scan shift and the reset check only. Its
-  function rests on the equivalence proofs against the patched RTL and on the RTL bench.

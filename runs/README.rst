@@ -49,6 +49,10 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    32   Partial sign-off of the first edit  550abbc  sign-off       +0.321    0.00      +0.056    --        --   3.64
    33   make signoff, release 1.1           dff1311  sign-off       +0.321    0.00      +0.056    --        0    3.64
    34   CI from a clean clone               236fac0  routed         +0.582    0.00      +0.073    1 (*)     0    --
+   35   Gated RTL, trial layout and power   --       routed         +0.150    0.00      --        --        --   --
+   36   Release 1.2, first build            b95bafe  routed         +0.179    0.00      +0.094    2,252     0    --
+   37   make signoff, release 1.2           3b60217  sign-off       +0.070    0.00      +0.073    --        0    3.74
+   38   CI from a clean clone               8883218  routed         +0.206    0.00      +0.100    1,655     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -66,6 +70,7 @@ The records are:
 * 011_closure_signoff.rst (runs 22 and 23)
 * 012_capacitance_margin.rst (runs 24 to 29)
 * 013_flush_eco.rst (runs 30 to 34)
+* 014_clock_gating.rst (runs 35 to 38)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
 tracks. For runs 31 and 34 it is the ECO's incremental route of its touched nets. From run 13 on, overflow is that of the first global route, before repair reroutes,
