@@ -63,6 +63,17 @@ eco_hash       := $(shell $(HASH) =$(route_hash) tools/eco.tcl constraints/shift
                     "Makefile@Timing repair on extracted wires, with rerouting")
 final_hash     := $(shell $(HASH) =$(eco_hash) "Makefile@Final database, DEF and GDS")
 
+# Each stage keeps the database that the next one starts from. The steps
+# inside a stage leave copies that nothing reads again (each stage's last
+# step is copied to the stage's name, and the routed database of 580 MB is
+# copied three times on the way to the final one): about 3 GB in all.
+# KEEP_RESTART=0 also drops, once read, the databases that only a restart
+# of a later stage reads (for a build that runs once, as in continuous
+# integration): about 1.3 GB more.
+KEEP_RESTART ?= 1
+prune = cd $(RESULTS) && rm -f $(1)
+prune_restart = test "$(KEEP_RESTART)" = 1 || { cd $(RESULTS) && rm -f $(1); }
+
 SYNTH_DONE     := $(STAMPS)/synth.$(synth_hash)
 FLOORPLAN_DONE := $(STAMPS)/floorplan.$(floorplan_hash)
 
@@ -105,6 +116,7 @@ $(FLOORPLAN_DONE): | $(SYNTH_DONE)
 	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(call flow_steps,do-1_synth do-floorplan)
+	$(call prune,1_synth.odb 2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -118,6 +130,7 @@ $(PLACE_DONE): | $(FLOORPLAN_DONE)
 	$(call flow_steps,do-place)
 	LAYOUT_IN=$(RESULTS)/3_place.odb LAYOUT_OUT=$(PLACED) \
 	  $(call layout_script,scripts/write_def.tcl,$(RESULTS)/3_place_def.log)
+	$(call prune,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -131,6 +144,7 @@ $(CTS_DONE): | $(PLACE_DONE)
 	$(call flow_steps,do-cts)
 	LAYOUT_IN=$(RESULTS)/4_cts.odb LAYOUT_OUT=$(CLOCKED) \
 	  $(call layout_script,scripts/write_def.tcl,$(RESULTS)/4_cts_def.log)
+	$(call prune,4_1_cts.odb)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -149,7 +163,7 @@ route: $(ROUTE_DONE)
 $(ROUTE_DONE): | $(GRT_DONE)
 	rm -f $(STAMPS)/route.* $(STAMPS)/eco.* $(STAMPS)/final.*
 	$(call flow_steps,do-5_2_route)
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_router.odb
+	mv -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_router.odb
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -173,7 +187,8 @@ $(ECO_DONE): | $(ROUTE_DONE)
 	  libs="$(ECO_SLOW_LIBS)"; test $$corner = slow || libs="$(ECO_FAST_LIBS)"; \
 	  $(call layout_eco,$(RESULTS)/5_2_route_eco.odb,$(RESULTS)/5_2_route_eco.odb,constraints/$$mode.sdc,$$libs,$(RESULTS)/5_2_route_eco_$${mode}_$$corner.log); \
 	done
-	cp $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_route.odb
+	mv -f $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_route.odb
+	$(call prune_restart,2_floorplan.odb 4_cts.odb 5_1_grt.odb route.guide 5_2_route_router.odb)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -184,7 +199,15 @@ final: $(FINAL_DONE)
 
 $(FINAL_DONE): | $(ECO_DONE)
 	rm -f $(STAMPS)/final.*
-	$(call flow_steps,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	$(call flow_steps,do-5_3_fillcell)
+	$(call prune_restart,5_2_route.odb)
+	mv -f $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb
+	$(call flow_steps,do-5_route.sdc do-6_1_fill)
+	$(call prune,5_route.odb)
+	$(call flow_steps,do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call prune,6_1_fill.odb)
+	$(call flow_steps,do-klayout_tech do-klayout do-klayout_wrap do-gds-merged)
+	mv -f $(RESULTS)/6_1_merged.gds $(FINAL_GDS)
 	test -s $(FINAL_DEF) && test -s $(FINAL_GDS)
 	touch $@
 
