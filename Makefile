@@ -52,8 +52,7 @@ floorplan_hash := $(shell $(HASH) =$(synth_hash) tools/tools.mk@Layout flow/conf
                     flow/pdn_check.tcl "Makefile@Floorplan: outline, macros, pins, scan flops and power grid")
 place_hash     := $(shell $(HASH) =$(floorplan_hash) flow/config.mk@Placement flow/place.tcl \
                     flow/post_global_place.tcl flow/macro_registers.tcl flow/spares.tcl \
-                    flow/scan_stitch.tcl flow/gate_clone.tcl tools/resize.tcl scripts/write_def.tcl \
-                    "Makefile@Placement and scan stitching")
+                    flow/scan_stitch.tcl tools/resize.tcl scripts/write_def.tcl "Makefile@Placement and scan stitching")
 cts_hash       := $(shell $(HASH) =$(place_hash) "flow/config.mk@Clock tree and repair" flow/cts.tcl \
                     flow/clock_tree.tcl "Makefile@Clock trees and timing repair")
 grt_hash       := $(shell $(HASH) =$(cts_hash) flow/config.mk@Routing flow/global_route.tcl \

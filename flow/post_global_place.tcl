@@ -23,9 +23,6 @@ source [file join $hook_dir macro_registers.tcl]
 source [file join $hook_dir spares.tcl]
 source [file join $hook_dir scan_stitch.tcl]
 
-# Leaf clock gates split by the placement of their sinks
-source [file join $hook_dir gate_clone.tcl]
-
 # ----------------------------------------------------------------------------
 # Port buffers kept through repair
 # ----------------------------------------------------------------------------
