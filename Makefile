@@ -31,6 +31,7 @@ include tests/netlist.mk
 include tests/cases/clock_bounds.mk
 include tests/units.mk
 include tests/release_equivalence.mk
+include tests/survivors.mk
 
 .PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-final check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
@@ -468,7 +469,7 @@ ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails ch
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
     equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails \
     flush-bench flush-bench-fails field-control-unit field-control-unit-fails \
-    check-floorplan-final power-breakdown-fails load-counts
+    check-floorplan-final power-breakdown-fails load-counts survivor-tests survivor-tests-fails
 
 clean:
 	rm -rf $(BUILD) $(RELEASES) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early
