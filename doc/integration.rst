@@ -385,8 +385,9 @@ layout and its parasitics. The models do not represent these:
   holds the same extraction,
 * the input driver that the constraints assume (sg13g2_buf_4 on every input): the model
   writer leaves it out, so no arc from a clock port carries the driver's delay, which the
-  chip's own clock tree replaces (on release 1.0's layout of run 25 the func fast model came
-  out the same byte for byte with and without the constraints' set_driving_cell lines); the
+  chip's own clock tree replaces (the func fast model came out the same byte for byte with
+  and without the constraints' set_driving_cell lines, on release 1.0's layout of run 25 and
+  on release 1.2's layout of run 39); the
   chip's timing gives each input its real slew,
 * the behavior across resets and clock stops, given in the ladyfish_dnc reset and
   clock-stop note.

@@ -53,6 +53,12 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    36   Release 1.2, first build            b95bafe  routed         +0.179    0.00      +0.094    2,252     0    --
    37   make signoff, release 1.2           3b60217  sign-off       +0.070    0.00      +0.073    --        0    3.74
    38   CI from a clean clone               8883218  routed         +0.206    0.00      +0.100    1,655     0    --
+   39   make ci and views, release 1.2      41ef172  routed         +0.206    0.00      +0.100    1,655     0    --
+   40   CI in a file system of 3.86 GB      9dc84e3  routed         +0.206    0.00      +0.100    1,655     0    --
+   41   Leaf gates split, groups of 32      5a15b50  clock tree     --        --        --        --        --   --
+   42   Leaf gates split, groups of 8       5a15b50  clock tree     --        --        --        --        --   --
+   43   Groups of 32, strong buffers only   5a15b50  clock tree     --        --        --        --        --   --
+   44   Strong buffers only                 5a15b50  clock tree     --        --        --        --        --   --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -71,6 +77,7 @@ The records are:
 * 012_capacitance_margin.rst (runs 24 to 29)
 * 013_flush_eco.rst (runs 30 to 34)
 * 014_clock_gating.rst (runs 35 to 38)
+* 015_ci_disk_and_clock_trials.rst (runs 39 to 45)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
 tracks. For runs 31 and 34 it is the ECO's incremental route of its touched nets. From run 13 on, overflow is that of the first global route, before repair reroutes,
