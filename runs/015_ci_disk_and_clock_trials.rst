@@ -107,4 +107,21 @@ misses stay in signoff/pending.
 ===========
 
 Run 45 is ``make signoff`` on a clean clone of commit 2b74ac5, whose design files are
-those of release 1.2, after the change of section 1.
+those of release 1.2, after the change of section 1. It took 111 min 38 s and built the
+same final DEF as runs 39 and 40 byte for byte. Its results folder, with every restart
+point kept, held 2.9 GB::
+
+   PASS  frozen       4 of 4 items passed, 695 s
+   PASS  mutants      2 of 2 items passed, 2061 s
+   PASS  slack        39 of 39 items passed, 2308 s
+   PASS  power        7 of 7 items passed, 3297 s
+   PASS  lvs          10 of 10 items passed, 4244 s
+   figures: ... power_mw=86.029 period_ns=9.259 setup_slack_ns=0.070363 hold_slack_ns=0.07281 ...
+   SIGNOFF PASS ladyfish_dnc: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Every figure is run 37's. The lock check had nothing to compare in the clone's folder,
+which has no locked limits beside it; ``signoff lock`` in the working copy gave LOCK PASS.
+The project's checks that make signoff runs after the command passed: 16 of 16 chains in
+the scan shift, the reset check with no unknown output and none of 285 gate enables
+unknown, the clock report with the insertion misses open, the floorplan check on the
+placed and the final DEF, the power breakdown and the load counts.

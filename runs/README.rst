@@ -59,6 +59,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    42   Leaf gates split, groups of 8       5a15b50  clock tree     --        --        --        --        --   --
    43   Groups of 32, strong buffers only   5a15b50  clock tree     --        --        --        --        --   --
    44   Strong buffers only                 5a15b50  clock tree     --        --        --        --        --   --
+   45   make signoff on a clean clone       2b74ac5  sign-off       +0.070    0.00      +0.073    --        0    3.74
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
