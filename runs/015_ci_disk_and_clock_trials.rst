@@ -1,5 +1,5 @@
 =====================================================================
-Runs 39 to 45: build folder size, hand-off views, gated clock trees
+Runs 39 to 46: build folder size, hand-off views, gated clock trees
 =====================================================================
 
 Release 1.2's continuous integration stopped in the fill step with no space left on the
@@ -125,3 +125,7 @@ The project's checks that make signoff runs after the command passed: 16 of 16 c
 the scan shift, the reset check with no unknown output and none of 285 gate enables
 unknown, the clock report with the insertion misses open, the floorplan check on the
 placed and the final DEF, the power breakdown and the load counts.
+
+Run 46 is .ci/run on a clean clone of commit 3a9fd43, the state of run 45 with the unit
+benches of the mutant survivors in make ci, again in the file system of 3.86 GB. It passed
+in 18 min 23 s with at most 3,499 MB in use, and its final DEF is run 45's.

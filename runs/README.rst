@@ -60,6 +60,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    43   Groups of 32, strong buffers only   5a15b50  clock tree     --        --        --        --        --   --
    44   Strong buffers only                 5a15b50  clock tree     --        --        --        --        --   --
    45   make signoff on a clean clone       2b74ac5  sign-off       +0.070    0.00      +0.073    --        0    3.74
+   46   CI in a file system of 3.86 GB      3a9fd43  routed         +0.206    0.00      +0.100    1,655     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -78,7 +79,7 @@ The records are:
 * 012_capacitance_margin.rst (runs 24 to 29)
 * 013_flush_eco.rst (runs 30 to 34)
 * 014_clock_gating.rst (runs 35 to 38)
-* 015_ci_disk_and_clock_trials.rst (runs 39 to 45)
+* 015_ci_disk_and_clock_trials.rst (runs 39 to 46)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
 tracks. For runs 31 and 34 it is the ECO's incremental route of its touched nets. From run 13 on, overflow is that of the first global route, before repair reroutes,
