@@ -54,8 +54,9 @@ floorplan_hash := $(shell $(HASH) =$(synth_hash) tools/tools.mk@Layout flow/conf
 place_hash     := $(shell $(HASH) =$(floorplan_hash) flow/config.mk@Placement flow/place.tcl \
                     flow/post_global_place.tcl flow/macro_registers.tcl flow/spares.tcl \
                     flow/scan_stitch.tcl tools/resize.tcl scripts/write_def.tcl "Makefile@Placement and scan stitching")
-cts_hash       := $(shell $(HASH) =$(place_hash) "flow/config.mk@Clock tree and repair" flow/cts.tcl \
-                    flow/clock_tree.tcl "Makefile@Clock trees and timing repair")
+cts_hash       := $(shell $(HASH) =$(place_hash) "flow/config.mk@Clock tree and repair" flow/clock_trunk.tcl \
+                    flow/cts.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/global_route.tcl \
+                    "Makefile@Clock trees and timing repair")
 grt_hash       := $(shell $(HASH) =$(cts_hash) flow/config.mk@Routing flow/global_route.tcl \
                     "Makefile@Global and detailed routing")
 route_hash     := $(shell $(HASH) =$(grt_hash))

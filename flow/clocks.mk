@@ -28,7 +28,8 @@ clock-report:
 	python3 scripts/check_clocks.py signoff/pending $(CLOCK_TABLES)
 
 # ----------------------------------------------------------------------------
-# The check must reject a skew miss and a missing domain
+# The check must reject a skew miss, a missing domain and a spread over all
+# flops in shift beyond the skew limit
 # ----------------------------------------------------------------------------
 
 check-clocks-fails:
@@ -37,4 +38,7 @@ check-clocks-fails:
 	  echo "clock check passed a bad table"; exit 1; fi
 	grep -q "^FAIL clock_skew_core_clk " $(CLOCK_DIR)/clocks_bad_check.txt
 	grep -q "^FAIL vout_clk: no row" $(CLOCK_DIR)/clocks_bad_check.txt
-	echo "clock check rejects tests/cases/clocks_bad.txt"
+	if python3 scripts/check_clocks.py /dev/null tests/cases/clocks_bad_shift.txt > $(CLOCK_DIR)/clocks_bad_shift_check.txt; then \
+	  echo "clock check passed a bad shift table"; exit 1; fi
+	grep -q "^FAIL clock_skew_all_shift " $(CLOCK_DIR)/clocks_bad_shift_check.txt
+	echo "clock check rejects tests/cases/clocks_bad.txt and tests/cases/clocks_bad_shift.txt"

@@ -86,14 +86,12 @@ export DONT_USE_CELLS = sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# Leaf clusters of 8 keep every clock net within the kit's fanout limit. The
-# skew bound leaves 0.25 ns of the 0.6 ns budget to routing and extraction.
-# A slew aim of 0.18 ns at the slow corner, against the default 0.08, takes
-# the core tree from 2.67 to 2.11 ns and cfg_clk from 2.97 to 2.49 ns, and
-# stays under 150 ps at the typical corner, which sign-off judges. The tree must
-# not be built in PRE_CTS_TCL: the flow's clock inverter repair that follows
-# merged its leaf nets into nets of up to 47 sinks.
-export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.35 -max_slew 0.18 -apply_ndr half
+# The clock structure is the project's own (clock_trunk.tcl, before the tree
+# stage): leaf gates copied to eight flops each, levels of at most eight
+# loads, trunks of repeaters on Metal3 to Metal5. The tree builder keeps it
+# (tools/tools.mk) and only propagates the clocks; clock_balance.tcl pads
+# the early branches.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
 export HOLD_SLACK_MARGIN      = 0.10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl

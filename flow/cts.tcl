@@ -2,6 +2,11 @@
 # cts.tcl : clock trees, constraints on them, then timing repair
 # ============================================================================
 
+# Each branch is padded for 85% of what it lacks, since the placement's
+# wire estimate reads the trees later than the routed layout does (2.66
+# against 2.57 ns at the latest flop in shift)
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_balance::run 0.85
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 # Port budgets count from the mean clock arrival, which exists only once the

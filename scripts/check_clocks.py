@@ -144,14 +144,11 @@ def check_domain(verdict, mode, row, srams):
     verdict.judge(f"clock_insertion_{name}{suffix}", insertion is not None and insertion <= limit,
                   f"{shown(insertion)} ns, limit {limit}")
 
-    # Each tree is balanced on its own and lockup latches join the domains, so
-    # the spread over all flops in shift is shown without a limit
-    if name == "all":
-        print(f"NOTE clock_skew_all_shift {shown(row['skew_ns'])} ns over all flops")
-    else:
-        skew = row["skew_ns"]
-        verdict.judge(f"clock_skew_{name}{suffix}", skew is not None and skew <= SKEW_LIMIT_NS,
-                      f"{shown(skew)} ns, limit {SKEW_LIMIT_NS}")
+    # In shift every tree hangs from cfg_clk, and the row "all" holds the
+    # spread over every flop of the block
+    skew = row["skew_ns"]
+    verdict.judge(f"clock_skew_{name}{suffix}", skew is not None and skew <= SKEW_LIMIT_NS,
+                  f"{shown(skew)} ns, limit {SKEW_LIMIT_NS}")
 
     verdict.judge(f"clock_fanout_{name}{suffix}", row["fanout"] <= FANOUT_LIMIT,
                   f"{row['fanout']}, limit {FANOUT_LIMIT}")

@@ -16,8 +16,14 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(LAYOUT_SPEF)] && $::env(LAYOUT_SPEF) ne ""} {
   read_spef $::env(LAYOUT_SPEF)
 } else {
+  # Without extraction: the wire estimate of the placement, or of the global
+  # route where the database holds one (LAYOUT_ESTIMATE=global_routing)
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
+  if {[info exists ::env(LAYOUT_ESTIMATE)] && $::env(LAYOUT_ESTIMATE) eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 set mode $::env(CLOCK_MODE)
