@@ -28,9 +28,12 @@ synthesize = DESIGN=$(DESIGN) SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) \
 # ----------------------------------------------------------------------------
 
 # OpenROAD-flow-scripts with laypnr in place of openroad; $(call flow_steps,STEPS)
+# The tree builder keeps the clock structure that flow/clock_trunk.tcl
+# builds (-keep_tree), and adds no rule of its own to its nets
+PNR_CTS_ARGS = -keep_tree -apply_ndr none
 flow_steps = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_WORK)) \
-             OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(1)
+             OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) CTS_ARGS="$(PNR_CTS_ARGS)" $(1)
 
 # A Tcl script of OpenROAD commands on a saved stage; $(call layout_run,SCRIPT,LOG)
 # leaves the exit status to the caller, $(call layout_script,SCRIPT,LOG) stops on it
