@@ -128,7 +128,7 @@ proc clock_balance::pad {inst delay} {
     set pad_inst [odb::dbInst_create $block $master $name]
     $pad_inst setLocation {*}$location
     $pad_inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$pad_inst findITerm A] connect $upper
     [$pad_inst findITerm X] connect $net

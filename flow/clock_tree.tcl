@@ -86,7 +86,7 @@ foreach round {1 2 3} {
       lassign [$clock_pin getAvgXY] found pin_x pin_y
       $pad setLocation $pin_x $pin_y
       $pad setPlacementStatus PLACED
-      set pad_net [odb::dbNet_create $block $name]
+      set pad_net [odb::dbNet_create $block ${name}_out]
       $pad_net setSigType CLOCK
       $clock_pin disconnect
       [$pad findITerm A] connect $net

@@ -22,14 +22,10 @@ namespace eval clock_trunk {
   variable leaf_cell     sg13g2_buf_4
   variable level1_cell   sg13g2_buf_16
   variable upper_cell    sg13g2_buf_16
-  # Nets whose loads span more than this (um) route high and wide
-  variable wide_span     300.0
-  variable ndr           clock_trunk_ndr
 
   variable block [ord::get_db_block]
   variable dbu   [[ord::get_db_block] getDefUnits]
   variable blocked {}
-  variable wide_nets {}
   variable built_cells {}
 }
 
@@ -180,9 +176,11 @@ proc clock_trunk::new_cell {cell name x y} {
   return $inst
 }
 
+# The net that a cell of the structure drives; Verilog wants it named apart
+# from the cell
 proc clock_trunk::new_net {name} {
   variable block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   return $net
 }
@@ -196,8 +194,6 @@ proc clock_trunk::iterm_xy {iterm} {
 # A buffer at (x, y) driving the given input pins, which leave their net.
 # Returns {input_iterm x y} of the new buffer (its input left open).
 proc clock_trunk::drive {cell name items {toward {}}} {
-  variable wide_span
-  variable wide_nets
   if {[llength $toward]} {
     # Upper levels stand at the corner of their loads' box nearest the root,
     # so that every way from the root to a sink runs without detours
@@ -224,9 +220,6 @@ proc clock_trunk::drive {cell name items {toward {}}} {
     # Far loads are reached through repeaters
     [repeat ${name}_r $x $y $ix $iy $iterm] connect $net
   }
-  if {[half_perimeter [concat $items [list [list NULL $x $y]]]] > $wide_span} {
-    lappend wide_nets $net
-  }
   return [list [$inst findITerm A] $x $y]
 }
 
@@ -235,7 +228,6 @@ proc clock_trunk::drive {cell name items {toward {}}} {
 proc clock_trunk::repeat {prefix ax ay bx by input} {
   variable repeater_gap
   variable upper_cell
-  variable wide_nets
   set length [expr {abs($bx - $ax) + abs($by - $ay)}]
   set count [expr {int(ceil($length / $repeater_gap)) - 1}]
   if {$count < 1} {
@@ -261,7 +253,6 @@ proc clock_trunk::repeat {prefix ax ay bx by input} {
     set inst [new_cell $upper_cell $name $x $y]
     [$inst findITerm X] connect $net
     $input connect $net
-    lappend wide_nets $net
     set input [$inst findITerm A]
   }
   return $input
@@ -465,7 +456,6 @@ proc clock_trunk::build_root {name net driver kept} {
     set head_net [new_net clock_head_${name}]
     [$head findITerm X] connect $head_net
     [repeat clock_head_${name}_r $rx $ry $top_x $top_y $top_input] connect $head_net
-    lappend clock_trunk::wide_nets $head_net
     [$head findITerm A] connect $net
   }
 
@@ -473,23 +463,14 @@ proc clock_trunk::build_root {name net driver kept} {
     $name $leaves [llength $sinks] $level $top_x $top_y]
 }
 
-# Wide nets get the non-default rule; every cell of the structure is kept
-# from later repairs
+# Every cell of the structure is kept from later repairs
 proc clock_trunk::finish {} {
-  variable wide_nets
-  variable wide_layers
-  variable ndr
   variable built_cells
-  create_ndr -name $ndr -width {Metal3:Metal5 *2} -spacing {Metal3:Metal5 *2}
-  foreach net $wide_nets {
-    set name [$net getName]
-    assign_ndr -ndr $ndr -net $name
-  }
   foreach inst $built_cells {
     $inst setDoNotTouch 1
   }
   global_connect
-  puts "clock structure: [llength $built_cells] cells, [llength $wide_nets] nets with $ndr"
+  puts "clock structure: [llength $built_cells] cells"
 }
 
 clock_trunk::find_blocked
