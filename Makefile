@@ -33,7 +33,7 @@ include tests/units.mk
 include tests/release_equivalence.mk
 include tests/survivors.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-final check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
+.PHONY: all synth floorplan place cts grt route eco final early equivalence-fold-fails clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-final check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -375,15 +375,19 @@ route-slack: $(FINAL_DONE)
 
 # The routed netlist against the synthesized one, both without the scan
 # outputs and with scan_en low, then the synthesized netlist against the
-# RTL as synthesis read it
+# RTL as synthesis read it. The proof pairs one clock gate with each
+# enable, so the layout's copies of a leaf gate are folded back into it
+# first, once each copy is shown to share its gate's clock, enable and test
+# enable through buffers alone.
 equivalence: $(FINAL_DONE)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/layout/synth $(EQUIV_DIR)/layout/layout $(EQUIV_DIR)/rtl/words $(EQUIV_DIR)/rtl/net
 	LAYOUT_IN=$(SYNTH_DIR)/$(DESIGN).v LAYOUT_OUT=$(EQUIV_DIR)/layout/synth/synth.v \
 	  DESIGN=$(DESIGN) LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" \
 	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/synth.log)
-	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(EQUIV_DIR)/layout/layout/routed.v \
+	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(EQUIV_DIR)/layout/layout/routed.v FOLD_GATE_COPIES=1 \
 	  $(call layout_script,scripts/write_netlist.tcl,$(EQUIV_DIR)/layout/routed.log)
+	grep "^gate copies folded" $(EQUIV_DIR)/layout/routed.log
 	sed 's#@KIT_DIR@#$(KIT_DIR)#g' tools/equiv_layout.yaml > $(EQUIV_DIR)/layout/job.yaml
 	$(call equiv_check,$$(realpath $(EQUIV_DIR)/layout))
 	cp $(SYNTH_DIR)/words.v $(EQUIV_DIR)/rtl/words/words.v
@@ -391,6 +395,18 @@ equivalence: $(FINAL_DONE)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/rtl/stages
 	sed 's#@KIT_DIR@#$(KIT_DIR)#g' tools/equiv_rtl.yaml > $(EQUIV_DIR)/rtl/job.yaml
 	$(call equiv_check,$$(realpath $(EQUIV_DIR)/rtl))
+
+# The fold must refuse a copy whose enable comes from elsewhere
+equivalence-fold-fails: $(FINAL_DONE)
+	mkdir -p $(EQUIV_DIR)/fold_bad
+	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(EQUIV_DIR)/fold_bad/rewired.odb \
+	  $(call layout_script,tests/cases/gate_copy_rewired.tcl,$(EQUIV_DIR)/fold_bad/rewire.log)
+	if LAYOUT_IN=$(EQUIV_DIR)/fold_bad/rewired.odb LAYOUT_OUT=$(EQUIV_DIR)/fold_bad/routed.v FOLD_GATE_COPIES=1 \
+	   $(call layout_run,scripts/write_netlist.tcl,$(EQUIV_DIR)/fold_bad/fold.log); then \
+	  echo "the fold took a copy with another enable"; exit 1; fi
+	grep -q "^FAIL gate copy .* GATE:" $(EQUIV_DIR)/fold_bad/fold.log
+	rm -f $(EQUIV_DIR)/fold_bad/rewired.odb
+	echo "the fold refuses tests/cases/gate_copy_rewired.tcl"
 
 # Insertion, skew and fanout per domain on the routed, extracted layout
 clock-report-final: $(FINAL_DONE)
@@ -466,7 +482,7 @@ signoff: $(FINAL_DONE) release-1.1
 	exit $$status
 
 ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
-    check-route check-route-fails route-slack clock-report-final equivalence \
+    check-route check-route-fails route-slack clock-report-final equivalence equivalence-fold-fails \
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
     equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails \
     flush-bench flush-bench-fails field-control-unit field-control-unit-fails \
