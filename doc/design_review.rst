@@ -8,8 +8,8 @@ ladyfish_dnc design review
 The plan was reviewed before design work by reviewers who had no part in it and worked only
 from the requirements and the plan. Each finding below was shown by a concrete failing case,
 and the plan was fixed before the RTL was written. A second reading of the plan added the
-cases of section 2.2. Work that later changed the architecture is listed in section 3 in the
-same form. The last column names the testbench run (plusarg +test=NAME), script or run
+cases of section 2.2. Work that later changed the architecture is listed in sections 3 and
+4 in the same form. The last column names the testbench run (plusarg +test=NAME), script or run
 record that covers the fix.
 
 2. Findings
@@ -129,4 +129,52 @@ the table below.
    |    | core cycles (up to 2,800) against the    |          |                                          |                          |
    |    | 1,920 + 480 that the row store allows,   |          |                                          |                          |
    |    | and fields are dropped.                  |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+
+4. Clock structure of release 1.3
+=================================
+
+Release 1.3 replaces the clock trees of the tree builder with a structure of the project's
+own (specification, section 2.2), and the gating of release 1.2 had no review of its own.
+The requirements, the specification's clocking sections and the plan of the change were
+given to one reviewer with no part in them, who worked the cases of the table below and
+stopped at five faults. The fixes went into the specification and the flow before the
+layout of release 1.3 was built, and run 47 (runs/016_clock_structure.rst) covers them.
+
+.. table:: Review of the clock structure
+
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | #  | Failing case                             | Severity | Fix                                      | Covered by               |
+   +====+==========================================+==========+==========================================+==========================+
+   | 17 | A node placed at the corner of its       | Major    | Every node above the first level stands  | Clock walk of run 47:    |
+   |    | loads' box nearest the root, for loads   |          | at the root's coordinates clamped into   | the latest core path     |
+   |    | from x = 1,000 to 4,000 um, sends its    |          | its loads' box, so no path runs away     | runs east and north      |
+   |    | east sinks 2,350 um out and back. At     |          | from its sink, and section 2.2 says so.  | only                     |
+   |    | 0.34 ns/mm that adds 0.79 ns, and the    |          |                                          |                          |
+   |    | latest core flop comes to 3.29 ns.       |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 18 | The root gate (sg13g2_slgcp_1, 4.4 ns    | Major    | The top node of each root stands beside  | Clock report and walk,   |
+   |    | per pF) driving a 500 um trunk wire      |          | the root, or a buffer does, so the gate  | run 47 (root gate        |
+   |    | takes 0.58 ns, not 0.22. The budget      |          | drives one sg13g2_buf_16 input. The      | 0.22 ns)                 |
+   |    | covered only the core tree, while the    |          | budget is given for the core and the     |                          |
+   |    | mem_clk tree sets the aim, and counted   |          | mem_clk trees, segment by segment, with  |                          |
+   |    | 0.30 ns for a leaf net of 5 ps.          |          | the routed figures.                      |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 19 | A gate copy with eight flops within      | Major    | Memory clock pins are measured after     | Clock report, run 47:    |
+   |    | 80 um has a 0.24 ns slew and is 0.15 ns  |          | balancing, and moved up a level or       | pins lead by 0.042 to    |
+   |    | later than a copy with one. A memory's   |          | given a delay cell in three rounds. The  | 0.189 ns; slew 0.277 ns  |
+   |    | registers span four first-level groups,  |          | largest slew at a sink (0.277 ns, within |                          |
+   |    | so its pin has a window of about 0.05 ns |          | the kit's limits, against 0.173 ns in    |                          |
+   |    | to lead them all by 0 to 0.3 ns.         |          | release 1.2) is listed as a loss.        |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 20 | 6,195 gate copies at 21.7 fJ a cycle     | Major    | No change to the structure: the copies   | Sign-off power figure of |
+   |    | each, enabled or not, cost about 15 mW   |          | replace the subtrees behind the gates,   | run 48 against release   |
+   |    | that the plan did not count.             |          | which the clock power of release 1.3     | 1.2's 86.0 mW            |
+   |    |                                          |          | states against release 1.2's 14.52 mW.   |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 21 | Every leaf gate's test enable is         | Major    | None in release 1.3, which keeps the RTL | Integration notes,       |
+   |    | test_mode, so in capture the gates are   |          | of release 1.2. Section 2.1 no longer    | known weaknesses         |
+   |    | open and a stuck enable, or a fault in   |          | claims that the enables are tested. A    |                          |
+   |    | its decode, is never seen by a pattern.  |          | test enable from scan_en, or observe     |                          |
+   |    |                                          |          | flops, is an RTL change left open.       |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+

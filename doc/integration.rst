@@ -177,10 +177,10 @@ of each stop are given in the ladyfish_dnc reset and clock-stop note.
 3.1 Clock trees
 ---------------
 
-The clock trees were measured by the clock report of run 37 at the slow corner, on the
-routed and extracted layout. Insertion is the arrival at the clock pins of the flops and
-latches, from the clock pin of the block, as the table below shows. In shift every tree is
-driven from the cfg_clk pin.
+The clock trees were measured by the clock report of run 56 at the slow corner, on the
+routed and extracted layout of release 1.3. Insertion is the arrival at the clock pins of
+the flops and latches, from the clock pin of the block, midway between the early and the
+late arrival, as the table below shows. In shift every tree is driven from the cfg_clk pin.
 
 .. table:: Clock trees
 
@@ -189,39 +189,41 @@ driven from the cfg_clk pin.
                                       / max (ns)             (ns)    gates   latches behind
                                                                              gates
    ================  ======  =======  =====================  ======  ======  ==============
-   core_clk          21,628  12       2.688 / 2.854 / 3.123  0.412   196     20,453
-   vin_clk           1,647   2        1.667 / 1.711 / 1.741  0.074   11      1,432
-   vout_clk          890     1        1.631 / 1.794 / 1.870  0.147   11      441
-   mem_clk           5,089   4        1.880 / 1.969 / 2.027  0.138   66      4,176
-   cfg_clk           322     17       3.216 / 3.248 / 3.548  0.051   0       0
-   cfg_clk, shift    29,576  36       2.556 / 2.855 / 3.548  0.701   --      --
+   core_clk          21,628  12       2.102 / 2.330 / 2.506  0.405   4,686   20,453
+   vin_clk           1,647   2        2.100 / 2.313 / 2.455  0.354   495     1,432
+   vout_clk          890     1        2.164 / 2.325 / 2.425  0.248   116     441
+   mem_clk           5,089   4        2.123 / 2.306 / 2.437  0.309   1,182   4,176
+   cfg_clk           322     17       2.252 / 2.349 / 2.455  0.158   0       0
+   cfg_clk, shift    29,576  36       2.159 / 2.383 / 2.565  0.406   --      --
    ================  ======  =======  =====================  ======  ======  ==============
 
-core_clk also clocks eight memories and vout_clk two. The memories' clock pins lead their
-registers by 0.088 to 0.220 ns on core_clk and by 0.188 to 0.191 ns on vout_clk. The largest
-clock slew at a sink is 0.173 ns.
+The leaf gates are the 284 gates of the RTL and their 6,195 copies, each copy beside the
+flops that it clocks (specification, section 2.2). core_clk also clocks eight memories and
+vout_clk two. The memories' clock pins lead their registers by 0.042 to 0.189 ns on
+core_clk and by 0.096 to 0.134 ns on vout_clk. The largest clock slew at a sink is
+0.277 ns, at a gate copy's flops.
 
-The targets are 0.6 ns of skew within each domain and 2.7 ns of insertion for every clock but
-core_clk. The specification allows core_clk 3.0 ns, and the project holds it to 2.6 ns for
-shift. Skew is met in every domain. Insertion misses its target on core_clk (3.123 ns), on
-cfg_clk (3.548 ns) and in shift (3.548 ns, and 3.129, 2.875 and 2.703 ns on the vin, vout and mem trees). Each leaf gate adds
-its own delay and a subtree behind it, so the core tree has 13 to 19 levels against 10 to 14
-in release 1.1, and cfg_clk is balanced against the core tree through the test clock muxes.
-Release 1.1 reached 2.009 ns on core_clk with 0.217 ns of skew, and 2.394 ns on cfg_clk.
+The targets are 0.6 ns of skew within each domain and over every flop in shift, and 2.7 ns
+of insertion for every clock but core_clk, whose limit is 3.0 ns and which the project holds
+to 2.6 ns for shift. All are met. Every tree is balanced to one window, so the five clocks
+arrive within 0.16 ns of one another on average and a chip clock that meets two of them
+sees about the same latency at both.
 
 The port budgets of section 5 count from the mean arrival of each clock at the block's
 port registers. A chip path that meets the block at its pins must therefore count the
 insertion above when the chip balances that clock with the logic at the other end of the
-interface. The chip must balance against these figures of release 1.2, because the trees
-are up to 1.11 ns later (core_clk) than in release 1.1. The exception is video in, whose
-budget counts from the vin_clk pin.
+interface. The figures of release 1.3 are 0.52 ns earlier than release 1.2's on core_clk
+(mean 2.330 against 2.854 ns) and 0.34 to 0.60 ns later on vin_clk, vout_clk and mem_clk,
+whose trees are padded to the core's window. The exception is video in, whose budget
+counts from the vin_clk pin.
 
 3.2 Leaf clock gates
 --------------------
 
-Most register groups of release 1.2 are clocked through a leaf clock gate in their own
-domain's tree, the kit's latch-based gate with test enable (sg13g2_slgcp_1). There are 284,
-counted by domain in the table of section 3.1. The core_clk gates sit behind the core root
+Most register groups are clocked through a leaf clock gate in their own domain's tree, the
+kit's latch-based gate with test enable (sg13g2_slgcp_1). The RTL has 284, and the layout
+copies each so that a gate drives at most eight flops, 6,479 in all, counted by domain in
+the table of section 3.1. A copy has the same clock, enable and test enable as its gate. The core_clk gates sit behind the core root
 gate, which is not among them, and cfg_clk has none. In the functional mode a gate opens only
 in the cycles in which its group loads. test_mode = 1 opens every leaf gate, in shift and in
 capture. scan_en alone does not open them, so the tester must hold test_mode at 1 through

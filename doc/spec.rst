@@ -94,7 +94,8 @@ enable settles early in the cycle. The enables reset to known values.
 
 The test enable of every leaf gate is test_mode, as for the core root gate (section 3.4).
 In shift every gate is therefore open and every flop shifts. In capture with test_mode = 1
-the gates are open as well, so the enable logic is tested through the flops that feed it.
+the gates are open as well, so a fault on a gate's enable, or in the logic that decodes it
+alone, is not seen by the scan patterns.
 
 The groups are listed in the table below, with the share of cycles in which the group loads
 in the workload of release 1.1 and the power of its flops there. The expected saving is the
@@ -132,6 +133,104 @@ Together the gates are expected to save about 78 mW of flop power at the workloa
 of the clock tree's 39 mW. The workload spends 30% of its core cycles on field lines, and
 2160p59.94 spends 56.5%, so at the real format the lanes, the window feed and the temporal
 stage load nearly twice as often and the saving there is smaller.
+
+2.2 Clock structure
+-------------------
+
+The five clock pins lie on the south edge of the south-west quarter, between x = 2,115 and
+2,235 um. Each functional clock passes its test clock mux (sg13g2_mux2_2) beside its pin,
+and core_clk then passes the core root gate beside the mux. cfg_clk drives the four muxes'
+test inputs from its pin and its own flops through a tree of its own, so its flops are not
+timed through any mux in func. From every root (the cfg_clk pin, the four mux outputs and
+the root gate's output) the flow's own script builds a tree before the tree stage, in levels
+of equal depth within the root:
+
+1. Every leaf clock gate of the RTL is copied by placement into gates that each drive at
+   most eight of its flops within 80 um (half perimeter). A copy has the same clock, enable
+   and test enable as the gate of the RTL and stands at the centre of its flops, so no
+   subtree follows a gate. The gate of the RTL keeps the first group and its name.
+2. Flops and latches outside every leaf gate get leaf buffers (sg13g2_buf_4) within the same
+   limits.
+3. Leaf gates, leaf buffers and memory clock pins are grouped by placement into groups of at
+   most eight within 200 um, each driven by an sg13g2_buf_16 at its centre. At the second and
+   third levels, whose loads lie far apart, a node drives at most four loads, and above them
+   eight. Every node above the first level stands at the point of its loads' box nearest the
+   root (the root's coordinates clamped into the box), so that the path from the root to
+   each sink is never longer than the Manhattan distance between them plus the repeater
+   detours of step 4.
+4. The root drives the top node where that stands beside it, and otherwise an
+   sg13g2_buf_16 beside the root, which drives the trunk to the top node. A wire longer
+   than 500 um between two cells of the structure gets sg13g2_buf_16 repeaters at even
+   spacing along an L-shaped path that keeps clear of the memories and the notch.
+
+Global routing keeps every clock net above the leaves on Metal3 to Metal5, where a wire has
+under half the resistance that it has on Metal2. Metal5 crosses the SRAM strips of the
+south-east quarter, whose obstructions cover Metal1 to Metal4, and Metal4 runs north into
+both arms of the L. The nets carry no non-default rule: one of twice the width and spacing
+on the 400 longest nets took enough tracks from the row store's channel to raise the
+global route's overflow from 356 to 1,845 tracks at the tree stage, and made the trees
+later there.
+
+The trees that the structure gives the placement of release 1.2 are listed in the table
+below.
+
+.. table:: Clock trees by root
+
+   ===============  =========  ============  =============  ======  ============================
+   Root             Flops and  Leaf gates    First-level    Levels  Farthest sink from the clock
+                    latches    (RTL, all)    loads                  pin (um, Manhattan)
+   ===============  =========  ============  =============  ======  ============================
+   cfg_clk pin      339        0             83             4       3,744
+   core_clk mux     22         0             8              2       1,600
+   core root gate   21,618     196, 4,686    5,057          5       4,006
+   vin_clk mux      1,649      11, 495       544            4       2,674
+   vout_clk mux     891        11, 116       224            4       4,444
+   mem_clk mux      5,093      66, 1,182     1,394          5       4,904
+   ===============  =========  ============  =============  ======  ============================
+
+Because the roots differ in depth and reach, the trees are balanced once they are built.
+The latest flop of the whole block, on the placement's wire estimate, sets the aim. From
+each root down, level by level, a node whose latest flop comes more than 0.1 ns early gets a
+chain of sg13g2_buf_2 cells at its input for 85% of the difference. Buffers, unlike delay
+cells, keep the same share of the tree's delay at every corner. Every flop of the block
+therefore lies within one window in func and in shift, where every tree hangs from cfg_clk
+through the muxes. The memory clock pins hang at the first level, beside the leaf gates of
+their registers, so they lead their registers by about one leaf stage. A pin that leads by
+less than 0.05 ns after balancing moves up one level, and one that leads by more than
+0.3 ns gets a delay cell.
+
+The insertion budget at the slow corner is given in the table below, with the late arrival
+at the latest flop of the core tree, which crosses the south-east quarter, and of the
+mem_clk tree, which reaches the farthest, on the routed layout of release 1.3. The trunk
+and levels are what the distance costs, and the chains are what balancing adds to reach
+the aim, which is the latest flop of the block before balancing.
+
+.. table:: Insertion budget, slow corner, late arrival
+
+   ============================  ==========  =======================  =======================
+   Segment                       Plan (ns)   Latest core flop (ns)    Latest mem_clk flop (ns)
+   ============================  ==========  =======================  =======================
+   Pin and test clock mux        0.20        0.19                     0.21
+   Core root gate                0.25        0.22                     --
+   Trunk and upper levels        1.40        1.16                     1.05
+   Balancing chains              --          0.68                     1.04
+   First level                   0.15        0.14                     0.12
+   Leaf gate copy to its flops   0.30        0.25                     0.13
+   Total                         2.30        2.63                     2.56
+   ============================  ==========  =======================  =======================
+
+The plan leaves 0.4 ns to the 2.7 ns limit of shift, where cfg_clk's path to the mux takes
+the place of the functional clock's, and 0.7 ns to core_clk's 3.0 ns in func. The aim of
+balancing lies above the plan by what the placement estimate adds to the latest branch
+(about 0.1 ns against the routed layout) and by the levels that the farthest root needs.
+The clock report judges the insertion midway between the early and the late arrival, which
+is 0.13 ns under the late arrival at these flops.
+
+The core reset is released by eight copies of a third register stage (section 3.1), which
+placement puts beside their units. Each copy drives its unit's reset tree, which timing
+repair buffers. Since every core flop lies within the clock window, the skew between a reset
+copy and the registers that it releases stays within 0.6 ns, and recovery and removal are
+timed at both corners like any other path.
 
 3. Resets and clock stop
 ========================
