@@ -139,38 +139,38 @@ own (specification, section 2.2), and the gating of release 1.2 had no review of
 The requirements, the specification's clocking sections and the plan of the change were
 given to one reviewer with no part in them, who worked the cases of the table below and
 stopped at five faults. The fixes went into the specification and the flow before the
-layout of release 1.3 was built, and run 47 (runs/016_clock_structure.rst) covers them.
+layout of release 1.3 was built. The runs named in the table are in runs/016_clock_structure.rst.
 
 .. table:: Review of the clock structure
 
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
    | #  | Failing case                             | Severity | Fix                                      | Covered by               |
    +====+==========================================+==========+==========================================+==========================+
-   | 17 | A node placed at the corner of its       | Major    | Every node above the first level stands  | Clock walk of run 47:    |
+   | 17 | A node placed at the corner of its       | Major    | Every node above the first level stands  | Clock walk of run 61:    |
    |    | loads' box nearest the root, for loads   |          | at the root's coordinates clamped into   | the latest core path     |
-   |    | from x = 1,000 to 4,000 um, sends its    |          | its loads' box, so no path runs away     | runs east and north      |
+   |    | from x = 1,000 to 4,000 um, sends its    |          | its loads' box, so no path runs away     | runs west and north      |
    |    | east sinks 2,350 um out and back. At     |          | from its sink, and section 2.2 says so.  | only                     |
    |    | 0.34 ns/mm that adds 0.79 ns, and the    |          |                                          |                          |
    |    | latest core flop comes to 3.29 ns.       |          |                                          |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
    | 18 | The root gate (sg13g2_slgcp_1, 4.4 ns    | Major    | The top node of each root stands beside  | Clock report and walk,   |
-   |    | per pF) driving a 500 um trunk wire      |          | the root, or a buffer does, so the gate  | run 47 (root gate        |
+   |    | per pF) driving a 500 um trunk wire      |          | the root, or a buffer does, so the gate  | run 61 (root gate        |
    |    | takes 0.58 ns, not 0.22. The budget      |          | drives one sg13g2_buf_16 input. The      | 0.22 ns)                 |
    |    | covered only the core tree, while the    |          | budget is given for the core and the     |                          |
    |    | mem_clk tree sets the aim, and counted   |          | mem_clk trees, segment by segment, with  |                          |
    |    | 0.30 ns for a leaf net of 5 ps.          |          | the routed figures.                      |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
-   | 19 | A gate copy with eight flops within      | Major    | Memory clock pins are measured after     | Clock report, run 47:    |
-   |    | 80 um has a 0.24 ns slew and is 0.15 ns  |          | balancing, and moved up a level or       | pins lead by 0.042 to    |
-   |    | later than a copy with one. A memory's   |          | given a delay cell in three rounds. The  | 0.189 ns; slew 0.277 ns  |
-   |    | registers span four first-level groups,  |          | largest slew at a sink (0.277 ns, within |                          |
-   |    | so its pin has a window of about 0.05 ns |          | the kit's limits, against 0.173 ns in    |                          |
-   |    | to lead them all by 0 to 0.3 ns.         |          | release 1.2) is listed as a loss.        |                          |
+   | 19 | A gate copy with eight flops within      | Major    | Memory clock pins are measured after     | Clock report, run 61:    |
+   |    | 80 um has a 0.24 ns slew and is 0.15 ns  |          | balancing, and moved up a level or       | pins lead by 0.024 to    |
+   |    | later than a copy with one. A memory's   |          | given a delay cell in three rounds. The  | 0.159 ns; slew 0.279 ns. |
+   |    | registers span four first-level groups,  |          | slew was not fixed: at the typical       | Sign-off run 63 fails    |
+   |    | so its pin has a window of about 0.05 ns |          | corner it is 179.86 ps against the       | the slew (open)          |
+   |    | to lead them all by 0 to 0.3 ns.         |          | sign-off's 150 ps, and it stays open.    |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
-   | 20 | 6,195 gate copies at 21.7 fJ a cycle     | Major    | No change to the structure: the copies   | Sign-off power figure of |
-   |    | each, enabled or not, cost about 15 mW   |          | replace the subtrees behind the gates,   | run 48 against release   |
-   |    | that the plan did not count.             |          | which the clock power of release 1.3     | 1.2's 86.0 mW            |
-   |    |                                          |          | states against release 1.2's 14.52 mW.   |                          |
+   | 20 | 6,195 gate copies at 21.7 fJ a cycle     | Major    | No change to the structure: the copies   | Sign-off run 63: clock   |
+   |    | each, enabled or not, cost about 15 mW   |          | replace the subtrees behind the gates.   | gates 15.4 mW, clock     |
+   |    | that the plan did not count.             |          | The cost is stated: the tree above the   | group 66.0 mW against    |
+   |    |                                          |          | copies now runs every cycle too.         | 14.52, total 137.8 mW    |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
    | 21 | Every leaf gate's test enable is         | Major    | None in release 1.3, which keeps the RTL | Integration notes,       |
    |    | test_mode, so in capture the gates are   |          | of release 1.2. Section 2.1 no longer    | known weaknesses         |

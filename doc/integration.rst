@@ -33,7 +33,7 @@ the row area of the L, as the floorplan check computes it.
    Bounding-box area               13.400 mm2                 13.702 mm2
    Area of the L                   10.050 mm2                 10.277 mm2
    Utilization at RTL freeze       63.4%                      62.4% (run 21)
-   Utilization, final layout       --                         64.3% (release 1.2, run 37)
+   Utilization, final layout       --                         66.7% (release 1.3, run 61)
    ==============================  =========================  ================================
 
 The final layouts of releases 1.0 and 1.1 give 63.3% by the same rule. The locked die-area
@@ -41,10 +41,12 @@ goal is 13,675,000 to 13,730,000 um2.
 
 Release 1.2 is a new full build with the function of release 1.1. It adds 284 leaf clock
 gates (section 3.2) and spare cells (section 8), and keeps the outline, the pins, their order
-and their layers, which the sign-off holds against release 1.1's final layout. Placement,
-clock trees and routing are new. Layout, timing and clock figures in these notes are those
-of run 37, the routed and extracted layout of release 1.2, and drop, power and sign-off slack
-figures are those of the sign-off of run 37.
+and their layers, which the sign-off holds against release 1.1's final layout. Release 1.3
+is a new layout of release 1.2's RTL with a clock structure of its own (specification,
+section 2.2), whose gate copies, buffers and chains raise the utilization from 64.3% to
+66.7%. Layout, timing and clock figures in these notes are those of run 61, the routed and
+extracted layout of release 1.3, and drop, power and sign-off slack figures are those of
+its sign-off, run 63.
 
 1.2 Signal pins
 ---------------
@@ -117,7 +119,7 @@ and TopMetal2 belongs to the chip. The layers of the grid are listed in the tabl
                                                        centres 37.80 apart
    ======================  ==============  ==========  ==============================  =========================================
 
-In run 37, as in releases 1.0 and 1.1, there are 66 TopMetal1 straps of each net, from
+In run 61, as in releases 1.0 to 1.2, there are 66 TopMetal1 straps of each net, from
 x = 23.2 um (VSS) and x = 61.0 um (VDD) to the east edge. Straps in the west half run the
 full height of the core. Straps in the east half stop one TopMetal1 spacing (1.64 um) short
 of the notch.
@@ -137,17 +139,17 @@ net at least every 100 um along the strap, over both arms of the L.
 The specification limits the static drop to 3% of the supply on each rail. Drops in the
 block and in the chip's grid add, so the limit is shared between the two levels, and the
 chip's drop from its supply to the TopMetal2 feed points must stay within what the block
-leaves. The sign-off of run 37 computed the block's drop at the typical corner (1.20 V) with
-the power of the workload run of the testbench, 86.0 mW, against 190.2 mW in
-release 1.1. The share left to the chip is given in the table below.
+leaves. The sign-off of run 63 computed the block's drop at the typical corner (1.20 V) with
+the power of the workload run of the testbench, 137.8 mW, against 86.0 mW in release 1.2
+and 190.2 mW in release 1.1. The share left to the chip is given in the table below.
 
 .. table:: Static drop per rail
 
    ====  ===================  ==========  ================
-   Rail  Block drop (run 37)  Limit       Left to the chip
+   Rail  Block drop (run 63)  Limit       Left to the chip
    ====  ===================  ==========  ================
-   VDD   0.064% (0.77 mV)     3% (36 mV)  2.94% (35.2 mV)
-   VSS   0.054% (0.65 mV)     3% (36 mV)  2.95% (35.3 mV)
+   VDD   0.101% (1.21 mV)     3% (36 mV)  2.90% (34.8 mV)
+   VSS   0.112% (1.34 mV)     3% (36 mV)  2.89% (34.7 mV)
    ====  ===================  ==========  ================
 
 3. Clocks
@@ -177,7 +179,7 @@ of each stop are given in the ladyfish_dnc reset and clock-stop note.
 3.1 Clock trees
 ---------------
 
-The clock trees were measured by the clock report of run 56 at the slow corner, on the
+The clock trees were measured by the clock report of run 61 at the slow corner, on the
 routed and extracted layout of release 1.3. Insertion is the arrival at the clock pins of
 the flops and latches, from the clock pin of the block, midway between the early and the
 late arrival, as the table below shows. In shift every tree is driven from the cfg_clk pin.
@@ -189,31 +191,32 @@ late arrival, as the table below shows. In shift every tree is driven from the c
                                       / max (ns)             (ns)    gates   latches behind
                                                                              gates
    ================  ======  =======  =====================  ======  ======  ==============
-   core_clk          21,628  12       2.102 / 2.330 / 2.506  0.405   4,686   20,453
-   vin_clk           1,647   2        2.100 / 2.313 / 2.455  0.354   495     1,432
-   vout_clk          890     1        2.164 / 2.325 / 2.425  0.248   116     441
-   mem_clk           5,089   4        2.123 / 2.306 / 2.437  0.309   1,182   4,176
-   cfg_clk           322     17       2.252 / 2.349 / 2.455  0.158   0       0
-   cfg_clk, shift    29,576  36       2.159 / 2.383 / 2.565  0.406   --      --
+   core_clk          21,628  12       2.148 / 2.378 / 2.558  0.410   4,686   20,453
+   vin_clk           1,647   2        2.236 / 2.395 / 2.533  0.297   495     1,432
+   vout_clk          890     1        2.145 / 2.339 / 2.490  0.345   116     441
+   mem_clk           5,089   4        2.152 / 2.336 / 2.518  0.362   1,182   4,176
+   cfg_clk           322     17       2.331 / 2.431 / 2.543  0.153   0       0
+   cfg_clk, shift    29,576  36       2.199 / 2.425 / 2.613  0.414   --      --
    ================  ======  =======  =====================  ======  ======  ==============
 
 The leaf gates are the 284 gates of the RTL and their 6,195 copies, each copy beside the
 flops that it clocks (specification, section 2.2). core_clk also clocks eight memories and
-vout_clk two. The memories' clock pins lead their registers by 0.042 to 0.189 ns on
-core_clk and by 0.096 to 0.134 ns on vout_clk. The largest clock slew at a sink is
-0.277 ns, at a gate copy's flops.
+vout_clk two. The memories' clock pins lead their registers by 0.024 to 0.159 ns on
+core_clk and by 0.063 to 0.084 ns on vout_clk. The largest clock slew at a sink is
+0.279 ns, at a gate copy's flops. At the typical corner that slew is 179.86 ps, over the
+sign-off command's 150 ps (section 9).
 
 The targets are 0.6 ns of skew within each domain and over every flop in shift, and 2.7 ns
 of insertion for every clock but core_clk, whose limit is 3.0 ns and which the project holds
 to 2.6 ns for shift. All are met. Every tree is balanced to one window, so the five clocks
-arrive within 0.16 ns of one another on average and a chip clock that meets two of them
+arrive within 0.10 ns of one another on average and a chip clock that meets two of them
 sees about the same latency at both.
 
 The port budgets of section 5 count from the mean arrival of each clock at the block's
 port registers. A chip path that meets the block at its pins must therefore count the
 insertion above when the chip balances that clock with the logic at the other end of the
-interface. The figures of release 1.3 are 0.52 ns earlier than release 1.2's on core_clk
-(mean 2.330 against 2.854 ns) and 0.34 to 0.60 ns later on vin_clk, vout_clk and mem_clk,
+interface. The figures of release 1.3 are 0.48 ns earlier than release 1.2's on core_clk
+(mean 2.378 against 2.854 ns) and 0.37 to 0.68 ns later on vin_clk, vout_clk and mem_clk,
 whose trees are padded to the core's window. The exception is video in, whose budget
 counts from the vin_clk pin.
 
@@ -303,11 +306,11 @@ requirement. Every input is taken as driven by sg13g2_buf_4 and every output as 
    =====================  ====================================  ========  ===============  ===============
 
 In shift, the tester holds the functional inputs and ignores the functional outputs.
-test_mode is static, 0 in func and 1 in shift. With these budgets, the sign-off of run 37
-gave a worst setup slack of +0.070 ns (recovery included) and a worst hold slack
-of +0.073 ns over both modes and all corners. On the flow's own extraction the
-routed layout has +0.206 ns of setup slack (func, slow corner) and +0.100 ns of hold slack
-(func, fast corner) at worst.
+test_mode is static, 0 in func and 1 in shift. With these budgets, the sign-off of run 63
+gave a worst setup slack of +0.107 ns (recovery included) and a worst hold slack
+of +0.088 ns over both modes and all corners. On the flow's own extraction the
+routed layout has +0.218 ns of setup slack (func, slow corner) and +0.096 ns of hold slack
+(fast corner) at worst.
 
 6. Test mode
 ============
@@ -502,7 +505,7 @@ memories or in the row store channel. No tile had to drop cells.
    ======  ================  =====  ===========
 
 The spares take 0.74% of the standard-cell area of 3.637 mm2 in that layout. The layout of
-run 37 holds the same logic spares and low ties, and spare flops in 45 tiles (90 flops, 45
+run 61 holds the same logic spares and low ties, and spare flops in 45 tiles (90 flops, 45
 sg13g2_tiehi). Its spare flops are counted in the clock trees of section 3.1 and the chains
 of section 6.
 
@@ -511,12 +514,14 @@ of section 6.
 
 The items below were not checked or are still open:
 
-* Global routing of run 37 ends 1,655 tracks over the router's adjusted capacity after
-  repair, on 859 gcell edges (release 1.1: 1,068). No edge is short of real tracks, and
-  detailed routing is clean. Routed wire is 13.91 m against 13.78 m in release 1.1.
-* Clock insertion misses its target on core_clk (3.123 ns against 2.6 ns, and the
-  specification's 3.0 ns), on cfg_clk (3.548 against 2.7 ns) and in shift (3.548 against
-  2.7 ns), as section 3.1 gives.
+* Release 1.3's sign-off (run 63) failed two checks: the clock slew at the typical corner
+  (179.86 ps against 150 ps at 3,365 clock pins behind the gate copies) and the rtl check,
+  which pairs 101 of output_fetch's registers with none of the RTL. Release 1.2 (commit
+  3b60217) is the signed-off release, and its views are the ones to integrate until
+  release 1.3 passes.
+* Global routing of run 61 ends 356 tracks over the router's adjusted capacity on 253
+  gcell edges (release 1.2: 1,655, release 1.1: 1,068), and 4 of those edges carry more
+  wires than they have free tracks. Detailed routing is clean.
 * Scan capture with the leaf clock gates open is not simulated. No scan capture mode is
   constrained, and no test patterns were generated.
 * The equivalence of release 1.2's RTL with release 1.1's, unit by unit with the clock gates
@@ -532,7 +537,85 @@ The items below were not checked or are still open:
 * The drop analysis assumes the chip's TopMetal2 straps at a 100 um pitch. The chip's real
   grid and current density in the block were not analysed.
 * The reset pins are timed by their 9.259 ns bound alone.
-* Netlist simulations ran without delays. The netlist of run 37 was simulated for the scan
+* Netlist simulations ran without delays. The final netlist was simulated for the scan
   shift and the reset check only.
 * The clock-stop bounds are checked by simulation assertions in the RTL bench, not on the
   netlist.
+
+10. Known weaknesses
+====================
+
+The checks below are weaker than they look, and are listed so that later work does not
+rely on them.
+
+* The layout copies each leaf clock gate so that a gate drives at most eight flops (6,195
+  copies). The proof of the routed netlist against the synthesized one pairs one gate with
+  each enable, so the copies are folded back into their gates first, after a structural
+  check that each copy reaches the same clock, enable and test enable drivers as its gate
+  through buffers and inverter pairs. The copies themselves are therefore shown equal by
+  that check, not by the proof. The sign-off command's own equivalence checks read the
+  copies as they are.
+* Every leaf gate's test enable is test_mode, so in capture the gates are open and a fault
+  on a gate's enable, or in logic that only decodes an enable, is not seen by the scan
+  patterns (design review, finding 21). No patterns are generated.
+* The clock structure is balanced on the placement's wire estimate, padding each branch for
+  85% of what it lacks. The routed trees came within 0.41 ns over all flops, but a layout
+  whose estimate and extraction part further could spread wider; the clock report in make
+  ci and make signoff would show it.
+* The largest clock slew at a sink is 0.279 ns at the slow corner (release 1.2: 0.173 ns),
+  at a gate copy driving eight flops. At the typical corner it is 179.86 ps, over the
+  sign-off command's 150 ps on 3,365 of 29,612 clock pins, and the sign-off of run 63 fails
+  it (signoff/pending).
+* Release 1.2 is proved against release 1.1 unit by unit, register by register with the
+  clock gates read as enables (``make equivalence-release``): 14 units proved, 9 the same
+  text, output_fetch and prev_field_store differ only in registers listed with their
+  reasons in tests/release_differences.txt. Three units are not decided, so the target
+  fails: steer_lane and row_store differ in more points (2,437 and 1,665) than the
+  equivalence tool names (1,024), so it cannot show that all of them are listed; the lanes'
+  free-running stages, the memory wrappers and the row store's hold group differ by design.
+  window_feed ends without an answer, because the copied clamp registers have no partner
+  in release 1.1. These units rest on the bench, and the target is outside make ci.
+  Release 1.3 has release 1.2's RTL.
+* The gated registers keep their load condition on D. The locked bench runs the core with
+  test_mode = 1 and scan_en = 0 while a line is in progress, which opens every gate, and a
+  register that relied on its gate alone lost words there. The conditions cost area but
+  keep test mode as release 1.1 had it.
+* The power figure is the workload's (FRAME_ROWS = 8, field lines on 30% of its core
+  cycles). 2160p59.94 spends 56.5% of its core cycles on field lines, so at the real format
+  the lanes, window feed and temporal stage load nearly twice as often and the saving is
+  smaller (runs/014_clock_gating.rst, section 1).
+* The bench's twelve runs take 54 s in Verilator, over the 40 s that the sign-off command
+  asks for to keep gatesim and mutants short (release 1.1: 32 s).
+* Sign-off's rtl check compares registers of the lanes' tap normalization by random
+  cycles rather than by proof. In make ci the unit-by-unit proof proves the lane unit that
+  holds them against the RTL, and the routed netlist is proved against the synthesized one.
+* Equivalence is proved unit by unit against an independent reading of the RTL, and the
+  flat netlist against the unit netlist. The memories are compared at their pins only;
+  reads past an array's end in field_control and output_fetch are proved with an unknown
+  taken as any value; glitches and clock-domain crossings are not covered by the proof, and
+  a fault planted in the flat netlist left the tie undecided after 529 s, so that job has
+  no bad case of its own in CI.
+* Mutants that survive the locked bench: the lane filter's clip at 1023, which cannot be
+  reached, one bit of the AXI error spacing, bit 11 of one tap's held shape register
+  (survivor 11), one adder bit behind the window feed's behind_q (survivor 16) and the
+  previous-line stream's pad condition for its chroma (survivor 93). Unit benches of
+  tap_weights and prev_line_stream (``make survivor-tests``) catch 11 and 93, each with its
+  mutant planted by a patch as the bad case. Survivor 16 and the clip are argued equivalent
+  in tests/survivors/equivalent_mutants.txt. The sign-off command's own figure does not
+  count the unit benches.
+* The scoreboard and model do not model dropped frames; flush_pending states the expected
+  outcome itself. A frame start in the cycle of input_lost is not reachable from the ports
+  and is tested only in the unit test of field control.
+* The floorplan check's inverted-chain count has never seen an inverted chain: the
+  inverters on the scan paths sit in pairs, and no bad case has one.
+* The spare flops are tested by the scan shift only; no metal ECO has used a spare yet.
+* Not exercised in the RTL bench: LANES = 1, and the output start with no valid committed
+  set. Scan and test mode are simulated on the final netlist only, and scan capture with
+  the gates open is not simulated.
+* Where the specification lets two outcomes stand (a completion notice close to a line or
+  field start, a frame that overruns the row store), the bench accepts either.
+* The memories' Liberty gives A_DOUT an output limit of 0.064 fF, which no wire meets; it
+  is listed as a macro pin in the sign-off configuration with that reason, and the routed
+  repair reads a run-time copy of that Liberty with the limit as 64 fF.
+* The routed repair keeps capacitance 15% under each limit on the flow's nominal
+  extraction, against sign-off's factor of 1.12 at max RC; slew has no such margin.

@@ -181,7 +181,7 @@ below.
                     latches    (RTL, all)    loads                  pin (um, Manhattan)
    ===============  =========  ============  =============  ======  ============================
    cfg_clk pin      339        0             83             4       3,744
-   core_clk mux     22         0             8              2       1,600
+   core_clk mux     22         0             8              2       1,610
    core root gate   21,618     196, 4,686    5,057          5       4,006
    vin_clk mux      1,649      11, 495       544            4       2,674
    vout_clk mux     891        11, 116       224            4       4,444
@@ -200,10 +200,10 @@ less than 0.05 ns after balancing moves up one level, and one that leads by more
 0.3 ns gets a delay cell.
 
 The insertion budget at the slow corner is given in the table below, with the late arrival
-at the latest flop of the core tree, which crosses the south-east quarter, and of the
-mem_clk tree, which reaches the farthest, on the routed layout of release 1.3. The trunk
-and levels are what the distance costs, and the chains are what balancing adds to reach
-the aim, which is the latest flop of the block before balancing.
+at the latest flop of the core tree and of the mem_clk tree, which reaches the farthest, on
+the routed layout of release 1.3. The trunk and levels are what the distance costs, and the
+chains are what balancing adds to reach the aim, which is the latest flop of the block
+before balancing. The latest core flop is a near one whose chains overshot the aim.
 
 .. table:: Insertion budget, slow corner, late arrival
 
@@ -212,11 +212,11 @@ the aim, which is the latest flop of the block before balancing.
    ============================  ==========  =======================  =======================
    Pin and test clock mux        0.20        0.19                     0.21
    Core root gate                0.25        0.22                     --
-   Trunk and upper levels        1.40        1.16                     1.05
-   Balancing chains              --          0.68                     1.04
-   First level                   0.15        0.14                     0.12
-   Leaf gate copy to its flops   0.30        0.25                     0.13
-   Total                         2.30        2.63                     2.56
+   Trunk and upper levels        1.40        0.81                     1.04
+   Balancing chains              --          1.12                     1.14
+   First level                   0.15        0.13                     0.12
+   Leaf gate copy to its flops   0.30        0.23                     0.13
+   Total                         2.30        2.69                     2.64
    ============================  ==========  =======================  =======================
 
 The plan leaves 0.4 ns to the 2.7 ns limit of shift, where cfg_clk's path to the mux takes
@@ -224,7 +224,7 @@ the place of the functional clock's, and 0.7 ns to core_clk's 3.0 ns in func. Th
 balancing lies above the plan by what the placement estimate adds to the latest branch
 (about 0.1 ns against the routed layout) and by the levels that the farthest root needs.
 The clock report judges the insertion midway between the early and the late arrival, which
-is 0.13 ns under the late arrival at these flops.
+is 0.13 ns under the late arrival at these flops (2.558 ns at the latest core flop).
 
 The core reset is released by eight copies of a third register stage (section 3.1), which
 placement puts beside their units. Each copy drives its unit's reset tree, which timing

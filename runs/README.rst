@@ -61,6 +61,27 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    44   Strong buffers only                 5a15b50  clock tree     --        --        --        --        --   --
    45   make signoff on a clean clone       2b74ac5  sign-off       +0.070    0.00      +0.073    --        0    3.74
    46   CI in a file system of 3.86 GB      3a9fd43  routed         +0.206    0.00      +0.100    1,655     0    --
+   47   Trunk, tree builder below taps      --       clock tree     --        --        --        --        --   --
+   48   Gate copies, builder below taps     --       global route   --        --        --        1,902     --   --
+   49   Own levels at their loads' centre   --       global route   --        --        --        1,477     --   --
+   50   Nodes nearest the root              --       global route   --        --        --        2,174     --   --
+   51   Copies of four flops                --       clock tree     --        --        --        --        --   --
+   52   First level on buf_16, copies 80um  --       global route   --        --        --        1,907     --   --
+   53   Repeaters every 350 um              --       global route   --        --        --        2,118     --   --
+   54   Balancing chains of buffers         a0345de  global route   --        --        --        1,845     --   --
+   55   Second balancing on global route    --       global route   --        --        --        1,862     --   --
+   56   Release 1.3, first build            a0345de  routed         +0.165    0.00      +0.094    2,245     0    --
+   57   Copies within 150 um                --       global route   --        --        --        1,989     --   --
+   58   No layer range for clock nets       --       global route   --        --        --        1,319     --   --
+   59   Layer range on long nets only       --       global route   --        --        --        1,797     --   --
+   60   No wide rule                        --       global route   --        --        --        356       --   --
+   61   Release 1.3 layout                  6417a5f  routed         +0.218    0.00      +0.096    356       0    --
+   62   Partial sign-off of run 56          58a7449  sign-off       --        --        --        --        --   --
+   63   make signoff, release 1.3 (FAIL)    73d4aba  sign-off       +0.107    0.00      +0.088    --        0    3.97
+   64   make release-1.2                    3b60217  routed         --        --        --        --        0    --
+   65   Release 1.3 views                   6417a5f  views          --        --        --        --        --   --
+   66   CI on a clean clone, 3.86 GB        cefb12c  routed         +0.218    0.00      +0.096    356       0    --
+   67   Copies of six flops within 60 um    --       global route   --        --        --        1,061     --   --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -80,6 +101,8 @@ The records are:
 * 013_flush_eco.rst (runs 30 to 34)
 * 014_clock_gating.rst (runs 35 to 38)
 * 015_ci_disk_and_clock_trials.rst (runs 39 to 46)
+* 016_clock_structure.rst (runs 47 to 67)
+* releases.rst (the releases, their commits and how each builds)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
 tracks. For runs 31 and 34 it is the ECO's incremental route of its touched nets. From run 13 on, overflow is that of the first global route, before repair reroutes,

@@ -1,0 +1,251 @@
+==========================================================
+Runs 47 to 67: release 1.3, a clock structure of its own
+==========================================================
+
+Release 1.2 met the sign-off command but missed the specification's clock insertion
+limits in its own clock report: the core tree reached its latest flop at 3.123 ns (limit
+3.0 ns, 2.6 ns held for shift), cfg_clk at 3.548 ns and every flop in shift at 3.548 ns
+against 2.7 ns, with a spread of 0.701 ns in shift. The stock tree builder hung a subtree of
+up to 1.28 ns behind each of the 284 leaf gates and padded the rest of every domain to
+it. Release 1.3 is a new layout of release 1.2's RTL with a clock structure that the flow
+builds itself (specification, section 2.2). rtl/ and tb/ are release 1.2's.
+
+1. Plan and review
+==================
+
+The structure was written into the specification before the runs and reviewed by one
+reviewer with no part in it, who showed five faults (design review, section 4). Two were
+in the plan's text and budget (the place of the upper nodes, the root gate's load and the
+budget's rows), one in the memory pins' window, one in the copies' power and one in the test
+of the gate enables, which release 1.3 leaves open.
+
+2. Trials at the tree stage
+===========================
+
+Each trial took release 1.2's placement through the tree stage and a global route, and
+was read with the project's clock report on the placement's estimate (tree stage) and on
+the global route's (``LAYOUT_ESTIMATE=global_routing``), at the slow corner. The table
+below gives the latest core flop in func and the latest flop and the spread over all flops
+in shift; the global route's overflow is its first pass.
+
+.. table:: Trials at the tree stage (ns, slow corner)
+
+   ===  ==============================================  =========  ===========  ============  ========
+   Run  Structure                                       core,      all, shift,  all, shift,   Overflow
+                                                        placement  placement    global route  (tracks)
+   ===  ==============================================  =========  ===========  ============  ========
+   47   Own trunk to taps, tree builder below the       3.946      4.022 /      --            --
+        taps and the 284 gates                                     2.941
+   48   Gates copied to eight flops, builder below      5.909      5.985 /      4.632 /       1,902
+        the taps only                                              3.701        3.621
+   49   Own levels, nodes at their loads' centre,       3.305      3.351 /      3.337 /       1,477
+        delay-cell chains                                          0.705        0.700
+   50   Nodes at the point nearest the root, four       2.789      2.835 /      3.010 /       2,174
+        loads above the first level                                0.602        0.803
+   51   Copies of four flops (8,908 gates)              --         aim 2.816    --            --
+   52   First level within 200 um on buf_16, copies     2.641      2.693 /      2.856 /       1,907
+        within 80 um, memory pins both ways                        0.495        0.664
+   53   Repeaters every 350 um                          2.931      2.985 /      3.258 /       2,118
+                                                                   0.418        0.726
+   54   Chains of sg13g2_buf_2 for delay cells          2.602      2.660 /      2.872 /       1,845
+                                                                   0.441        0.655
+   55   A second balancing on a global route            2.861      2.915 /      2.939 /       1,862
+                                                                   0.546        0.552
+   57   Copies within 150 um (4,366 gates)              2.655      2.708 /      2.743 /       1,989
+                                                                   0.455        0.526
+   58   As 54, no layer range for clock nets            2.599      2.656 /      3.035 /       1,319
+                                                                   0.446        0.842
+   59   As 54, layer range on the long nets only        2.599      2.656 /      2.877 /       1,797
+                                                                   0.446        0.671
+   60   As 54, no wide rule                             2.605      2.660 /      2.732 /       356
+                                                                   0.345        0.480
+   67   As 60, copies of six flops within 60 um         2.595      2.649 /      2.688 /       1,061
+        (8,488 gates)                                              0.294        0.392
+   ===  ==============================================  =========  ===========  ============  ========
+
+Runs 47 and 48 left the levels to the tree builder. Given a trunk's tap nets and the gates'
+outputs, it detoured in front of the gates (0.8 ns from a tap to its gate) and built up to
+six levels behind them, and given the tap nets alone it left taps of up to 43 sinks without
+a tree, since their slew met its aim. From run 49 the flow builds every level itself and the
+tree builder keeps the structure (``-keep_tree``, tools/tools.mk).
+
+Run 49 balanced every tree into one window, but at 3.077 ns, because each node stood at
+the centre of its loads and the paths from the root went out and came back. Run 50 puts each
+upper node at the point of its loads' box nearest the root, which took 0.3 ns off. Run 52
+drove the first level with sg13g2_buf_16 within 200 um, kept gate copies within 80 um and
+dropped the head buffer where the top node stands at the root. Delay cells behind long nets
+took 0.54 ns for a nominal 0.30 (run 52's walk), so run 54 pads with buffers. Runs 51 and 53
+made more levels or more stages and came later, and run 55 balanced again on a global
+route, whose estimate reads the trees 0.2 ns later than the routed layout, and made
+everything later.
+
+Runs 57 to 60 looked for the overflow of the first routed build (run 56, 2,245 tracks
+against release 1.2's 1,655). Fewer copies (run 57) did not lower it. Without a layer range
+(run 58) the overflow fell to 1,319 tracks but the trees spread by 0.84 ns. The cause was
+the non-default rule of twice the width and spacing on the 400 nets over 300 um: without it
+(run 60) the overflow fell to 356 tracks and the spread to 0.48 ns.
+
+3. Routed layouts
+=================
+
+Runs 56 and 61 are ``make final`` on the working copy at commits a0345de (with the wide
+rule) and 6417a5f (without it). Run 61 is the layout of release 1.3. Its clock report
+(``make clock-report-final``, flow extraction, midway between early and late arrival)
+gives::
+
+   mode func
+   domain core_clk core_clk  21628  12  8  0  2.148  2.378  2.558  0.410  -0.159  -0.024  8  0.279
+   domain vin_clk  vin_clk    1647   2  0  0  2.236  2.395  2.533  0.297      -       -  8  0.236
+   domain vout_clk vout_clk    890   1  2  0  2.145  2.339  2.490  0.345  -0.084  -0.063  8  0.240
+   domain mem_clk  mem_clk    5089   4  0  0  2.152  2.336  2.518  0.362      -       -  8  0.250
+   domain cfg_clk  cfg_clk     322  17  0  0  2.331  2.431  2.543  0.153      -       -  8  0.082
+   mode shift
+   domain all      cfg_clk   29576  36 10  0  2.199  2.425  2.613  0.414      -       -  8  0.279
+
+The walk of the latest core flop (``scripts/clock_walk.tcl``, late arrival) shows where the
+time goes. The flop is near the root, and the chains that pad it to the aim overshot by
+about 0.1 ns::
+
+   0.187  sg13g2_slgcp_1   2245,9     u_clock_control.u_core_root_gate.u_gate/CLK
+   0.407  sg13g2_buf_16    2246,13    clock_node_core_gated_l5_1/A
+   0.621  sg13g2_buf_16    1883,13    clock_node_core_gated_l5_1_r139/A
+   0.769  sg13g2_buf_2     1528,25    clock_pad_clock_node_core_gated_l4_1_1/A   (4 cells)
+   1.214  sg13g2_buf_16    1542,25    clock_node_core_gated_l4_1/A
+   1.368  sg13g2_buf_2     1538,36    clock_pad_clock_node_core_gated_l3_10_1/A  (3 cells)
+   1.736  sg13g2_buf_16    1550,36    clock_node_core_gated_l3_10/A
+   2.025  sg13g2_buf_16    1468,36    clock_node_core_gated_l2_39/A
+   2.329  sg13g2_buf_16    1378,146   clock_node_core_gated_l1_150/A
+   2.459  sg13g2_slgcp_1   1388,146   g_lane[1].u_lane.u_normalize.u_gate_result.u_gate_clone49/CLK
+   2.686  sg13g2_sdfrbp_1  1368,161   g_lane[1].u_lane.u_normalize.g_tap[0].u_scale.result[26]$_DFF_PP0_/CLK
+
+By segment, the latest core flop takes 0.19 ns at the pin and mux, 0.22 ns in the root
+gate, 0.81 ns in the trunk and upper levels, 1.12 ns in balancing chains, 0.13 ns at the
+first level and 0.23 ns in the gate copy and its net. The latest mem_clk flop, 4.9 mm from
+its pin, takes 1.04 ns in the trunk and levels and 1.14 ns in chains. The earliest core
+flop lies at 2.256 ns with 15 cells on its path, the latest at 2.686 ns with 19.
+
+The structure of run 61 has 6,479 leaf gates (284 of the RTL and 6,195 copies), 1,841
+sg13g2_buf_16 nodes and repeaters, 821 sg13g2_buf_4 leaf buffers and 916 sg13g2_buf_2 cells
+in 722 balancing chains, and 8 memory clock pins moved up one level. Its global route ends
+356 tracks over the adjusted capacity on 253 edges, 4 of them with more wires than free
+tracks, 320 of them along the row store's channel. Detailed routing is clean (0 violations,
+0 unrouted nets).
+
+4. Equivalence with gate copies
+===============================
+
+The proof of the routed netlist against the synthesized one pairs one clock gate with each
+enable, and with the copies it found 6,323 registers without a partner and gave no answer
+(exit 2, 757 s), also with the copies declared (``cloned_gates: allow``) and with the
+registers paired one to one. ``make equivalence`` therefore folds each copy back into the
+gate of the RTL before the proof, once the copy is shown to reach the same drivers as its
+gate on its clock, enable and test enable through buffers and inverter pairs alone
+(scripts/write_netlist.tcl). All 6,195 copies folded and the proof passed on run 56's layout
+and in run 66. ``make equivalence-fold-fails`` moves one copy's enable onto its test enable
+net (tests/cases/gate_copy_rewired.tcl) and sees the fold refuse it. The sign-off command's
+own equivalence and rtl checks passed on run 56's layout with the copies in place (run 62,
+a partial sign-off run).
+
+5. Release 1.3 against release 1.2
+==================================
+
+The table below compares release 1.3 (runs 61 and 63) with release 1.2 (run 37) at the slow
+corner unless named.
+
+.. table:: Release 1.3 against release 1.2
+
+   =======================================  ============================  ============================
+   Figure                                   Release 1.2                   Release 1.3
+   =======================================  ============================  ============================
+   core_clk insertion min / mean / max      2.688 / 2.854 / 3.123         2.148 / 2.378 / 2.558
+   vin_clk                                  1.667 / 1.711 / 1.741         2.236 / 2.395 / 2.533
+   vout_clk                                 1.631 / 1.794 / 1.870         2.145 / 2.339 / 2.490
+   mem_clk                                  1.880 / 1.969 / 2.027         2.152 / 2.336 / 2.518
+   cfg_clk                                  3.216 / 3.248 / 3.548         2.331 / 2.431 / 2.543
+   All flops in shift                       2.556 / 2.855 / 3.548         2.199 / 2.425 / 2.613
+   Skew core / vin / vout / mem / cfg       0.412 / 0.074 / 0.147 /       0.410 / 0.297 / 0.345 /
+                                            0.138 / 0.051                 0.362 / 0.153
+   Spread over all flops in shift           0.701                         0.414
+   Cells from pin to core flops             13 to 21 (tree builder)       15 and 19 (earliest, latest)
+   Leaf gates                               284                           6,479
+   Memory pins ahead of registers           0.088 to 0.220                0.024 to 0.159
+   Largest slew at a sink                   0.173                         0.279
+   Routed slack func slow (setup / hold)    +0.206 / +0.234               +0.218 / +0.232
+   Routed slack func fast                   +3.266 / +0.100               +3.247 / +0.096
+   Routed slack shift slow                  +0.292 / +0.253               +1.399 / +0.303
+   Routed slack shift fast                  +5.576 / +0.100               +6.001 / +0.096
+   Global route overflow (tracks)           1,655                         356
+   =======================================  ============================  ============================
+
+The trees of vin_clk, vout_clk and mem_clk are later than in release 1.2 because every tree
+is padded to one window, which shift needs, and their skew is larger for the same reason.
+The largest slew at a sink is that of a gate copy (sg13g2_slgcp_1, the only latch gate
+with a test enable in the kit) driving up to eight flops. The project's clock report
+judges no slew limit, and the sign-off command's limit of 150 ps at the typical corner,
+which release 1.2's comments in flow/config.mk had named, was missed (section 6).
+
+Routed hold at the fast corner is 4 ps under release 1.2's in both modes (+0.096 against
++0.100 ns), and func setup at the fast corner 19 ps under; both end where the routed repair
+stops, at its hold margin, and the remaining figures are as good or better.
+
+6. Sign-off, views, earlier release and CI
+==========================================
+
+Run 63 is ``make signoff`` on a clean clone of commit 73d4aba beside the locked limits. Its
+final DEF is run 61's byte for byte. The sign-off command took 148 min with five checks at
+a time (run 66 ran beside it for 22 minutes) and failed two of its checks::
+
+   PASS  lock  design  size  bench  structure  equiv  coverage  frozen  crossings  lvs
+   PASS  antenna  drc  grid  placement  electrical  parasitics  slack  corners  macros
+   PASS  power  exceptions  constrained  sdc  gatesim  mutants  ir  routing  goals
+   FAIL  clocks       17 of 19 items passed, 7752 s
+         fail slew/func/typ_1p20V_25C: 179.86 ps (at most 150),
+              u_wdata_fifo.storage[1383]$_DFFE_PP_/CLK; 3365 of 29612 pins over
+   FAIL  rtl          5 of 6 items passed, 7869 s
+         fail registers: 175 of 29384 registers' next states differ from the RTL:
+              u_output_fetch.present_1, u_output_fetch.store_address[6] ... and 170 more
+         note: 101 registers of the RTL have no partner: record_vout[12] ... and 96 more
+   figures: ... power_mw=137.78 ... setup_slack_ns=0.10661 hold_slack_ns=0.088153 ...
+   SIGNOFF FAIL ladyfish_dnc (not signed off): 28 passed; failed: rtl, clocks
+
+The clock slew is a fault of the structure: a gate copy (sg13g2_slgcp_1) drives up to eight
+flops within 80 um, which the sign-off command's 150 ps at the typical corner does not
+allow, and the project's clock report has no slew limit. Run 67, at the tree stage, limited
+the copies to six flops within 60 um (8,488 gates) and read 0.216 ns at the slow corner
+against 0.308 ns, with the latest flop in shift at 2.688 ns and a spread of 0.392 ns on the
+global route's estimate and 1,061 tracks of overflow; it is the next run to route. The rtl
+failure is not understood. The same check passed on run 56's layout in run 62, and on this
+layout the project's proofs pass in run 66; output_fetch is also the unit whose own proof
+is open. Both are listed in signoff/pending.
+
+Power at the workload is 137.8 mW against release 1.2's 86.0 mW, within the goal of
+160 mW. The clock group rose from 14.52 to 66.04 mW: the 6,480 gates take 15.37 mW, and the
+structure above them, whose 1,841 sg13g2_buf_16 cells and chains run on every cycle where
+release 1.2's subtrees stopped with their gates, takes most of the rest. The sequential
+group is 38.42 mW (38.66), combinational 16.76 mW (16.28) and the memories 16.57 mW
+(16.56). Static drop is 0.101% on VDD and 0.112% on VSS (0.064% and 0.054%), the largest
+capacitance 276.7 of 300 fF (280.3), the standard-cell area 3.974 mm2 (3.740), setup-type
+slack +0.107 ns (+0.070) and hold +0.088 ns (+0.073). The frozen check held release 1.1's
+ports, pins, pin order and outline, 4 of 4 items. The project's checks that make signoff
+runs afterwards are given by run 66, on the same final DEF: the scan shift through all 16
+chains, the reset check with no unknown output and none of 6,480 gate enables unknown, the
+clock report and the floorplan check passed.
+
+Run 64 is ``make release-1.2`` with four threads in the working copy. It checked release
+1.2 out of the history and built it in 8 min 58 s, and its final DEF came out byte for byte
+as that of runs 39 and 46. Run 65 wrote release 1.3's hand-off views from run 61's layout
+with ``make handoff``, and ``make check-handoff`` passed every view.
+
+Run 66 is .ci/run on a clean clone of commit cefb12c with an empty HOME, in the file system
+of 3.86 GB of run 40, while run 63 ran beside it. It passed in 22 min 19 s with at most
+3,493 MB in use, its final DEF is run 61's, and in it the layout proof folded 6,195 copies
+and passed, the fold refused its bad case and the clock check refused the spread of
+tests/cases/clocks_bad_shift.txt.
+
+7. Not checked
+==============
+
+The structure was judged on release 1.2's placement only; a new placement would give other
+groups and chains. ``make signoff-1.2`` was not run again. The clock structure adds no
+check of its own beyond the clock report, the walk and the fold; the gate enables remain
+untested by scan (design review, finding 21).

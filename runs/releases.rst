@@ -1,0 +1,62 @@
+========
+Releases
+========
+
+Each release of ladyfish_dnc is one commit of this repository, which holds no tag. The
+releases are listed in the table below with the runs that signed them off. Release 1.3 is
+not signed off yet.
+
+.. table:: Releases
+
+   =======  =======  ============================================  ==============  ==========
+   Release  Commit   Change                                        Sign-off run    Power (mW)
+   =======  =======  ============================================  ==============  ==========
+   1.0      adca6fe  first full build                              26, 28          --
+   1.1      b0323d1  input flush ECO on release 1.0's layout        33              190.2
+   1.2      3b60217  leaf clock gates, spare cells (new build)      37, 45          86.0
+   1.3      73d4aba  clock structure of the project's own (new      63 (2 checks    137.8
+                     layout of release 1.2's RTL), in progress      fail)
+   =======  =======  ============================================  ==============  ==========
+
+1. Building an earlier release
+==============================
+
+Each release builds from its own commit. ``make release-1.2`` (or ``release-1.1``,
+``release-1.0``) checks the commit out of the repository's history into
+build/releases/1.2 and runs that tree's own ``make final`` there (``make final eco-final``
+for release 1.1, whose layout is release 1.0's with the ECO). ``make signoff-1.2`` and
+``make handoff-1.2`` run its sign-off and hand-off views the same way. ``make signoff``
+builds release 1.1 so, for the frozen check of the outline, pins and pin order.
+
+Run 64 is ``make release-1.2`` with four threads in the working copy: it checked release 1.2
+out of the history and built it in 8 min 58 s, and its final DEF came out byte for byte as
+that of runs 39 and 46. In the working copy at commit 82cd7c6, ``make release-1.1`` built
+release 1.1 in 10 min 33 s with run 33's final DEF. ``make signoff-1.1`` and
+``make signoff-1.2`` were not run again after runs 33 and 45.
+
+2. Release 1.2
+==============
+
+Release 1.2 recovers power at the workload by clock gating. Release 1.1 clocked every flop
+on every cycle, and 116 of its 190.2 mW went into flops, nearly all of it at their clock
+pins. Release 1.2 puts 284 leaf clock gates (the clock_gate wrapper of the kit's
+latch-based gate) in front of register groups that load only on field lines, on valid
+data or on a write (specification, section 2.1). 26,501 of the 29,574 flops sit behind a
+gate. The window feed's clamp select, which drove release 1.1's worst setup path, is copied
+for each row. The layout carries 2,575 spare cells in 122 tiles of the L (integration
+notes, section 8). The function, the outline, the pins, their order and their layers are
+release 1.1's.
+
+Its figures come from run 37, ``make signoff`` on commit 3b60217, and run 45 on a clean
+clone of commit 2b74ac5 gave the same figures and final DEF: SIGNOFF PASS, 86.0 mW at the
+workload, setup +0.070 ns and hold +0.073 ns at sign-off. Its own clock report missed the
+insertion limits (core_clk 3.123 ns, cfg_clk and all flops in shift 3.548 ns), which release
+1.3 closes. The run records are runs/014_clock_gating.rst and
+runs/015_ci_disk_and_clock_trials.rst.
+
+3. Releases 1.0 and 1.1
+=======================
+
+Release 1.0 is the first full build at the fixed outline (runs/008 to 011). Release 1.1 is
+an ECO on release 1.0's layout that fixes the input flush, made from patches in eco/ on
+release 1.0's RTL (runs/013_flush_eco.rst); its fix is now part of rtl/ and tb/.
