@@ -226,10 +226,11 @@ group is 38.42 mW (38.66), combinational 16.76 mW (16.28) and the memories 16.57
 (16.56). Static drop is 0.101% on VDD and 0.112% on VSS (0.064% and 0.054%), the largest
 capacitance 276.7 of 300 fF (280.3), the standard-cell area 3.974 mm2 (3.740), setup-type
 slack +0.107 ns (+0.070) and hold +0.088 ns (+0.073). The frozen check held release 1.1's
-ports, pins, pin order and outline, 4 of 4 items. The project's checks that make signoff
-runs afterwards are given by run 66, on the same final DEF: the scan shift through all 16
-chains, the reset check with no unknown output and none of 6,480 gate enables unknown, the
-clock report and the floorplan check passed.
+ports, pins, pin order and outline, 4 of 4 items. The project's checks that make signoff runs
+afterwards all passed: the scan shift through all 16 chains, the reset check with no
+unknown output and none of 6,480 gate enables unknown, the clock report, the floorplan check
+on the placed and the final DEF, the power breakdown and the load counts. make signoff took
+2 h 48 min in all and failed on the sign-off command's result alone.
 
 Run 64 is ``make release-1.2`` with four threads in the working copy. It checked release
 1.2 out of the history and built it in 8 min 58 s, and its final DEF came out byte for byte
