@@ -1,5 +1,5 @@
 ==========================================================
-Runs 47 to 67: release 1.3, a clock structure of its own
+Runs 47 to 68: release 1.3, a clock structure of its own
 ==========================================================
 
 Release 1.2 met the sign-off command but missed the specification's clock insertion
@@ -213,7 +213,26 @@ flops within 80 um, which the sign-off command's 150 ps at the typical corner do
 allow, and the project's clock report has no slew limit. Run 67, at the tree stage, limited
 the copies to six flops within 60 um (8,488 gates) and read 0.216 ns at the slow corner
 against 0.308 ns, with the latest flop in shift at 2.688 ns and a spread of 0.392 ns on the
-global route's estimate and 1,061 tracks of overflow; it is the next run to route. The rtl
+global route's estimate and 1,061 tracks of overflow. Run 68 routed it: ``make final``
+on a clean clone of commit f1b8b57 with ``leaf_fanout`` 6 and ``leaf_span`` 60 in
+flow/clock_trunk.tcl (not committed), 8,488 gates and 1,042 buffers in 818 chains. Its clock
+report gives::
+
+   mode func
+   domain core_clk  2.144  2.391  2.586  0.442  sram -0.045  slew 0.211
+   domain vin_clk   2.202  2.379  2.541  0.339               slew 0.184
+   domain vout_clk  2.134  2.357  2.487  0.353  sram -0.077  slew 0.193
+   domain mem_clk   2.135  2.332  2.514  0.380               slew 0.197
+   domain cfg_clk   2.318  2.406  2.518  0.152               slew 0.069
+   mode shift
+   domain all       2.184  2.430  2.636  0.452               slew 0.211
+
+with routed slack (setup, hold) of +0.261/+0.194 ns in func slow, +3.118/+0.089 in func
+fast, +2.093/+0.278 in shift slow and +6.317/+0.092 in shift fast, 1,061 tracks of global
+route overflow and a clean detailed route. The sign-off command's clocks check on this layout (``--only clocks``) had not
+ended after 30 minutes when this record was written, so its slew at the typical corner is
+not yet judged; at the slow corner it fell from 0.279 to 0.211 ns, about 136 ps at the
+typical corner by run 63's ratio. The rtl
 failure is not understood. The same check passed on run 56's layout in run 62, and on this
 layout the project's proofs pass in run 66; output_fetch is also the unit whose own proof
 is open. Both are listed in signoff/pending.

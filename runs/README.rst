@@ -82,6 +82,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    65   Release 1.3 views                   6417a5f  views          --        --        --        --        --   --
    66   CI on a clean clone, 3.86 GB        cefb12c  routed         +0.218    0.00      +0.096    356       0    --
    67   Copies of six flops within 60 um    --       global route   --        --        --        1,061     --   --
+   68   Run 67 routed                       --       routed         +0.261    0.00      +0.089    1,061     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -101,7 +102,7 @@ The records are:
 * 013_flush_eco.rst (runs 30 to 34)
 * 014_clock_gating.rst (runs 35 to 38)
 * 015_ci_disk_and_clock_trials.rst (runs 39 to 46)
-* 016_clock_structure.rst (runs 47 to 67)
+* 016_clock_structure.rst (runs 47 to 68)
 * releases.rst (the releases, their commits and how each builds)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
