@@ -7,10 +7,10 @@
 
 namespace eval clock_trunk {
   # Sinks that a copy of a leaf gate or a leaf buffer drives at most
-  variable leaf_fanout   8
+  variable leaf_fanout   6
   # Half perimeter of the sinks of a leaf gate copy or leaf buffer at most,
   # and of the loads of a first-level node (um)
-  variable leaf_span     80.0
+  variable leaf_span     60.0
   variable level1_span   200.0
   # Loads of a tree node at most: the kit's fanout limit, and half of it at
   # the second and third levels, whose loads lie far apart
