@@ -146,7 +146,8 @@ the root gate's output) the flow's own script builds a tree before the tree stag
 of equal depth within the root:
 
 1. Every leaf clock gate of the RTL is copied by placement into gates that each drive at
-   most eight of its flops within 80 um (half perimeter). A copy has the same clock, enable
+   most six of its flops within 60 um (half perimeter), so that the clock slew at those
+   flops stays within 150 ps at the typical corner. A copy has the same clock, enable
    and test enable as the gate of the RTL and stands at the centre of its flops, so no
    subtree follows a gate. The gate of the RTL keeps the first group and its name.
 2. Flops and latches outside every leaf gate get leaf buffers (sg13g2_buf_4) within the same
@@ -172,7 +173,7 @@ global route's overflow from 356 to 1,845 tracks at the tree stage, and made the
 later there.
 
 The trees that the structure gives the placement of release 1.2 are listed in the table
-below.
+below (routed layout of run 69).
 
 .. table:: Clock trees by root
 
@@ -180,12 +181,12 @@ below.
    Root             Flops and  Leaf gates    First-level    Levels  Farthest sink from the clock
                     latches    (RTL, all)    loads                  pin (um, Manhattan)
    ===============  =========  ============  =============  ======  ============================
-   cfg_clk pin      339        0             83             4       3,744
-   core_clk mux     22         0             8              2       1,610
-   core root gate   21,618     196, 4,686    5,057          5       4,006
-   vin_clk mux      1,649      11, 495       544            4       2,674
-   vout_clk mux     891        11, 116       224            4       4,444
-   mem_clk mux      5,093      66, 1,182     1,394          5       4,904
+   cfg_clk pin      339        0             95             4       3,744
+   core_clk mux     22         0             7              2       1,610
+   core root gate   21,618     196, 6,180    6,649          5       4,006
+   vin_clk mux      1,649      11, 643       699            4       2,674
+   vout_clk mux     891        11, 145       299            4       4,444
+   mem_clk mux      5,093      66, 1,520     1,790          5       4,904
    ===============  =========  ============  =============  ======  ============================
 
 Because the roots differ in depth and reach, the trees are balanced once they are built.
@@ -201,7 +202,7 @@ less than 0.05 ns after balancing moves up one level, and one that leads by more
 
 The insertion budget at the slow corner is given in the table below, with the late arrival
 at the latest flop of the core tree and of the mem_clk tree, which reaches the farthest, on
-the routed layout of release 1.3. The trunk and levels are what the distance costs, and the
+the routed layout of release 1.3 (run 69). The trunk and levels are what the distance costs, and the
 chains are what balancing adds to reach the aim, which is the latest flop of the block
 before balancing. The latest core flop is a near one whose chains overshot the aim.
 
@@ -210,13 +211,13 @@ before balancing. The latest core flop is a near one whose chains overshot the a
    ============================  ==========  =======================  =======================
    Segment                       Plan (ns)   Latest core flop (ns)    Latest mem_clk flop (ns)
    ============================  ==========  =======================  =======================
-   Pin and test clock mux        0.20        0.19                     0.21
+   Pin and test clock mux        0.20        0.18                     0.21
    Core root gate                0.25        0.22                     --
-   Trunk and upper levels        1.40        0.81                     1.04
-   Balancing chains              --          1.12                     1.14
-   First level                   0.15        0.13                     0.12
-   Leaf gate copy to its flops   0.30        0.23                     0.13
-   Total                         2.30        2.69                     2.64
+   Trunk and upper levels        1.40        0.66                     1.02
+   Balancing chains              --          1.26                     1.11
+   First level                   0.15        0.14                     0.14
+   Leaf gate copy to its flops   0.30        0.25                     0.17
+   Total                         2.30        2.72                     2.64
    ============================  ==========  =======================  =======================
 
 The plan leaves 0.4 ns to the 2.7 ns limit of shift, where cfg_clk's path to the mux takes
@@ -224,7 +225,7 @@ the place of the functional clock's, and 0.7 ns to core_clk's 3.0 ns in func. Th
 balancing lies above the plan by what the placement estimate adds to the latest branch
 (about 0.1 ns against the routed layout) and by the levels that the farthest root needs.
 The clock report judges the insertion midway between the early and the late arrival, which
-is 0.13 ns under the late arrival at these flops (2.558 ns at the latest core flop).
+is 0.13 ns under the late arrival at these flops (2.586 ns at the latest core flop).
 
 The core reset is released by eight copies of a third register stage (section 3.1), which
 placement puts beside their units. Each copy drives its unit's reset tree, which timing
