@@ -60,7 +60,7 @@ cts_hash       := $(shell $(HASH) =$(place_hash) "flow/config.mk@Clock tree and 
 grt_hash       := $(shell $(HASH) =$(cts_hash) flow/config.mk@Routing flow/global_route.tcl \
                     "Makefile@Global and detailed routing")
 route_hash     := $(shell $(HASH) =$(grt_hash))
-eco_hash       := $(shell $(HASH) =$(route_hash) tools/eco.tcl constraints/shift.sdc \
+eco_hash       := $(shell $(HASH) =$(route_hash) flow/port_buffers.tcl flow/global_route.tcl tools/eco.tcl constraints/shift.sdc \
                     "tools/tools.mk@Timing repair on the routed database" scripts/memory_liberty.py \
                     "Makefile@Timing repair on extracted wires, with rerouting")
 final_hash     := $(shell $(HASH) =$(eco_hash) "Makefile@Final database, DEF and GDS")
@@ -183,7 +183,8 @@ $(ECO_DONE): | $(ROUTE_DONE)
 	for corner in slow_1p08V_125C fast_1p32V_m55C; do \
 	  python3 scripts/memory_liberty.py $(KIT_DIR)/lib/$(SRAM)_$$corner.lib $(ECO_LIB_DIR)/$(SRAM)_$$corner.lib || exit 1; \
 	done
-	cp $(RESULTS)/5_2_route_router.odb $(RESULTS)/5_2_route_eco.odb
+	LAYOUT_IN=$(RESULTS)/5_2_route_router.odb LAYOUT_OUT=$(RESULTS)/5_2_route_eco.odb ECO_LIBS="$(ECO_SLOW_LIBS)" \
+	  $(call layout_script,flow/port_buffers.tcl,$(RESULTS)/5_2_route_port_buffers.log)
 	for pass in func:slow func:fast shift:fast shift:slow; do \
 	  mode=$${pass%:*}; corner=$${pass#*:}; \
 	  libs="$(ECO_SLOW_LIBS)"; test $$corner = slow || libs="$(ECO_FAST_LIBS)"; \

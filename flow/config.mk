@@ -87,7 +87,7 @@ export DONT_USE_CELLS = sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2
 # ----------------------------------------------------------------------------
 
 # The clock structure is the project's own (clock_trunk.tcl, before the tree
-# stage): leaf gates copied to eight flops each, levels of at most eight
+# stage): leaf gates copied to six flops within 60 um, levels of at most eight
 # loads, trunks of repeaters routed on Metal3 to Metal5. The tree builder keeps it
 # (tools/tools.mk) and only propagates the clocks; clock_balance.tcl pads
 # the early branches.
