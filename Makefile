@@ -33,7 +33,7 @@ include tests/units.mk
 include tests/release_equivalence.mk
 include tests/survivors.mk
 
-.PHONY: all synth floorplan place cts grt route eco final early equivalence-fold-fails clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-final check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
+.PHONY: all synth floorplan place cts grt route eco final early equivalence-fold-fails port-buffers-fails clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-final check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
 
 # ----------------------------------------------------------------------------
@@ -398,6 +398,20 @@ equivalence: $(FINAL_DONE)
 	$(call equiv_check,$$(realpath $(EQUIV_DIR)/rtl))
 
 # The fold must refuse a copy whose enable comes from elsewhere
+# The port-buffer step of the routed ECO must refuse a port wired past its
+# buffer to a gate
+port-buffers-fails: $(FINAL_DONE)
+	mkdir -p $(CHECK_DIR)/port_bad
+	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(CHECK_DIR)/port_bad/bypassed.odb \
+	  $(call layout_script,tests/cases/port_meets_logic.tcl,$(CHECK_DIR)/port_bad/bypass.log)
+	if LAYOUT_IN=$(CHECK_DIR)/port_bad/bypassed.odb LAYOUT_OUT=$(CHECK_DIR)/port_bad/out.odb \
+	   ECO_LIBS="$(ECO_SLOW_LIBS)" PORT_BUFFERS_CHECK_ONLY=1 \
+	   $(call layout_run,flow/port_buffers.tcl,$(CHECK_DIR)/port_bad/check.log); then \
+	  echo "the port-buffer step took a port that meets a gate"; exit 1; fi
+	grep -q "ports still meet logic" $(CHECK_DIR)/port_bad/check.log
+	rm -f $(CHECK_DIR)/port_bad/bypassed.odb $(CHECK_DIR)/port_bad/out.odb
+	echo "the port-buffer step refuses tests/cases/port_meets_logic.tcl"
+
 equivalence-fold-fails: $(FINAL_DONE)
 	mkdir -p $(EQUIV_DIR)/fold_bad
 	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(EQUIV_DIR)/fold_bad/rewired.odb \
@@ -493,7 +507,7 @@ signoff: $(FINAL_DONE) release-1.1
 	exit $$status
 
 ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails check-clocks-fails \
-    check-route check-route-fails route-slack clock-report-final equivalence equivalence-fold-fails \
+    check-route check-route-fails route-slack clock-report-final equivalence equivalence-fold-fails port-buffers-fails \
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
     equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails \
     flush-bench flush-bench-fails field-control-unit field-control-unit-fails \

@@ -12,7 +12,8 @@
 # buffers are then kept from the timing repair that follows.
 #
 # Reads LAYOUT_IN with the Liberty files of ECO_LIBS and writes LAYOUT_OUT.
-# Fails if a port still meets logic afterwards.
+# Fails if a port still meets logic afterwards. With PORT_BUFFERS_CHECK_ONLY
+# set to 1 it inserts nothing and only judges (the bad case of make ci).
 
 foreach library $::env(ECO_LIBS) {
   read_liberty $library
@@ -66,7 +67,8 @@ proc ports_meeting_logic {block} {
 set ports [ports_meeting_logic $block]
 puts "ports meeting logic before: [llength $ports]"
 
-if {[llength $ports] > 0} {
+set check_only [expr {[info exists ::env(PORT_BUFFERS_CHECK_ONLY)] && $::env(PORT_BUFFERS_CHECK_ONLY) eq "1"}]
+if {[llength $ports] > 0 && !$check_only} {
   global_route -start_incremental
 
   # Every cell but the new buffers keeps its place
