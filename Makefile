@@ -402,14 +402,16 @@ equivalence: $(FINAL_DONE)
 # buffer to a gate
 port-buffers-fails: $(FINAL_DONE)
 	mkdir -p $(CHECK_DIR)/port_bad
-	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(CHECK_DIR)/port_bad/bypassed.odb \
-	  $(call layout_script,tests/cases/port_meets_logic.tcl,$(CHECK_DIR)/port_bad/bypass.log)
-	if LAYOUT_IN=$(CHECK_DIR)/port_bad/bypassed.odb LAYOUT_OUT=$(CHECK_DIR)/port_bad/out.odb \
-	   ECO_LIBS="$(ECO_SLOW_LIBS)" PORT_BUFFERS_CHECK_ONLY=1 \
-	   $(call layout_run,flow/port_buffers.tcl,$(CHECK_DIR)/port_bad/check.log); then \
+	rm -f $(CHECK_DIR)/port_bad/out.odb
+	if LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(CHECK_DIR)/port_bad/out.odb \
+	   ECO_LIBS="$(ECO_SLOW_LIBS)" PORT_BUFFERS_CHECK_ONLY=1 PORT_BUFFERS_SCRIPT=flow/port_buffers.tcl \
+	   $(call layout_run,tests/cases/port_meets_logic.tcl,$(CHECK_DIR)/port_bad/check.log); then \
+	  rm -f $(CHECK_DIR)/port_bad/out.odb; \
 	  echo "the port-buffer step took a port that meets a gate"; exit 1; fi
-	grep -q "ports still meet logic" $(CHECK_DIR)/port_bad/check.log
-	rm -f $(CHECK_DIR)/port_bad/bypassed.odb $(CHECK_DIR)/port_bad/out.odb
+	grep "now drives" $(CHECK_DIR)/port_bad/check.log \
+	  || { tail -20 $(CHECK_DIR)/port_bad/check.log; echo "the bad case made no edit"; exit 1; }
+	grep "ports still meet logic" $(CHECK_DIR)/port_bad/check.log \
+	  || { tail -20 $(CHECK_DIR)/port_bad/check.log; echo "the step failed, but not on the port"; exit 1; }
 	echo "the port-buffer step refuses tests/cases/port_meets_logic.tcl"
 
 equivalence-fold-fails: $(FINAL_DONE)

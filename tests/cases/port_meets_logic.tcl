@@ -1,5 +1,6 @@
 # ============================================================================
-# port_meets_logic.tcl : one input port wired past its buffer to a gate
+# port_meets_logic.tcl : one input port wired past its buffer to a gate,
+# then the port-buffer step on that layout
 # ============================================================================
 
 read_db $::env(LAYOUT_IN)
@@ -42,4 +43,13 @@ foreach name [lsort [lmap bterm [$block getBTerms] {$bterm getName}]] {
 if {!$done} {
   error "no input port with a buffer that drives a gate"
 }
-write_db $::env(LAYOUT_OUT)
+
+# The port-buffer step (PORT_BUFFERS_SCRIPT) judges the edited layout in this
+# session. Its read_db would load LAYOUT_IN again, so read_db leaves the edited
+# layout loaded, and no second database of 580 MB lands on the disk beside the
+# other checks of make ci.
+rename read_db read_db_from_file
+proc read_db {path} {
+  puts "read_db $path: the edited layout stays loaded"
+}
+source $::env(PORT_BUFFERS_SCRIPT)
