@@ -452,7 +452,7 @@ RELEASES        := build/releases
 RELEASE_1.0     := adca6fe
 RELEASE_1.1     := b0323d1
 RELEASE_1.2     := 3b60217
-RELEASE_1.3     := bf237ea
+RELEASE_1.3     := 72719d4
 RELEASE_1.1_DEF := $(RELEASES)/1.1/src/build/eco1/orfs/results/ihp-sg13g2/$(DESIGN)/base/6_final.def
 
 .PHONY: release-sources-1.0 release-sources-1.1 release-sources-1.2 release-sources-1.3 \
