@@ -160,17 +160,19 @@ layout of release 1.3 was built. The runs named in the table are in runs/016_clo
    |    | mem_clk tree sets the aim, and counted   |          | mem_clk trees, segment by segment, with  |                          |
    |    | 0.30 ns for a leaf net of 5 ps.          |          | the routed figures.                      |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
-   | 19 | A gate copy with eight flops within      | Major    | Memory clock pins are measured after     | Clock report, run 61:    |
-   |    | 80 um has a 0.24 ns slew and is 0.15 ns  |          | balancing, and moved up a level or       | pins lead by 0.024 to    |
-   |    | later than a copy with one. A memory's   |          | given a delay cell in three rounds. The  | 0.159 ns; slew 0.279 ns. |
-   |    | registers span four first-level groups,  |          | slew was not fixed: at the typical       | Sign-off run 63 fails    |
-   |    | so its pin has a window of about 0.05 ns |          | corner it is 179.86 ps against the       | the slew (open)          |
-   |    | to lead them all by 0 to 0.3 ns.         |          | sign-off's 150 ps, and it stays open.    |                          |
+   | 19 | A gate copy with eight flops within      | Major    | Memory clock pins are measured after     | Clock report, run 76:    |
+   |    | 80 um has a 0.24 ns slew and is 0.15 ns  |          | balancing, and moved up a level or       | pins lead by 0.045 to    |
+   |    | later than a copy with one. A memory's   |          | given a delay cell in three rounds. The  | 0.201 ns; slew 0.211 ns. |
+   |    | registers span four first-level groups,  |          | slew failed the sign-off at the typical  | Sign-off run 81: slew    |
+   |    | so its pin has a window of about 0.05 ns |          | corner (179.86 ps against 150, run 63);  | 136.49 ps, passes (run   |
+   |    | to lead them all by 0 to 0.3 ns.         |          | copies now drive at most six flops       | 63 failed it)            |
+   |    |                                          |          | within 60 um (8,488 gates).              |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
-   | 20 | 6,195 gate copies at 21.7 fJ a cycle     | Major    | No change to the structure: the copies   | Sign-off run 63: clock   |
-   |    | each, enabled or not, cost about 15 mW   |          | replace the subtrees behind the gates.   | gates 15.4 mW, clock     |
-   |    | that the plan did not count.             |          | The cost is stated: the tree above the   | group 66.0 mW against    |
-   |    |                                          |          | copies now runs every cycle too.         | 14.52, total 137.8 mW    |
+   | 20 | 6,195 gate copies at 21.7 fJ a cycle     | Major    | No change to the structure: the copies   | Sign-off run 81: 8,489   |
+   |    | each, enabled or not, cost about 15 mW   |          | replace the subtrees behind the gates.   | clock gates 19.52 mW,    |
+   |    | that the plan did not count.             |          | The cost is stated: the tree above the   | clock group 79.68 mW     |
+   |    |                                          |          | copies now runs every cycle too.         | against 14.52, total     |
+   |    |                                          |          |                                          | 151.6 mW (run 63: 137.8) |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
    | 21 | Every leaf gate's test enable is         | Major    | None in release 1.3, which keeps the RTL | Integration notes,       |
    |    | test_mode, so in capture the gates are   |          | of release 1.2. Section 2.1 no longer    | known weaknesses         |

@@ -33,20 +33,22 @@ the row area of the L, as the floorplan check computes it.
    Bounding-box area               13.400 mm2                 13.702 mm2
    Area of the L                   10.050 mm2                 10.277 mm2
    Utilization at RTL freeze       63.4%                      62.4% (run 21)
-   Utilization, final layout       --                         66.7% (release 1.3, run 61)
+   Utilization, final layout       --                         67.3% (release 1.3, run 76)
    ==============================  =========================  ================================
 
 The final layouts of releases 1.0 and 1.1 give 63.3% by the same rule. The locked die-area
 goal is 13,675,000 to 13,730,000 um2.
 
 Release 1.2 is a new full build with the function of release 1.1. It adds 284 leaf clock
-gates (section 3.2) and spare cells (section 8), and keeps the outline, the pins, their order
-and their layers, which the sign-off holds against release 1.1's final layout. Release 1.3
-is a new layout of release 1.2's RTL with a clock structure of its own (specification,
+gates (section 3.2) and spare cells (section 8), and keeps the outline, the pins, their
+order and their layers, which the sign-off holds against release 1.1's final layout. Release
+1.3 is a new layout of release 1.2's RTL with a clock structure of its own (specification,
 section 2.2), whose gate copies, buffers and chains raise the utilization from 64.3% to
-66.7%. Layout, timing and clock figures in these notes are those of run 61, the routed and
-extracted layout of release 1.3, and drop, power and sign-off slack figures are those of
-its sign-off, run 63.
+67.3%. Layout, timing and clock figures in these notes are those of run 76, the routed and
+extracted layout of release 1.3 (commit 72719d4), and drop, power and sign-off slack figures
+are those of its sign-off, run 81, whose final DEF is run 76's byte for byte. Run 76 is run
+69's layout with one port buffer added on the routed database (section 9), and its clock
+trees are run 69's.
 
 1.2 Signal pins
 ---------------
@@ -119,7 +121,7 @@ and TopMetal2 belongs to the chip. The layers of the grid are listed in the tabl
                                                        centres 37.80 apart
    ======================  ==============  ==========  ==============================  =========================================
 
-In run 61, as in releases 1.0 to 1.2, there are 66 TopMetal1 straps of each net, from
+In run 76, as in releases 1.0 to 1.2, there are 66 TopMetal1 straps of each net, from
 x = 23.2 um (VSS) and x = 61.0 um (VDD) to the east edge. Straps in the west half run the
 full height of the core. Straps in the east half stop one TopMetal1 spacing (1.64 um) short
 of the notch.
@@ -139,18 +141,18 @@ net at least every 100 um along the strap, over both arms of the L.
 The specification limits the static drop to 3% of the supply on each rail. Drops in the
 block and in the chip's grid add, so the limit is shared between the two levels, and the
 chip's drop from its supply to the TopMetal2 feed points must stay within what the block
-leaves. The sign-off of run 63 computed the block's drop at the typical corner (1.20 V) with
-the power of the workload run of the testbench, 137.8 mW, against 86.0 mW in release 1.2
+leaves. The sign-off of run 81 computed the block's drop at the typical corner (1.20 V) with
+the power of the workload run of the testbench, 151.6 mW, against 86.0 mW in release 1.2
 and 190.2 mW in release 1.1. The share left to the chip is given in the table below.
 
 .. table:: Static drop per rail
 
-   ====  ===================  ==========  ================
-   Rail  Block drop (run 63)  Limit       Left to the chip
-   ====  ===================  ==========  ================
-   VDD   0.101% (1.21 mV)     3% (36 mV)  2.90% (34.8 mV)
-   VSS   0.112% (1.34 mV)     3% (36 mV)  2.89% (34.7 mV)
-   ====  ===================  ==========  ================
+   ====  ===================  ==========  =================
+   Rail  Block drop (run 81)  Limit       Left to the chip
+   ====  ===================  ==========  =================
+   VDD   0.161% (1.93 mV)     3% (36 mV)  2.839% (34.07 mV)
+   VSS   0.107% (1.28 mV)     3% (36 mV)  2.893% (34.72 mV)
+   ====  ===================  ==========  =================
 
 3. Clocks
 =========
@@ -173,13 +175,13 @@ cfg_clk in test mode. The clocks are listed in the table below.
 Three clocks stop. vin_clk and mem_clk may stop at their pins. core_clk is stopped only at
 the root gate inside the block, by the host's write of CTRL.CORE_RUN, and the core_clk pin
 must keep running, because the input clock monitor and the gate's enable synchronizer work
-on the ungated clock. vout_clk and cfg_clk never stop in functional use. The effect and bound
-of each stop are given in the ladyfish_dnc reset and clock-stop note.
+on the ungated clock. vout_clk and cfg_clk never stop in functional use. The effect and
+bound of each stop are given in the ladyfish_dnc reset and clock-stop note.
 
 3.1 Clock trees
 ---------------
 
-The clock trees were measured by the clock report of run 61 at the slow corner, on the
+The clock trees were measured by the clock report of run 76 at the slow corner, on the
 routed and extracted layout of release 1.3. Insertion is the arrival at the clock pins of
 the flops and latches, from the clock pin of the block, midway between the early and the
 late arrival, as the table below shows. In shift every tree is driven from the cfg_clk pin.
@@ -191,32 +193,32 @@ late arrival, as the table below shows. In shift every tree is driven from the c
                                       / max (ns)             (ns)    gates   latches behind
                                                                              gates
    ================  ======  =======  =====================  ======  ======  ==============
-   core_clk          21,628  12       2.148 / 2.378 / 2.558  0.410   4,686   20,453
-   vin_clk           1,647   2        2.236 / 2.395 / 2.533  0.297   495     1,432
-   vout_clk          890     1        2.145 / 2.339 / 2.490  0.345   116     441
-   mem_clk           5,089   4        2.152 / 2.336 / 2.518  0.362   1,182   4,176
-   cfg_clk           322     17       2.331 / 2.431 / 2.543  0.153   0       0
-   cfg_clk, shift    29,576  36       2.199 / 2.425 / 2.613  0.414   --      --
+   core_clk          21,628  12       2.144 / 2.391 / 2.586  0.442   6,180   20,453
+   vin_clk           1,647   2        2.202 / 2.379 / 2.541  0.339   643     1,432
+   vout_clk          890     1        2.134 / 2.357 / 2.487  0.353   145     441
+   mem_clk           5,089   4        2.135 / 2.332 / 2.514  0.380   1,520   4,176
+   cfg_clk           322     17       2.318 / 2.406 / 2.518  0.152   0       0
+   cfg_clk, shift    29,576  36       2.184 / 2.430 / 2.636  0.452   --      --
    ================  ======  =======  =====================  ======  ======  ==============
 
-The leaf gates are the 284 gates of the RTL and their 6,195 copies, each copy beside the
-flops that it clocks (specification, section 2.2). core_clk also clocks eight memories and
-vout_clk two. The memories' clock pins lead their registers by 0.024 to 0.159 ns on
-core_clk and by 0.063 to 0.084 ns on vout_clk. The largest clock slew at a sink is
-0.279 ns, at a gate copy's flops. At the typical corner that slew is 179.86 ps, over the
-sign-off command's 150 ps (section 9).
+The leaf gates are the 284 gates of the RTL and their 8,204 copies, each copy beside the
+flops that it clocks, six at most (specification, section 2.2). core_clk also clocks eight
+memories and vout_clk two. The memories' clock pins lead their registers by 0.045 to
+0.201 ns on core_clk and by 0.077 to 0.091 ns on vout_clk. The largest clock slew at a
+sink is 0.211 ns at the slow corner, at a gate copy's flops, and 136.49 ps at the typical
+corner in the sign-off command's clocks check (run 81), within its 150 ps.
 
 The targets are 0.6 ns of skew within each domain and over every flop in shift, and 2.7 ns
 of insertion for every clock but core_clk, whose limit is 3.0 ns and which the project holds
 to 2.6 ns for shift. All are met. Every tree is balanced to one window, so the five clocks
-arrive within 0.10 ns of one another on average and a chip clock that meets two of them
+arrive within 0.08 ns of one another on average and a chip clock that meets two of them
 sees about the same latency at both.
 
 The port budgets of section 5 count from the mean arrival of each clock at the block's
 port registers. A chip path that meets the block at its pins must therefore count the
 insertion above when the chip balances that clock with the logic at the other end of the
-interface. The figures of release 1.3 are 0.48 ns earlier than release 1.2's on core_clk
-(mean 2.378 against 2.854 ns) and 0.37 to 0.68 ns later on vin_clk, vout_clk and mem_clk,
+interface. The figures of release 1.3 are 0.46 ns earlier than release 1.2's on core_clk
+(mean 2.391 against 2.854 ns) and 0.36 to 0.67 ns later on vin_clk, vout_clk and mem_clk,
 whose trees are padded to the core's window. The exception is video in, whose budget
 counts from the vin_clk pin.
 
@@ -225,12 +227,12 @@ counts from the vin_clk pin.
 
 Most register groups are clocked through a leaf clock gate in their own domain's tree, the
 kit's latch-based gate with test enable (sg13g2_slgcp_1). The RTL has 284, and the layout
-copies each so that a gate drives at most eight flops, 6,479 in all, counted by domain in
-the table of section 3.1. A copy has the same clock, enable and test enable as its gate. The core_clk gates sit behind the core root
-gate, which is not among them, and cfg_clk has none. In the functional mode a gate opens only
-in the cycles in which its group loads. test_mode = 1 opens every leaf gate, in shift and in
-capture. scan_en alone does not open them, so the tester must hold test_mode at 1 through
-every scan operation.
+copies each so that a gate drives at most six flops within 60 um, 8,488 in all, counted by
+domain in the table of section 3.1. A copy has the same clock, enable and test enable as its
+gate. The core_clk gates sit behind the core root gate, which is not among them, and cfg_clk
+has none. In the functional mode a gate opens only in the cycles in which its group loads.
+test_mode = 1 opens every leaf gate, in shift and in capture. scan_en alone does not open
+them, so the tester must hold test_mode at 1 through every scan operation.
 
 The gates lie inside the block. The netlist holds them, and the timing models include their
 delay in the arcs from the clock pins and in the insertion of section 3.1. The chip needs no
@@ -239,11 +241,12 @@ constraint of its own for them.
 4. Resets
 =========
 
-Each domain has an active-low reset port. A reset is asserted asynchronously, with or without
-a running clock, and its release is synchronized by two flops in its own domain. The core
-reset passes a third stage that feeds eight unit reset trees, so the core leaves reset one
-core_clk edge after the other domains would. Resets may be asserted and released in any
-order. Their release and the port state while they are asserted are given in the table below.
+Each domain has an active-low reset port. A reset is asserted asynchronously, with or
+without a running clock, and its release is synchronized by two flops in its own domain. The
+core reset passes a third stage that feeds eight unit reset trees, so the core leaves reset
+one core_clk edge after the other domains would. Resets may be asserted and released in any
+order. Their release and the port state while they are asserted are given in the table
+below.
 
 .. table:: Resets
 
@@ -306,24 +309,24 @@ requirement. Every input is taken as driven by sg13g2_buf_4 and every output as 
    =====================  ====================================  ========  ===============  ===============
 
 In shift, the tester holds the functional inputs and ignores the functional outputs.
-test_mode is static, 0 in func and 1 in shift. With these budgets, the sign-off of run 63
-gave a worst setup slack of +0.107 ns (recovery included) and a worst hold slack
-of +0.088 ns over both modes and all corners. On the flow's own extraction the
-routed layout has +0.218 ns of setup slack (func, slow corner) and +0.096 ns of hold slack
-(fast corner) at worst.
+test_mode is static, 0 in func and 1 in shift. With these budgets, the sign-off of run 81
+gave a worst setup slack of +0.137 ns (recovery included) and a worst hold slack
+of +0.085 ns over both modes and all corners. On the flow's own extraction the
+routed layout has +0.261 ns of setup slack (func, slow corner) and +0.089 ns of hold slack
+(fast corner) at worst (run 76).
 
 6. Test mode
 ============
 
 In functional use test_mode and scan_en must be held at 0, and scan_out is then 0. The
 functional constraints drop hold on scan paths through a lockup latch only between two
-different asynchronous clocks, as for every other crossing. For shift both are 1. Every domain
-root then selects cfg_clk, the core root gate and every leaf clock gate are held open, every
-reset synchronizer passes rst_cfg_n, the input clock monitor's reset is masked and every SRAM
-is disabled. The gates stay open in capture as long as test_mode is 1 (section 3.2). Chain i
-runs from scan_in[i] to scan_out[i], and every chain starts and ends in a flop on the cfg_clk
-tree beside the test port. The chains hold all 29,576 flops, the spare flops of section 8.2
-included. They are described in the table below.
+different asynchronous clocks, as for every other crossing. For shift both are 1. Every
+domain root then selects cfg_clk, the core root gate and every leaf clock gate are held
+open, every reset synchronizer passes rst_cfg_n, the input clock monitor's reset is masked
+and every SRAM is disabled. The gates stay open in capture as long as test_mode is 1
+(section 3.2). Chain i runs from scan_in[i] to scan_out[i], and every chain starts and ends
+in a flop on the cfg_clk tree beside the test port. The chains hold all 29,576 flops, the
+spare flops of section 8.2 included. They are described in the table below.
 
 .. table:: Scan chains
 
@@ -409,21 +412,21 @@ Release 1.2 builds the whole layout again with release 1.1's function, and its v
 those of release 1.1 as a set, with the same outline and pins.
 
 From release 1.2 the layout carries spare cells, so that a later fix can be made in metal
-alone. They are made after global placement, ahead of the scan stitch, and detailed placement
-legalizes them with the other cells.
+alone. They are made after global placement, ahead of the scan stitch, and detailed
+placement legalizes them with the other cells.
 
 8.1 Spare groups
 ----------------
 
 The L is divided into tiles of 250 um x 250 um, counted from the die's south-west corner so
 that the notch's west edge is a tile edge. Each tile holds one cluster of spares, placed as
-close to its centre as the free rows allow. A cluster lies at least 60 um from the pin edge of
-every memory, and outside the gap between two memories whose pin edges face each other (the
-row store channel and the field block channel), each gap widened by 40 um at both ends. A
-tile whose rows leave no room for a cluster gets none. The spares of a tile take at most 10%
-of its free row area, the rows less the cells already placed on them, and a tile with less
-room drops cells from the end of the group's order in the table below. A cluster that lies
-inside field control's region is made a member of that region's group.
+close to its centre as the free rows allow. A cluster lies at least 60 um from the pin edge
+of every memory, and outside the gap between two memories whose pin edges face each other
+(the row store channel and the field block channel), each gap widened by 40 um at both ends.
+A tile whose rows leave no room for a cluster gets none. The spares of a tile take at most
+10% of its free row area, the rows less the cells already placed on them, and a tile with
+less room drops cells from the end of the group's order in the table below. A cluster that
+lies inside field control's region is made a member of that region's group.
 
 Each group is made of the cells below, in this order.
 
@@ -472,14 +475,14 @@ the row store channel. The tiles therefore follow these units wherever placement
 Where a tile is short of room, its flops are served before its logic spares.
 
 RESET_B and D of both flops are tied high by one sg13g2_tiehi, CLK is on the root-gated core
-clock (core_clk_gated, the output of the core root gate) and SCE is on scan_en. The flops are
-not dont_touch, since the clock tree builder must connect their clock pins to its leaf nets.
-The stitcher chains them like every other core flop, by location, so the scan shift loads
-and unloads them through the root gate, which is held open in test mode. Because D comes from
-a tie, the stitcher treats each spare flop as a synchronizer's first stage and never places
-a lockup latch after one. In functional use each spare flop holds 1 from the first core_clk
-edge on. A fix that uses one reconnects D and RESET_B from the tie net and adds its loads to
-Q, which keeps its place in the chain.
+clock (core_clk_gated, the output of the core root gate) and SCE is on scan_en. The flops
+are not dont_touch, since the clock tree builder must connect their clock pins to its leaf
+nets. The stitcher chains them like every other core flop, by location, so the scan shift
+loads and unloads them through the root gate, which is held open in test mode. Because D
+comes from a tie, the stitcher treats each spare flop as a synchronizer's first stage and
+never places a lockup latch after one. In functional use each spare flop holds 1 from the
+first core_clk edge on. A fix that uses one reconnects D and RESET_B from the tie net and
+adds its loads to Q, which keeps its place in the chain.
 
 8.3 Spares built
 ----------------
@@ -505,7 +508,7 @@ memories or in the row store channel. No tile had to drop cells.
    ======  ================  =====  ===========
 
 The spares take 0.74% of the standard-cell area of 3.637 mm2 in that layout. The layout of
-run 61 holds the same logic spares and low ties, and spare flops in 45 tiles (90 flops, 45
+run 76 holds the same logic spares and low ties, and spare flops in 45 tiles (90 flops, 45
 sg13g2_tiehi). Its spare flops are counted in the clock trees of section 3.1 and the chains
 of section 6.
 
@@ -514,14 +517,20 @@ of section 6.
 
 The items below were not checked or are still open:
 
-* Release 1.3's sign-off (run 63) failed two checks: the clock slew at the typical corner
-  (179.86 ps against 150 ps at 3,365 clock pins behind the gate copies) and the rtl check,
-  which pairs 101 of output_fetch's registers with none of the RTL. Release 1.2 (commit
-  3b60217) is the signed-off release, and its views are the ones to integrate until
-  release 1.3 passes.
-* Global routing of run 61 ends 356 tracks over the router's adjusted capacity on 253
-  gcell edges (release 1.2: 1,655, release 1.1: 1,068), and 4 of those edges carry more
-  wires than they have free tracks. Detailed routing is clean.
+* Global routing of run 76 ends 1,061 tracks over the router's adjusted capacity on 644
+  gcell edges (release 1.2: 1,655, release 1.1: 1,068), none of them with more wires than
+  free tracks. Detailed routing is clean.
+* Timing repair after the tree had rebuilt axi_wready's port buffer and its load into one
+  gate, which the sign-off's electrical check refused (run 70). A step on the routed
+  database (flow/port_buffers.tcl) puts a buffer between any such port and the logic and
+  fails if one is left; in release 1.3 it added one buffer. make ci sees it refuse a port
+  wired past its buffer (tests/cases/port_meets_logic.tcl), which tests its judgement only:
+  its mending was exercised by the flow alone (run 76), and on a layout that already holds
+  fill cells it finds no room for the buffer, so it must stay ahead of the fill step.
+* Continuous integration in a file system of 3.86 GB peaked at 3,498 MB (run 83), 98 MB
+  short of full, in the last seconds of the flat-to-unit proof, whose certificate is written
+  beside it. A job that writes a database beside that proof leaves it without an answer
+  (run 82).
 * Scan capture with the leaf clock gates open is not simulated. No scan capture mode is
   constrained, and no test patterns were generated.
 * The equivalence of release 1.2's RTL with release 1.1's, unit by unit with the clock gates
@@ -548,7 +557,7 @@ The items below were not checked or are still open:
 The checks below are weaker than they look, and are listed so that later work does not
 rely on them.
 
-* The layout copies each leaf clock gate so that a gate drives at most eight flops (6,195
+* The layout copies each leaf clock gate so that a gate drives at most six flops (8,204
   copies). The proof of the routed netlist against the synthesized one pairs one gate with
   each enable, so the copies are folded back into their gates first, after a structural
   check that each copy reaches the same clock, enable and test enable drivers as its gate
@@ -559,13 +568,13 @@ rely on them.
   on a gate's enable, or in logic that only decodes an enable, is not seen by the scan
   patterns (design review, finding 21). No patterns are generated.
 * The clock structure is balanced on the placement's wire estimate, padding each branch for
-  85% of what it lacks. The routed trees came within 0.41 ns over all flops, but a layout
+  85% of what it lacks. The routed trees came within 0.45 ns over all flops, but a layout
   whose estimate and extraction part further could spread wider; the clock report in make
   ci and make signoff would show it.
-* The largest clock slew at a sink is 0.279 ns at the slow corner (release 1.2: 0.173 ns),
-  at a gate copy driving eight flops. At the typical corner it is 179.86 ps, over the
-  sign-off command's 150 ps on 3,365 of 29,612 clock pins, and the sign-off of run 63 fails
-  it (signoff/pending).
+* The project's clock report judges no slew limit. The largest clock slew at a sink is
+  0.211 ns at the slow corner (release 1.2: 0.173 ns), at a gate copy's flops, and the
+  sign-off command's clocks check reads 136.49 ps at the typical corner against its 150 ps
+  (run 81). Copies of eight flops within 80 um had read 179.86 ps and failed it (run 63).
 * Release 1.2 is proved against release 1.1 unit by unit, register by register with the
   clock gates read as enables (``make equivalence-release``): 14 units proved, 9 the same
   text, output_fetch and prev_field_store differ only in registers listed with their
@@ -584,8 +593,9 @@ rely on them.
   cycles). 2160p59.94 spends 56.5% of its core cycles on field lines, so at the real format
   the lanes, window feed and temporal stage load nearly twice as often and the saving is
   smaller (runs/014_clock_gating.rst, section 1).
-* The bench's twelve runs take 54 s in Verilator, over the 40 s that the sign-off command
-  asks for to keep gatesim and mutants short (release 1.1: 32 s).
+* The bench's twelve runs take 46 s in Verilator in a sign-off run alone (run 70) and 77 s
+  beside a CI run (run 81), over the 40 s that the sign-off command asks for to keep gatesim
+  and mutants short (release 1.1: 32 s).
 * Sign-off's rtl check compares registers of the lanes' tap normalization by random
   cycles rather than by proof. In make ci the unit-by-unit proof proves the lane unit that
   holds them against the RTL, and the routed netlist is proved against the synthesized one.

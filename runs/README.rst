@@ -83,6 +83,22 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    66   CI on a clean clone, 3.86 GB        cefb12c  routed         +0.218    0.00      +0.096    356       0    --
    67   Copies of six flops within 60 um    --       global route   --        --        --        1,061     --   --
    68   Run 67 routed                       --       routed         +0.261    0.00      +0.089    1,061     0    --
+   69   Copies of six flops, working copy   bf237ea  routed         +0.261    0.00      +0.089    1,061     0    --
+   70   make signoff (FAIL: port buffer)    bf237ea  sign-off       +0.137    0.00      +0.085    --        0    4.03
+   71   Clocks and rtl checks of run 68     --       sign-off       --        --        --        --        --   --
+   72   CI on a clean clone                 bf237ea  routed         +0.261    0.00      +0.089    1,061     0    --
+   73   Release 1.3 views of run 69         bf237ea  views          --        --        --        --        --   --
+   74   make release-1.3                    bf237ea  routed         --        --        --        --        0    --
+   75   Port nets kept from repair          --       routed         +0.038    0.00      +0.092    1,375     0    --
+   76   Port buffers on the routed layout   3903add  routed         +0.261    0.00      +0.089    1,061     0    --
+   77   make signoff (cut by a stop)        3903add  sign-off       --        --        --        --        --   --
+   78   CI on a clean clone, 3.86 GB        0d40ade  routed         +0.261    0.00      +0.089    1,061     0    --
+   79   Release 1.3 views of run 76         3903add  views          --        --        --        --        --   --
+   80   ECO and final stages again          72719d4  routed         +0.261    0.00      +0.089    1,061     0    --
+   81   make signoff, release 1.3           72719d4  sign-off       +0.137    0.00      +0.085    --        0    4.03
+   82   CI, 3.86 GB (FAIL: disk full)       72719d4  routed         --        --        --        1,061     0    --
+   83   CI on a clean clone, 3.86 GB        7b24778  routed         +0.261    0.00      +0.089    1,061     0    --
+   84   make release-1.3                    72719d4  routed         --        --        --        --        0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -102,7 +118,7 @@ The records are:
 * 013_flush_eco.rst (runs 30 to 34)
 * 014_clock_gating.rst (runs 35 to 38)
 * 015_ci_disk_and_clock_trials.rst (runs 39 to 46)
-* 016_clock_structure.rst (runs 47 to 68)
+* 016_clock_structure.rst (runs 47 to 84)
 * releases.rst (the releases, their commits and how each builds)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real

@@ -3,8 +3,7 @@ Releases
 ========
 
 Each release of ladyfish_dnc is one commit of this repository, which holds no tag. The
-releases are listed in the table below with the runs that signed them off. Release 1.3 is
-not signed off yet.
+releases are listed in the table below with the runs that signed them off.
 
 .. table:: Releases
 
@@ -14,27 +13,53 @@ not signed off yet.
    1.0      adca6fe  first full build                              26, 28          --
    1.1      b0323d1  input flush ECO on release 1.0's layout        33              190.2
    1.2      3b60217  leaf clock gates, spare cells (new build)      37, 45          86.0
-   1.3      73d4aba  clock structure of the project's own (new      63 (2 checks    137.8
-                     layout of release 1.2's RTL), in progress      fail)
+   1.3      72719d4  clock structure of the project's own (new      81              151.6
+                     layout of release 1.2's RTL)
    =======  =======  ============================================  ==============  ==========
 
 1. Building an earlier release
 ==============================
 
-Each release builds from its own commit. ``make release-1.2`` (or ``release-1.1``,
-``release-1.0``) checks the commit out of the repository's history into
-build/releases/1.2 and runs that tree's own ``make final`` there (``make final eco-final``
-for release 1.1, whose layout is release 1.0's with the ECO). ``make signoff-1.2`` and
-``make handoff-1.2`` run its sign-off and hand-off views the same way. ``make signoff``
+Each release builds from its own commit. ``make release-1.3`` (or ``release-1.2``,
+``release-1.1``, ``release-1.0``) checks the commit out of the repository's history into
+build/releases/1.3 (1.2, 1.1, 1.0) and runs that tree's own ``make final`` there (``make
+final eco-final`` for release 1.1, whose layout is release 1.0's with the ECO). ``make
+signoff-1.3`` and ``make handoff-1.3`` (and the same for each earlier release) run its
+sign-off and hand-off views the same way. ``make signoff``
 builds release 1.1 so, for the frozen check of the outline, pins and pin order.
 
 Run 64 is ``make release-1.2`` with four threads in the working copy: it checked release 1.2
 out of the history and built it in 8 min 58 s, and its final DEF came out byte for byte as
 that of runs 39 and 46. In the working copy at commit 82cd7c6, ``make release-1.1`` built
 release 1.1 in 10 min 33 s with run 33's final DEF. ``make signoff-1.1`` and
-``make signoff-1.2`` were not run again after runs 33 and 45.
+``make signoff-1.2`` were not run again after runs 33 and 45, nor ``make signoff-1.3``
+after run 81, which is ``make signoff`` on a clean clone of that commit.
 
-2. Release 1.2
+2. Release 1.3
+==============
+
+Release 1.3 is a new layout of release 1.2's RTL: the flow builds the clock trees itself
+(specification, section 2.2). Each leaf gate is copied by placement to the flops it
+clocks, six at most within 60 um (284 gates become 8,488), ungated flops get leaf buffers,
+levels of at most eight loads on sg13g2_buf_16 stand from the root's side, the nets above
+the leaves are routed on Metal3 to Metal5, and every branch is padded with sg13g2_buf_2
+chains to one window, so that every flop meets its insertion limit in func and, through the
+test muxes, in shift. Before its layout was built, the plan was reviewed (design review,
+section 4). The routed ECO stage puts a buffer back between a port and its logic where the
+timing repair after the tree has merged them (commit 3903add). Commit 72719d4 adds a switch
+to that step which only its bad case sets; runs 76 and 80 built the same final DEF from the
+two commits.
+
+Its figures come from run 81, ``make signoff`` on a clean clone of commit 72719d4: SIGNOFF
+PASS, 30 checks passed, 151.6 mW at the workload (clock group 79.68 mW against release 1.2's
+14.52), setup +0.137 ns and hold +0.085 ns, clock slew 136.49 ps at the typical corner. Its
+clock report meets every insertion and skew limit in both modes (core_clk 2.586 ns, every
+flop in shift 2.636 ns with a spread of 0.452 ns). Run 84 is ``make release-1.3`` with four
+threads in the working copy: it checked commit 72719d4 out of the history and built it in
+7 min 58 s, with run 76's final DEF byte for byte. The record is
+runs/016_clock_structure.rst.
+
+3. Release 1.2
 ==============
 
 Release 1.2 recovers power at the workload by clock gating. Release 1.1 clocked every flop
@@ -54,7 +79,7 @@ insertion limits (core_clk 3.123 ns, cfg_clk and all flops in shift 3.548 ns), w
 1.3 closes. The run records are runs/014_clock_gating.rst and
 runs/015_ci_disk_and_clock_trials.rst.
 
-3. Releases 1.0 and 1.1
+4. Releases 1.0 and 1.1
 =======================
 
 Release 1.0 is the first full build at the fixed outline (runs/008 to 011). Release 1.1 is
