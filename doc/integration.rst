@@ -527,9 +527,9 @@ The items below were not checked or are still open:
   wired past its buffer (tests/cases/port_meets_logic.tcl), which tests its judgement only:
   its mending was exercised by the flow alone (run 76), and on a layout that already holds
   fill cells it finds no room for the buffer, so it must stay ahead of the fill step.
-* Continuous integration in a file system of 3.86 GB peaked at 3,498 MB (run 83), 98 MB
-  short of full, in the last seconds of the flat-to-unit proof, whose certificate is written
-  beside it. A job that writes a database beside that proof leaves it without an answer
+* Continuous integration in a file system of 3.86 GB peaked at 3,498 and 3,533 MB (runs 83
+  and 85), 98 and 64 MB short of full, in the last seconds of the flat-to-unit proof, whose
+  certificate is written beside it. A job that writes a database beside that proof leaves it without an answer
   (run 82).
 * Scan capture with the leaf clock gates open is not simulated. No scan capture mode is
   constrained, and no test patterns were generated.

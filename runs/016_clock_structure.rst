@@ -1,5 +1,5 @@
 ==========================================================
-Runs 47 to 84: release 1.3, a clock structure of its own
+Runs 47 to 85: release 1.3, a clock structure of its own
 ==========================================================
 
 Release 1.2 met the sign-off command but missed the specification's clock insertion
@@ -372,15 +372,20 @@ written (3 s), and run 83 is .ci/run on a clean clone of that commit in a new fi
 3.86 GB: it passed in 21 min 38 s with at most 3.68 GB in one process, built run 76's final
 DEF byte for byte, and the bad case refused its layout as before. The file system's use
 peaked at 3,498 MB, 98 MB short of full, in the last seconds of the flat-to-unit proof,
-which then ran alone; run 40 had peaked at the same figure. Runs 73 and 79 wrote release
-1.3's hand-off views from the layouts of runs 69 and 76 with ``make handoff`` (1 min 40 s),
-and ``make check-handoff`` passed every view. Run 74 is ``make release-1.3`` with four
-threads in the working copy for commit bf237ea: 8 min 36 s, and the final DEF of runs 68 to
-70 byte for byte; the target now names commit 72719d4. Run 84 is ``make release-1.3`` with
-four threads in the working copy for commit 72719d4: 7 min 58 s, with at most 2.78 GB in one
-process, and the final DEF of run 76 byte for byte. Run 80 rebuilt the ECO and final stages
-in the working copy once the bad case's switch, which only the bad case sets, was added to
-the port-buffer step (commit 72719d4): the final DEF of run 76 byte for byte.
+which then ran alone; run 40 had peaked at the same figure. Run 85 is .ci/run on a clean
+clone of commit c8b584c, which declares release 1.3 and takes the two sign-off rows off
+signoff/pending, alone on the machine in a new file system of 3.86 GB: it passed in 18 min
+38 s with at most 3.48 GB in one process and run 76's final DEF, and the file system's use
+peaked at 3,533 MB, 64 MB short of full, again at the end of the flat-to-unit proof. Runs 73
+and 79 wrote release 1.3's hand-off views from the layouts of runs 69 and 76 with ``make
+handoff`` (1 min 40 s), and ``make check-handoff`` passed every view. Run 74 is ``make
+release-1.3`` with four threads in the working copy for commit bf237ea: 8 min 36 s, and the
+final DEF of runs 68 to 70 byte for byte; the target now names commit 72719d4. Run 84 is
+``make release-1.3`` with four threads in the working copy for commit 72719d4: 7 min 58 s,
+with at most 2.78 GB in one process, and the final DEF of run 76 byte for byte. Run 80
+rebuilt the ECO and final stages in the working copy once the bad case's switch, which only
+the bad case sets, was added to the port-buffer step (commit 72719d4): the final DEF of run
+76 byte for byte.
 
 8. Not checked
 ==============

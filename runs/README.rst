@@ -99,6 +99,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    82   CI, 3.86 GB (FAIL: disk full)       72719d4  routed         --        --        --        1,061     0    --
    83   CI on a clean clone, 3.86 GB        7b24778  routed         +0.261    0.00      +0.089    1,061     0    --
    84   make release-1.3                    72719d4  routed         --        --        --        --        0    --
+   85   CI on a clean clone, 3.86 GB        c8b584c  routed         +0.261    0.00      +0.089    1,061     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -118,7 +119,7 @@ The records are:
 * 013_flush_eco.rst (runs 30 to 34)
 * 014_clock_gating.rst (runs 35 to 38)
 * 015_ci_disk_and_clock_trials.rst (runs 39 to 46)
-* 016_clock_structure.rst (runs 47 to 84)
+* 016_clock_structure.rst (runs 47 to 85)
 * releases.rst (the releases, their commits and how each builds)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
