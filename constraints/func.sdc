@@ -33,6 +33,10 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The memories' Liberty states the 64 fF read data limit as 6.4e-14 pF, so
+# the limit is given here
+set_max_capacitance 0.064 [get_pins *.u_macro/A_DOUT*]
+
 source /opt/signoff/sdc.tcl
 
 # ----------------------------------------------------------------------------

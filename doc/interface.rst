@@ -256,7 +256,8 @@ acknowledged the load and the acknowledges have fallen again. STATUS.CORE_RUNNIN
 root gate's synchronized enable, two cfg_clk edges late, and reads 1 after reset because
 CTRL.CORE_RUN resets to 1. A read taken at the first edge after rst_cfg_n is released still
 sees it as 0, because its synchronizer restarts with the cfg domain. STATUS.CONFIG_VALID is 1 once a COMMIT has been taken since the
-last cfg reset. FIELD_COUNT counts field complete notices and wraps at 16 bits.
+last cfg reset. FIELD_COUNT counts field complete notices and wraps at 16 bits. A reset of
+the mem domain, of any length, never counts as a notice (specification, section 3.1).
 
 6. Requests that meet
 =====================

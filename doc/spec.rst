@@ -246,6 +246,7 @@ reset drives eight unit reset trees from eight copies of a third register stage 
 one synchronizer, so it is released one core_clk cycle later than the others. No port
 accepts a transfer while the logic behind it is in reset. Resets may be asserted and
 released in any order, and the effect of each one alone is given in the table below.
+A reset of any length has the same effect, with or without a running clock.
 
 .. table:: What a reset of one domain alone does
 
@@ -259,7 +260,9 @@ released in any order, and the effect of each one alone is given in the table be
                mem side has already started is completed with stale data (section 9.3). The
                frame parity restarts at 0, and frames are skipped until the output side's field
                record has arrived (section 8.3). The output keeps repeating its last complete
-               fields.
+               fields. The core forgets which fields still wait for write responses, and a
+               waiting field whose buffer a later field writes first never completes
+               (section 9.3).
    rst_mem_n   This is also the AXI link's ARESETn, and the DRAM controller's port must be
                reset with it. Outstanding bursts are abandoned. The core and the output side
                treat the mem flush as a break. The field in progress is cut, and lines that the
@@ -274,6 +277,16 @@ released in any order, and the effect of each one alone is given in the table be
                continues unchanged. No copy is reloaded until the host has written the
                registers again and written COMMIT.
    ==========  ===================================================================================
+
+Events and held buses that cross from one domain to another (the status events, the field
+complete and done notices and the field record) are sent as a toggle, and a held bus with
+it. The receiving side also synchronizes the sending side's reset with a two-stage chain
+that the sending reset clears at once. From the assertion until three of its own clock
+edges after the sending side has left reset, the receiving side holds its edge detector at
+the toggle's reset value. A reset of the sending side therefore never counts as an event
+and never delivers a word, however short it is. A notice that is still crossing when its
+sending side is reset is lost. The held word has no reset, so a capture that has begun
+takes the word that was loaded.
 
 3.2 FIFO flush handshake
 ------------------------
@@ -313,9 +326,11 @@ enable is CTRL.CORE_RUN, synchronized by two flops on the ungated core_clk, so t
 opens or closes on the third core_clk edge after the cfg_clk edge that writes CTRL. The
 requirement allows five. The enable synchronizer resets to open, matching the reset value
 of CTRL.CORE_RUN. If rst_core_n is asserted while CTRL.CORE_RUN is 0, the gate is therefore
-open during the reset and closes again within five core_clk edges of the release. The
-monitor, the enable synchronizer and the root gate are the only core_clk logic that the gate
-does not stop.
+open during the reset and closes again within five core_clk edges of the release. The gate
+does not stop the monitor, the enable synchronizer, the root gate, or the receivers of the
+field record and the field done notice with field control's buffer bookkeeping (section
+8.3). A record or notice that arrives during a stop is therefore taken at once, and the
+field that the core activates after the restart chooses its buffer from it.
 
 3.5 Breaks and complete fields
 ------------------------------
@@ -742,8 +757,8 @@ Field k is blended when all of these hold:
 
 * CTRL.BLEND_EN was 1 in the core's configuration when frame k started,
 * field k - 1 was written from the frame just before frame k and ended without a cut,
-* the field complete notice of field k - 1 (section 9.3) has arrived by the time the first
-  line of field k could start (condition 1 of section 5.3).
+* the done notice of field k - 1 (section 9.3), showing every response OKAY, has arrived
+  by the time the first line of field k could start (condition 1 of section 5.3).
 
 A skipped frame, a cut, any flush or an early end clears the core's record of field k - 1.
 When the notice has already arrived, field k starts at once as blended, so that its
@@ -810,9 +825,10 @@ frame start that the core sees toggles the parity, also for a frame that is skip
 disabled or cut. The core's configuration (section 11) is sampled at each frame start and
 applies to that frame.
 
-A frame is skipped when CTRL.ENABLE is 0 in the core's configuration, or when no field
-record has arrived from the output side since the core's reset (section 8.3). Its words are
-still written to the row store, but no line is issued and no field is written.
+A frame is skipped when CTRL.ENABLE is 0 in the core's configuration, when no field record
+has arrived from the output side since the core's reset, or when every buffer of its parity
+is barred (section 8.3). Its words are still written to the row store, but no line is
+issued and no field is written.
 
 A frame's field is activated when no other field is active. A frame that starts while the
 previous field is still issuing is held pending and activated when that field ends. The
@@ -840,12 +856,30 @@ mem flush at that point still stops its writes, so the field does not complete.
 
 Fields are kept in six DRAM buffers, three for each parity, buffer 3p + i (i = 0 .. 2) for
 parity p. When a field is activated, the core takes the lowest buffer 3p + i of its parity
-that is neither the valid newest complete buffer nor the valid displayed buffer of that
-parity. The output side keeps the record of the newest complete and the displayed buffer
-for each parity, and sends it to the core whenever it changes and at every output line
-start. A frame that starts before any record has arrived since the core's reset is
-skipped, so a core reset never overwrites a field that the output side still uses. After a
-vout reset the record is empty, and the core may choose any buffer of the parity.
+that is barred by none of these:
+
+* the valid newest complete buffer of the parity,
+* the valid displayed buffer of the parity,
+* a field that waits for its write responses,
+* a field that waited when the mem side was last flushed, until two record loads made
+  after the flush have reached the core.
+
+A field waits from its end in the core until the mem side's done notice for it, which
+comes once every burst of the field has had its response, OKAY or not (section 9.3). A
+field that is cut never completes, so it does not wait. A mem flush abandons the waiting
+fields, but the output side may already have taken the complete notice of one of them, so
+their buffers stay barred until the record shows that notice. When every buffer of the
+parity is barred, the frame is skipped as a disabled frame is (section 8.2), and the output
+repeats the last complete field of the parity.
+
+The output side keeps the record of the newest complete and the displayed buffer for each
+parity, and sends it to the core whenever it changes and at every output line start. The
+core takes the record and the done notices on the ungated core_clk, so a root gate stop
+loses none of them. A frame that starts before any record has arrived since the core's
+reset is skipped, so a core reset never overwrites a field that the output side still uses.
+A core reset loses the list of waiting fields. A field that waited then completes only if
+no later field has written to its buffer first (section 9.3). After a vout reset the record
+is empty, and the core may choose any buffer of the parity that is not barred otherwise.
 
 8.4 Cuts in the pipeline
 ------------------------
@@ -914,8 +948,11 @@ field end command, or at a burst of line 0, burst 0 while a field is open, which
 field that was cut without a field end. Every field starts with line 0, burst 0, so an error
 response in a cut field is charged to that field and does not make the next field
 incomplete. A field end is taken only after the responses of cut fields have returned. When
-every burst of an ended field has had an OKAY response, the mem side sends a field complete
-notice (buffer, parity) to the output side and to the core, and counts it in FIELD_COUNT.
+every burst of an ended field has had its response, the mem side sends a field done notice
+(buffer, parity and whether every response was OKAY) to the core. When every response was
+OKAY it also sends a field complete notice (buffer, parity) to the output side and counts it
+in FIELD_COUNT. A burst into the buffer of the ended field before that field is done makes
+the field incomplete, because the core has then chosen the buffer again after a core reset.
 
 A burst is completed on the bus once it has been issued. If the core is reset while the mem
 side sends a burst, the remaining beats are still sent, but they carry stale data because

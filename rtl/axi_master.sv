@@ -107,7 +107,9 @@ module axi_master (
   input  logic        odata_wr_flush,
   output logic        odata_wr_busy,
 
-  // field complete notice and status
+  // field done and complete notices and status
+  output logic        done_load,
+  output logic        done_complete,
   output logic        complete_load,
   output logic [3:0]  complete_data,
   output logic        axi_error_pulse
@@ -430,6 +432,13 @@ module axi_master (
     if (burst_commit) begin
       field_outstanding_next = field_outstanding_next + 4'd1;
     end
+
+    // A burst into the buffer of the ended field means that the core has
+    // chosen that buffer again, after a core reset for example, so the ended
+    // field can no longer be shown as it was written.
+    if (burst_commit & closing_valid & (command_buffer == closing_buffer)) begin
+      closing_error_next = 1'b1;
+    end
   end
 
   assign closing_done = closing_valid & (closing_outstanding == 4'd0);
@@ -486,13 +495,19 @@ module axi_master (
     end
   end
 
+  // Every ended field gets a done notice once its responses are in, and a
+  // complete notice as well when they were all OKAY.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      done_load     <= 1'b0;
+      done_complete <= 1'b0;
       complete_load <= 1'b0;
       complete_data <= '0;
     end else begin
+      done_load     <= closing_done;
       complete_load <= closing_done & closing_open & ~closing_error;
       if (closing_done) begin
+        done_complete <= closing_open & ~closing_error;
         complete_data <= {closing_parity, closing_buffer};
       end
     end

@@ -19,10 +19,11 @@ module bus_sync #(
   logic             dst_capture;
 
   // Source hold register
-  always_ff @(posedge src_clk or negedge src_rst_n) begin
-    if (!src_rst_n) begin
-      src_held <= '0;
-    end else if (src_load) begin
+  // It has no reset, so a source reset cannot change the word while the
+  // destination takes it. dst_data stays at its reset value until the first
+  // load has crossed.
+  always_ff @(posedge src_clk) begin
+    if (src_load) begin
       src_held <= src_data;
     end
   end

@@ -23,6 +23,8 @@ module event_sync #(
   logic                 src_flip;
   logic                 dst_seen_toggle;
   logic                 dst_seen_ready;
+  logic                 dst_ready_late;
+  logic                 dst_source_down;
   logic                 dst_toggle_delayed;
   logic                 dst_toggle_previous;
   logic [1:0]           dst_settle_count;
@@ -56,16 +58,35 @@ module event_sync #(
     end
   end
 
-  // Synchronizer
-  sync_2ff #(
-    .WIDTH       (2),
-    .RESET_VALUE (2'b00)
-  ) u_sync (
+  // Toggle synchronizer
+  sync_2ff u_sync_toggle (
     .clk   (dst_clk),
     .rst_n (dst_rst_n),
-    .d     ({src_ready, src_toggle}),
-    .q     ({dst_seen_ready, dst_seen_toggle})
+    .d     (src_toggle),
+    .q     (dst_seen_toggle)
   );
+
+  // Source reset seen at the destination
+  // The source reset clears these two stages at once, however short it is,
+  // and they release two destination edges after the source is out of reset.
+  sync_2ff u_sync_ready (
+    .clk   (dst_clk),
+    .rst_n (src_rst_n),
+    .d     (src_ready),
+    .q     (dst_seen_ready)
+  );
+
+  // One more cycle, so that a toggle cleared by the source reset has passed
+  // the toggle synchronizer before the edge detector runs again.
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      dst_ready_late <= 1'b1;
+    end else begin
+      dst_ready_late <= dst_seen_ready;
+    end
+  end
+
+  assign dst_source_down = ~(dst_seen_ready & dst_ready_late);
 
   // Settling after destination reset
   // Until the synchronizer has passed the current toggle through, the edge
@@ -81,8 +102,13 @@ module event_sync #(
   end
 
   // Edge detect
+  // A source reset leaves the toggle at 0, so while it lasts the detector
+  // holds 0 and a toggle made after the release is still taken.
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
+      dst_toggle_delayed  <= 1'b0;
+      dst_toggle_previous <= 1'b0;
+    end else if (dst_source_down) begin
       dst_toggle_delayed  <= 1'b0;
       dst_toggle_previous <= 1'b0;
     end else if (!dst_settled) begin
@@ -94,9 +120,6 @@ module event_sync #(
     end
   end
 
-  // A source reset clears the toggle. The ready flag falls with it and is seen
-  // one stage ahead of the delayed toggle, so that change is masked. The
-  // source reset must last two destination clock periods for this to hold.
-  assign dst_pulse = dst_settled & dst_seen_ready & (dst_toggle_delayed ^ dst_toggle_previous);
+  assign dst_pulse = dst_settled & ~dst_source_down & (dst_toggle_delayed ^ dst_toggle_previous);
 
 endmodule

@@ -5,6 +5,8 @@
 module field_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        free_clk,
+  input  logic        free_rst_n,
 
   // core configuration
   input  logic        cfg_enable,
@@ -52,12 +54,13 @@ module field_control (
   input  logic        prev_ready,
   input  logic        writer_idle,
 
-  // field record and complete notice
+  // field record and done notice, on free_clk
   input  logic        record_update,
   input  logic [15:0] record,
-  input  logic        complete_update,
-  input  logic [2:0]  complete_buffer,
-  input  logic        complete_parity,
+  input  logic        done_update,
+  input  logic        done_complete,
+  input  logic [2:0]  done_buffer,
+  input  logic        done_parity,
 
   // mem flush seen by the write FIFOs
   input  logic        wdata_flush,
@@ -159,36 +162,92 @@ module field_control (
   // ==========================================================================
 
   logic        record_seen;
-  logic [15:0] record_q;
+  logic [5:0]  waiting;
+  logic [5:0]  flushed;
+  logic [1:0]  flush_records;
+  logic [5:0]  ended_mask;
+  logic [5:0]  done_mask;
+  logic        mem_flush;
+  logic        field_end;
+  logic        notice_seen;
   logic [2:0]  newest;
   logic        newest_valid;
   logic [2:0]  shown;
   logic        shown_valid;
   logic [2:0]  free_buffer;
+  logic        free_found;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  logic        prev_valid;
+  logic [2:0]  prev_buffer;
+  logic        prev_parity;
+  logic [2:0]  buffer;
+
+  // Record, waiting fields and the previous field's notice are kept on the
+  // ungated clock, so that nothing that arrives during a root gate stop is
+  // lost. The gated logic they follow holds still while the gate is closed.
+  assign mem_flush  = wdata_flush | wcmd_flush;
+  assign ended_mask = field_end ? 6'(1) << buffer : '0;
+  assign done_mask  = done_update ? 6'(1) << done_buffer : '0;
+
+  always_ff @(posedge free_clk or negedge free_rst_n) begin
+    if (!free_rst_n) begin
       record_seen <= 1'b0;
-      record_q    <= '0;
     end else if (record_update) begin
       record_seen <= 1'b1;
-      record_q    <= record;
     end
   end
 
-  assign newest       = wframe_parity ? record_q[6:4]   : record_q[2:0];
-  assign newest_valid = wframe_parity ? record_q[7]     : record_q[3];
-  assign shown        = wframe_parity ? record_q[14:12] : record_q[10:8];
-  assign shown_valid  = wframe_parity ? record_q[15]    : record_q[11];
+  // A field that has ended waits until the mem side reports that all of its
+  // responses are in, whatever they were. A mem flush abandons the waiting
+  // fields, but the output side may still have taken the complete notice of
+  // one of them, so their buffers stay barred until two record loads made
+  // after the flush have arrived.
+  always_ff @(posedge free_clk or negedge free_rst_n) begin
+    if (!free_rst_n) begin
+      waiting       <= '0;
+      flushed       <= '0;
+      flush_records <= 2'd2;
+    end else if (mem_flush) begin
+      waiting       <= '0;
+      flushed       <= flushed | waiting;
+      flush_records <= 2'd0;
+    end else begin
+      waiting <= (waiting | ended_mask) & ~done_mask;
+      if (flush_records == 2'd2) begin
+        flushed <= '0;
+      end else if (record_update) begin
+        flush_records <= flush_records + 2'd1;
+      end
+    end
+  end
 
-  // lowest buffer of the parity that is neither newest complete nor shown
+  always_ff @(posedge free_clk or negedge free_rst_n) begin
+    if (!free_rst_n) begin
+      notice_seen <= 1'b0;
+    end else if (field_end) begin
+      notice_seen <= 1'b0;
+    end else if (done_update & done_complete & (done_buffer == prev_buffer) & (done_parity == prev_parity)) begin
+      notice_seen <= 1'b1;
+    end
+  end
+
+  assign newest       = wframe_parity ? record[6:4]   : record[2:0];
+  assign newest_valid = wframe_parity ? record[7]     : record[3];
+  assign shown        = wframe_parity ? record[14:12] : record[10:8];
+  assign shown_valid  = wframe_parity ? record[15]    : record[11];
+
+  // lowest buffer of the parity that is neither newest complete, shown nor
+  // waiting for responses
   always_comb begin
     logic [2:0] candidate;
     free_buffer = wframe_parity ? 3'd5 : 3'd2;
+    free_found  = 1'b0;
     for (int i = 2; i >= 0; i--) begin
       candidate = (wframe_parity ? 3'd3 : 3'd0) + 3'(i);
-      if (~(newest_valid & (newest == candidate)) & ~(shown_valid & (shown == candidate))) begin
+      if (~(newest_valid & (newest == candidate)) & ~(shown_valid & (shown == candidate))
+          & ~waiting[candidate] & ~flushed[candidate]) begin
         free_buffer = candidate;
+        free_found  = 1'b1;
       end
     end
   end
@@ -203,7 +262,6 @@ module field_control (
   logic [9:0]  lines;
   logic        blend_en;
   logic        blend;
-  logic [2:0]  buffer;
   logic        current;
   logic        whole;
 
@@ -215,12 +273,8 @@ module field_control (
   logic [11:0] last_row_busy;
   logic [1:0]  settle;
 
-  logic        prev_valid;
-  logic [2:0]  prev_buffer;
-  logic        prev_parity;
-  logic        notice_seen;
-
   logic        flush_break;
+  logic        accepted;
   logic        stale;
   logic [11:0] need_row;
   logic        slot_needed;
@@ -235,9 +289,8 @@ module field_control (
   logic        start_plain;
   logic        start_field;
   logic        start_line;
-  logic        field_end;
 
-  assign flush_break = input_lost | wdata_flush | wcmd_flush;
+  assign flush_break = input_lost | mem_flush;
 
   // A field still running when the second frame after its own starts has
   // lost its rows to that frame.
@@ -253,6 +306,10 @@ module field_control (
   // which it would be activated.
   assign cut      = active & (flush_break | stale | overrun | (early_end & current));
   assign activate = ~active & frame_pending & ~frame_begin & ~input_lost;
+
+  // A frame is skipped while it is disabled, before the first record, and
+  // when every buffer of its parity is barred.
+  assign accepted = wframe_enable & record_seen & free_found;
 
   // Window rows of the next line. Only the last line of a bottom field is
   // clamped, to rows FRAME_ROWS - 2 and three copies of FRAME_ROWS - 1.
@@ -302,7 +359,6 @@ module field_control (
       prev_valid     <= 1'b0;
       prev_buffer    <= '0;
       prev_parity    <= 1'b0;
-      notice_seen    <= 1'b0;
     end else begin
       if (input_lost) begin
         frame_pending <= 1'b0;
@@ -328,7 +384,7 @@ module field_control (
         active    <= 1'b0;
         started   <= 1'b0;
         line_busy <= 1'b0;
-      end else if (activate & wframe_enable & record_seen) begin
+      end else if (activate & accepted) begin
         active         <= 1'b1;
         started        <= 1'b0;
         parity         <= wframe_parity;
@@ -365,18 +421,12 @@ module field_control (
       end
 
       // predecessor of the next field
-      if (cut | flush_break | early_end | (activate & ~(wframe_enable & record_seen))) begin
+      if (cut | flush_break | early_end | (activate & ~accepted)) begin
         prev_valid <= 1'b0;
       end else if (field_end) begin
         prev_valid  <= 1'b1;
         prev_buffer <= buffer;
         prev_parity <= parity;
-      end
-
-      if (field_end) begin
-        notice_seen <= 1'b0;
-      end else if (complete_update & (complete_buffer == prev_buffer) & (complete_parity == prev_parity)) begin
-        notice_seen <= 1'b1;
       end
     end
   end

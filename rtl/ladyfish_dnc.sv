@@ -521,8 +521,8 @@ module ladyfish_dnc #(
 
   logic         record_update;
   logic [15:0]  record_core;
-  logic         complete_update_core;
-  logic [3:0]   complete_data_core;
+  logic         done_update_core;
+  logic [4:0]   done_data_core;
 
   logic         wdata_write;
   logic [63:0]  wdata;
@@ -568,6 +568,8 @@ module ladyfish_dnc #(
   field_control u_field_control (
     .clk                 (core_clk_gated),
     .rst_n               (core_rst_n[CORE_RESET_CONTROL]),
+    .free_clk            (core_clk_root),
+    .free_rst_n          (core_root_rst_n),
     .cfg_enable          (cfg_enable),
     .cfg_blend_en        (cfg_blend_en),
     .cfg_frame_rows      (cfg_frame_rows),
@@ -606,9 +608,10 @@ module ladyfish_dnc #(
     .writer_idle         (writer_idle),
     .record_update       (record_update),
     .record              (record_core),
-    .complete_update     (complete_update_core),
-    .complete_buffer     (complete_data_core[2:0]),
-    .complete_parity     (complete_data_core[3]),
+    .done_update         (done_update_core),
+    .done_complete       (done_data_core[4]),
+    .done_buffer         (done_data_core[2:0]),
+    .done_parity         (done_data_core[3]),
     .wdata_flush         (wdata_wr_flush),
     .wcmd_flush          (wcmd_wr_flush),
     .field_dropped_pulse (field_dropped_pulse)
@@ -945,6 +948,8 @@ module ladyfish_dnc #(
   logic        odata_wr_active;
   logic        odata_wr_flush;
   logic        odata_wr_busy;
+  logic        done_load;
+  logic        done_complete;
   logic        complete_load;
   logic [3:0]  complete_data;
 
@@ -1022,6 +1027,8 @@ module ladyfish_dnc #(
     .odata_wr_active    (odata_wr_active),
     .odata_wr_flush     (odata_wr_flush),
     .odata_wr_busy      (odata_wr_busy),
+    .done_load          (done_load),
+    .done_complete      (done_complete),
     .complete_load      (complete_load),
     .complete_data      (complete_data),
     .axi_error_pulse    (axi_error_pulse)
@@ -1036,17 +1043,19 @@ module ladyfish_dnc #(
     .dst_pulse (field_complete_pulse_cfg)
   );
 
+  // The core takes its notices and record on the ungated clock, so that a
+  // root gate stop loses none of them
   bus_sync #(
-    .WIDTH (4)
-  ) u_complete_to_core (
+    .WIDTH (5)
+  ) u_done_to_core (
     .src_clk    (mem_clk_root),
     .src_rst_n  (mem_rst_n),
-    .src_load   (complete_load),
-    .src_data   (complete_data),
-    .dst_clk    (core_clk_gated),
-    .dst_rst_n  (core_rst_n[CORE_RESET_CONTROL]),
-    .dst_update (complete_update_core),
-    .dst_data   (complete_data_core)
+    .src_load   (done_load),
+    .src_data   ({done_complete, complete_data}),
+    .dst_clk    (core_clk_root),
+    .dst_rst_n  (core_root_rst_n),
+    .dst_update (done_update_core),
+    .dst_data   (done_data_core)
   );
 
   // ==========================================================================
@@ -1103,8 +1112,8 @@ module ladyfish_dnc #(
     .src_rst_n  (vout_rst_n),
     .src_load   (record_load),
     .src_data   (record_vout),
-    .dst_clk    (core_clk_gated),
-    .dst_rst_n  (core_rst_n[CORE_RESET_CONTROL]),
+    .dst_clk    (core_clk_root),
+    .dst_rst_n  (core_root_rst_n),
     .dst_update (record_update),
     .dst_data   (record_core)
   );

@@ -61,7 +61,7 @@ sdc  = ["constraints/shift.sdc"]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
 # The memory's Liberty gives A_DOUT a limit of 6.4e-14 pF where 64 fF is meant,
-# so the design-wide set_max_capacitance of the constraints applies there
+# so these pins are held to the 64 fF that both modes' constraints set on them
 [[timing.macro_pin]]
 name   = ["*.u_macro/A_DOUT*"]
 reason = "the memory's Liberty states the read data limit in the wrong unit, 0.064 fF for 64 fF, which no wire meets"
@@ -134,6 +134,14 @@ reason = "in test mode every reset synchronizer is bypassed to rst_cfg_n, which 
 scheme = "reset"
 from   = ["*_event.src_ready", "u_*.u_event.src_ready"]
 reason = "the source side's out-of-reset flag crosses through the event synchronizer and masks the toggle while that side is reset"
+
+# Reset of each event source, into the destination's chain that masks the toggle
+[[crossing]]
+scheme = "reset"
+from   = ["u_vin_reset.stage_2", "u_core_root_reset.stage_2", "u_core_reset.g_copies.stage_3*",
+          "u_mem_reset.stage_2", "u_vout_reset.stage_2"]
+modes  = ["func"]
+reason = "a source domain's synchronized reset clears the two-flop chain on the destination clock that holds the edge detector while the source is reset, so a reset of any length masks the toggle's return to 0"
 
 # The monitor holds the vin domain in reset through that domain's reset synchronizer
 [[crossing]]

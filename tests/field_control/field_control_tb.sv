@@ -49,6 +49,8 @@ module field_control_tb;
   field_control u_dut (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .free_clk            (clk),
+    .free_rst_n          (rst_n),
     .cfg_enable          (1'b1),
     .cfg_blend_en        (1'b0),
     .cfg_frame_rows      (12'(ROWS)),
@@ -87,9 +89,10 @@ module field_control_tb;
     .writer_idle         (writer_idle),
     .record_update       (record_update),
     .record              (16'h0000),
-    .complete_update     (1'b0),
-    .complete_buffer     (3'd0),
-    .complete_parity     (1'b0),
+    .done_update         (1'b0),
+    .done_complete       (1'b0),
+    .done_buffer         (3'd0),
+    .done_parity         (1'b0),
     .wdata_flush         (1'b0),
     .wcmd_flush          (1'b0),
     .field_dropped_pulse (field_dropped_pulse)
