@@ -82,6 +82,15 @@ proc tighten_capacitance_limits {files margin} {
 
 tighten_capacitance_limits [lsearch -all -inline $::env(ECO_LIBS) *sg13g2_stdcell*] $::env(ECO_CAP_MARGIN)
 
+# The memories' read data pins get the same margin on the 64 fF that the
+# constraints set on them
+set read_data_pins [get_pins *.u_macro/A_DOUT*]
+if {[llength $read_data_pins] == 0} {
+  error "no memory read data pins found"
+}
+set_max_capacitance [expr {0.064 * (100.0 - $::env(ECO_CAP_MARGIN)) / 100.0}] $read_data_pins
+puts "capacitance limit less $::env(ECO_CAP_MARGIN)% on [llength $read_data_pins] memory read data pins"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
