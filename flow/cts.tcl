@@ -2,6 +2,11 @@
 # cts.tcl : clock trees, constraints on them, then timing repair
 # ============================================================================
 
+# Clock wires are estimated on the layers that global routing gives them
+# (global_route.tcl). With the default layers the far branches read 0.09 ns
+# later, which set the balancing aim late and padded every near branch to it.
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+
 # Each branch is padded for 85% of what it lacks, since the placement's
 # wire estimate reads the trees later than the routed layout does (2.66
 # against 2.57 ns at the latest flop in shift)
