@@ -206,8 +206,9 @@ and the port is idle, performs the access at that edge, and drives cfg_ack high 
 cycle that follows, with cfg_rdata valid in the same cycle. For a write, cfg_rdata is 0. A
 read returns the register as it stood before that edge. The host lowers cfg_req in the cycle
 after it samples cfg_ack. The port takes the next request only after it has seen cfg_req
-low at one edge, so an access takes at least three cfg_clk cycles. An address that no
-register uses reads 0 and ignores writes.
+low at one edge, so an access takes at least three cfg_clk cycles. All eight bits of
+cfg_addr are decoded. An address that no register uses, which includes every address that
+is not a multiple of 4, reads 0 and ignores writes.
 
 While rst_cfg_n is asserted, and until two cfg_clk edges after its release, cfg_ack stays
 low and no request is taken. A request that is high then is taken on the third edge after
@@ -254,9 +255,10 @@ A write of 1 to a STATUS sticky bit clears it, and live bits ignore writes.
 STATUS.COMMIT_PENDING is 1 from a taken COMMIT, or a domain's reload, until every domain has
 acknowledged the load and the acknowledges have fallen again. STATUS.CORE_RUNNING shows the
 root gate's synchronized enable, two cfg_clk edges late, and reads 1 after reset because
-CTRL.CORE_RUN resets to 1. A read taken at the first edge after rst_cfg_n is released still
-sees it as 0, because its synchronizer restarts with the cfg domain. STATUS.CONFIG_VALID is 1 once a COMMIT has been taken since the
-last cfg reset. FIELD_COUNT counts field complete notices and wraps at 16 bits. A reset of
+CTRL.CORE_RUN resets to 1. Its synchronizer restarts with the cfg domain, so reads taken at
+the third and fourth cfg_clk edges after rst_cfg_n is released, the first two edges that
+can take a request, still see it as 0. Reads from the fifth edge on see 1. STATUS.CONFIG_VALID is 1 once a COMMIT has been taken since the
+last cfg reset. A read of COMMIT returns 0. FIELD_COUNT counts field complete notices and wraps at 16 bits. A reset of
 the mem domain, of any length, never counts as a notice (specification, section 3.1).
 
 6. Requests that meet
@@ -330,12 +332,26 @@ table below, or the table states that the order is free.
    | vin_sof before the frame before it is        | That frame ends early. This is a break, and the    |
    | complete in the core                         | frame's field is cut if it is running.             |
    +----------------------------------------------+----------------------------------------------------+
-   | vin_sof in the cycle in which the input FIFO | The vin_sof word is accepted.                      |
-   | overflows                                    |                                                    |
+   | vin_sof in the cycle in which the input FIFO | The vin_sof word is accepted and starts the next   |
+   | overflows                                    | frame. If the FIFO is still full when the word     |
+   |                                              | reaches it, the word is dropped as a new overflow, |
+   |                                              | and its frame is dropped up to the next vin_sof    |
+   |                                              | (specification, section 4.3).                      |
    +----------------------------------------------+----------------------------------------------------+
    | A field complete notice at the vout_clk edge | The field choice uses the record as it stood       |
    | that starts an output field                  | before that edge. The new field is shown from the  |
    |                                              | next field of its parity.                          |
+   +----------------------------------------------+----------------------------------------------------+
+   | rst_mem_n shortly after the B response that  | Asserted within 3 mem_clk cycles after the last    |
+   | completes a field                            | response's handshake, it loses every notice of the |
+   |                                              | field, which stays in DRAM but is neither counted  |
+   |                                              | nor shown. Asserted later, within 5 periods of a   |
+   |                                              | receiving clock after those 3 cycles, it loses     |
+   |                                              | that receiver's notice alone: FIELD_COUNT          |
+   |                                              | (cfg_clk, 200 ns), the output side (vout_clk,      |
+   |                                              | 68 ns) or the core (core_clk, 47 ns). The field    |
+   |                                              | can then be shown but not counted, or counted but  |
+   |                                              | not shown. A later reset changes nothing.          |
    +----------------------------------------------+----------------------------------------------------+
    | Resets of several domains, asserted or       | The order is free. Each FIFO restarts once both of |
    | released together or in any order            | its sides are out of reset and have finished the   |

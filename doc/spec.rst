@@ -346,8 +346,11 @@ of the field has had an OKAY response. A break is any of these events:
 
 A field cut by a break is never marked complete, and neither is a field that had a write
 error response (section 9.5). The first field after a break, or after a field that did not
-complete, is written without temporal blending (section 7.2). A core clock stop that loses
-no input word is not a break.
+complete, is written without temporal blending (section 7.2). A core clock stop is not a
+break in itself, but it delays the line in progress like any stall. A stop that uses up the
+row-store margin (section 13.1, about 320 core cycles at the least vertical gap of section
+5.5) overruns the row store, which is a break, and so is a stop that overflows the input
+FIFO.
 
 While the input or the core is stopped, no field completes. At each output field start the
 output side takes the newest complete field of that field's parity, so the output repeats
@@ -458,7 +461,11 @@ bits. An entry holds the 120 data bits, a frame start bit (set on word 0 of row 
 start bit (set on word 0 of every row). The storage is clocked by vin_clk and placed at the
 row store. If the FIFO is full when a word must be written, the word is dropped,
 STATUS.VIN_OVERFLOW is set, and words are dropped until the next vin_sof. A word with
-vin_sof that arrives in the cycle of the overflow itself is accepted.
+vin_sof that arrives in the cycle of the overflow itself is accepted into the half-band
+filter and starts the next frame. If the FIFO is still full when that word leaves the
+filter, it is dropped as a new overflow, and its whole frame is dropped up to the following
+vin_sof. The core then sees no start of that frame, and the following vin_sof ends the
+frame before it early (section 8.2).
 
 5. Row store and window feed
 ============================
@@ -501,7 +508,9 @@ and row start bits only. The row writer discards these words:
 
 A short row is not detected, and its missing words keep the data of the row held there
 before. A frame is complete in the core when word 479 of row FRAME_ROWS - 1 has been
-written.
+written, so a short last row leaves its frame incomplete. The frame's last line then waits
+for the missing words, and the next vin_sof ends the frame early (section 8.2) and cuts its
+field.
 
 Reads have the memory port first. A write waits for a cycle in which its pair is not read,
 and the input FIFO absorbs the wait (section 13.2).
@@ -780,8 +789,9 @@ For a blended field the store requests lines 0 to 2 from the mem domain at the f
 After that it requests line r once r <= D + 1 + p, where D is the number of lines that the
 temporal stage has released and p is the field's parity, so that a slot is reused only when
 no remaining line of the field needs it. Line n of the field may start once its line B is
-present. For a field that is not blended the store is ready from the cycle after the field
-start.
+present. Only lines below the field's line count L are requested, so a field of one or
+two lines requests one or two. For a field that is not blended the store is ready from the
+cycle after the field start.
 
 A requested line always arrives in full. The words of a cut field are counted and dropped as
 they arrive. A mem flush during a blended field clears the store and holds it not ready
@@ -1008,7 +1018,7 @@ not count as an underrun.
 The output buffer holds three lines, line l in slot l mod 3, with even words in u_ram_even
 and odd words in u_ram_odd as in section 7.3. All three slots are cleared at each field
 start. Lines 0 and 1 are requested at the field start (and line 2 as well when the field has
-no blanking line), and line n + 2 at the start of line n. A request is skipped, and its line
+no blanking line), and line n + 2 at the start of line n. Only lines below L are requested. A request is skipped, and its line
 sent at blank level, when the line command FIFO has no room or four lines are already in
 flight. A flush of either output FIFO loses the lines in flight. A display read wins over
 a buffer write, and the word waits for the next free cycle. A pixel whose word has not
@@ -1138,6 +1148,33 @@ about 1,970 cycles then ends by about 2,190 cycles, inside the 2,402 of section 
 that delays a previous-field line delays the next line start by at most the same time. The
 output side fetches two lines ahead, which is 4,400 vout_clk cycles (59 us), so a 2 us stop
 does not starve it.
+
+13.5 Memory service
+-------------------
+
+The DRAM controller must serve the master at least as the table below gives, so that no
+field is lost at the full input rate. The figures are derived from the line times of
+section 13.1 and the outstanding limits of section 9, not measured. A line is 40 bursts in
+each stream. A write burst is made every 48 core cycles (444 ns) with LANES = 2 and every 96
+(889 ns) with LANES = 1. The write stream stalls when 8 bursts are outstanding, so a B
+response must come within seven bursts' time of its burst. Each read stream keeps two
+bursts outstanding, so two bursts must return within two bursts' time, 160 ns of which are
+the beats themselves at one beat a mem_clk cycle. An output line takes 2,200 vout_clk cycles
+(29.6 us) with either LANES value.
+
+.. table:: Memory service for no field lost
+
+   =====  ========================  ===================  ============================  ====================
+   LANES  Write bursts taken        B response after AW  Previous-field read, AR to    Output read, AR to
+                                                         first beat                    first beat
+   =====  ========================  ===================  ============================  ====================
+   2      one each 444 ns or less   3.1 us               0.72 us                       1.3 us
+   1      one each 889 ns or less   6.2 us               1.6 us                        1.3 us
+   =====  ========================  ===================  ============================  ====================
+
+Longer stalls are absorbed by the row-store margin of section 13.1 as long as a line's
+delay stays inside it. The W beats of a burst, and the R beats of a read burst, are taken
+to follow each other without gaps.
 
 14. Memories
 ============
