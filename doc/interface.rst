@@ -320,7 +320,9 @@ table below, or the table states that the order is free.
    |                                              | are taken with RREADY high and dropped.            |
    +----------------------------------------------+----------------------------------------------------+
    | rst_core_n while the mem side sends a burst  | The remaining beats are sent with stale data to    |
-   |                                              | the buffer of the cut field, which is never shown. |
+   |                                              | the buffer of the cut field, or of a field that    |
+   |                                              | has ended and waits for its responses. Neither is  |
+   |                                              | ever shown.                                        |
    +----------------------------------------------+----------------------------------------------------+
    | A register request in the first cycles after | It is not taken at the first two cfg_clk edges     |
    | rst_cfg_n is released                        | after the release, and is taken on the third.      |
@@ -345,13 +347,14 @@ table below, or the table states that the order is free.
    | rst_mem_n shortly after the B response that  | Asserted within 3 mem_clk cycles after the last    |
    | completes a field                            | response's handshake, it loses every notice of the |
    |                                              | field, which stays in DRAM but is neither counted  |
-   |                                              | nor shown. Asserted later, within 5 periods of a   |
-   |                                              | receiving clock after those 3 cycles, it loses     |
-   |                                              | that receiver's notice alone: FIELD_COUNT          |
-   |                                              | (cfg_clk, 200 ns), the output side (vout_clk,      |
-   |                                              | 68 ns) or the core (core_clk, 47 ns). The field    |
-   |                                              | can then be shown but not counted, or counted but  |
-   |                                              | not shown. A later reset changes nothing.          |
+   |                                              | nor shown. Asserted later, it loses the notice of  |
+   |                                              | each receiver that has not taken it yet. After     |
+   |                                              | those 3 cycles the core takes its notice within    |
+   |                                              | 47 ns (5 core_clk periods), the output side within |
+   |                                              | 68 ns (5 vout_clk periods) and FIELD_COUNT within  |
+   |                                              | 200 ns (5 cfg_clk periods). The field can then be  |
+   |                                              | shown but not counted, or neither shown nor        |
+   |                                              | counted. A later reset changes nothing.            |
    +----------------------------------------------+----------------------------------------------------+
    | Resets of several domains, asserted or       | The order is free. Each FIFO restarts once both of |
    | released together or in any order            | its sides are out of reset and have finished the   |

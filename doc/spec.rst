@@ -260,9 +260,8 @@ A reset of any length has the same effect, with or without a running clock.
                mem side has already started is completed with stale data (section 9.3). The
                frame parity restarts at 0, and frames are skipped until the output side's field
                record has arrived (section 8.3). The output keeps repeating its last complete
-               fields. The core forgets which fields still wait for write responses, and a
-               waiting field whose buffer a later field writes first never completes
-               (section 9.3).
+               fields. A field that still waits for its write responses never completes
+               (section 8.3).
    rst_mem_n   This is also the AXI link's ARESETn, and the DRAM controller's port must be
                reset with it. Outstanding bursts are abandoned. The core and the output side
                treat the mem flush as a break. The field in progress is cut, and lines that the
@@ -871,25 +870,36 @@ that is barred by none of these:
 * the valid newest complete buffer of the parity,
 * the valid displayed buffer of the parity,
 * a field that waits for its write responses,
-* a field that waited when the mem side was last flushed, until two record loads made
-  after the flush have reached the core.
+* a complete field that the record does not show yet, until the record shows it as the
+  newest complete field or the next done notice arrives,
+* a field that waited, or was complete but not yet shown in the record, when the mem side
+  was last flushed, until two record loads made after the flush have reached the core.
 
-A field waits from its end in the core until the mem side's done notice for it, which
-comes once every burst of the field has had its response, OKAY or not (section 9.3). A
-field that is cut never completes, so it does not wait. A mem flush abandons the waiting
-fields, but the output side may already have taken the complete notice of one of them, so
-their buffers stay barred until the record shows that notice. When every buffer of the
-parity is barred, the frame is skipped as a disabled frame is (section 8.2), and the output
-repeats the last complete field of the parity.
+A field waits from its end in the core, the cycle in which its last line has been issued,
+until the mem side's done notice for it, which comes once every burst of the field has had
+its response, OKAY or not (section 9.3). A field that is cut never completes, so it does
+not wait. The done notice of a complete field reaches the core before the record that
+shows it, so the field stays barred until that record arrives. By the next done notice,
+which comes a whole field later, the output side has either taken the field or lost its
+notice to a mem reset or a vout reset. A mem flush abandons the waiting fields, but the
+output side may already have taken the complete notice of one of them, so their buffers
+stay barred until the record shows that notice. When every buffer of the parity is barred,
+the frame is skipped as a disabled frame is (section 8.2), and the output repeats the last
+complete field of the parity.
 
 The output side keeps the record of the newest complete and the displayed buffer for each
 parity, and sends it to the core whenever it changes and at every output line start. The
 core takes the record and the done notices on the ungated core_clk, so a root gate stop
 loses none of them. A frame that starts before any record has arrived since the core's
 reset is skipped, so a core reset never overwrites a field that the output side still uses.
-A core reset loses the list of waiting fields. A field that waited then completes only if
-no later field has written to its buffer first (section 9.3). After a vout reset the record
-is empty, and the core may choose any buffer of the parity that is not barred otherwise.
+A core reset loses the list of waiting fields. The mem side therefore makes a field that
+is ended but not done incomplete when it sees the flush request of the core's write path
+(section 9.3), so that field is never shown and its buffer may be chosen again. A field
+whose last response arrives within about three mem_clk cycles after rst_core_n is asserted,
+before the mem side sees the request, still completes. Its buffer is then barred only by
+the record, which reaches the core up to about 260 ns after the reset, so a frame activated
+before that could choose it. After a vout reset the record is empty, and the core may
+choose any buffer of the parity that is not barred otherwise.
 
 8.4 Cuts in the pipeline
 ------------------------
@@ -961,13 +971,14 @@ incomplete. A field end is taken only after the responses of cut fields have ret
 every burst of an ended field has had its response, the mem side sends a field done notice
 (buffer, parity and whether every response was OKAY) to the core. When every response was
 OKAY it also sends a field complete notice (buffer, parity) to the output side and counts it
-in FIELD_COUNT. A burst into the buffer of the ended field before that field is done makes
-the field incomplete, because the core has then chosen the buffer again after a core reset.
+in FIELD_COUNT. An ended field that is not done yet is made incomplete when the mem side
+sees the flush request of the core's write path, which a core reset raises, or a burst into
+its buffer, because the core may then have chosen that buffer again.
 
 A burst is completed on the bus once it has been issued. If the core is reset while the mem
 side sends a burst, the remaining beats are still sent, but they carry stale data because
 the core side of the write FIFO is reset with the core. They land in the buffer of a cut
-field, which is never shown.
+field, or of an ended field that the flush request makes incomplete, which is never shown.
 
 9.4 Reads
 ---------

@@ -166,6 +166,7 @@ module axi_master (
   logic [18:0] command_address;
   logic        burst_commit;
   logic        field_end_take;
+  logic        core_flush;
   logic        field_restart;
 
   // Write data
@@ -433,15 +434,17 @@ module axi_master (
       field_outstanding_next = field_outstanding_next + 4'd1;
     end
 
-    // A burst into the buffer of the ended field means that the core has
-    // chosen that buffer again, after a core reset for example, so the ended
-    // field can no longer be shown as it was written.
-    if (burst_commit & closing_valid & (command_buffer == closing_buffer)) begin
+    // A core reset makes the core forget the ended field, so it may choose
+    // that buffer again, and the burst in progress may carry stale beats.
+    // The ended field is then never complete, and so it is when a burst
+    // goes into its buffer.
+    if (closing_valid & (core_flush | (burst_commit & (command_buffer == closing_buffer)))) begin
       closing_error_next = 1'b1;
     end
   end
 
   assign closing_done = closing_valid & (closing_outstanding == 4'd0);
+  assign core_flush   = wcmd_rd_flush | wdata_rd_flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -505,9 +508,9 @@ module axi_master (
       complete_data <= '0;
     end else begin
       done_load     <= closing_done;
-      complete_load <= closing_done & closing_open & ~closing_error;
+      complete_load <= closing_done & closing_open & ~closing_error & ~core_flush;
       if (closing_done) begin
-        done_complete <= closing_open & ~closing_error;
+        done_complete <= closing_open & ~closing_error & ~core_flush;
         complete_data <= {closing_parity, closing_buffer};
       end
     end

@@ -163,10 +163,12 @@ module field_control (
 
   logic        record_seen;
   logic [5:0]  waiting;
+  logic [5:0]  completing;
   logic [5:0]  flushed;
   logic [1:0]  flush_records;
   logic [5:0]  ended_mask;
   logic [5:0]  done_mask;
+  logic [5:0]  recorded_mask;
   logic        mem_flush;
   logic        field_end;
   logic        notice_seen;
@@ -189,6 +191,9 @@ module field_control (
   assign ended_mask = field_end ? 6'(1) << buffer : '0;
   assign done_mask  = done_update ? 6'(1) << done_buffer : '0;
 
+  // newest complete buffers as the record shows them
+  assign recorded_mask = (record[3] ? 6'(1) << record[2:0] : '0) | (record[7] ? 6'(1) << record[6:4] : '0);
+
   always_ff @(posedge free_clk or negedge free_rst_n) begin
     if (!free_rst_n) begin
       record_seen <= 1'b0;
@@ -198,21 +203,31 @@ module field_control (
   end
 
   // A field that has ended waits until the mem side reports that all of its
-  // responses are in, whatever they were. A mem flush abandons the waiting
-  // fields, but the output side may still have taken the complete notice of
-  // one of them, so their buffers stay barred until two record loads made
-  // after the flush have arrived.
+  // responses are in. A complete one then stays barred until the record
+  // shows it as newest complete, because the record can arrive after the
+  // done notice, or until the next done notice, by which time the output
+  // side has either taken it or lost it. A mem flush abandons these fields,
+  // but the output side may still have taken the complete notice of one of
+  // them, so their buffers stay barred until two record loads made after the
+  // flush have arrived.
   always_ff @(posedge free_clk or negedge free_rst_n) begin
     if (!free_rst_n) begin
       waiting       <= '0;
+      completing    <= '0;
       flushed       <= '0;
       flush_records <= 2'd2;
     end else if (mem_flush) begin
       waiting       <= '0;
-      flushed       <= flushed | waiting;
+      completing    <= '0;
+      flushed       <= flushed | waiting | completing;
       flush_records <= 2'd0;
     end else begin
       waiting <= (waiting | ended_mask) & ~done_mask;
+      if (done_update) begin
+        completing <= done_complete ? done_mask : '0;
+      end else begin
+        completing <= completing & ~recorded_mask;
+      end
       if (flush_records == 2'd2) begin
         flushed <= '0;
       end else if (record_update) begin
@@ -236,8 +251,8 @@ module field_control (
   assign shown        = wframe_parity ? record[14:12] : record[10:8];
   assign shown_valid  = wframe_parity ? record[15]    : record[11];
 
-  // lowest buffer of the parity that is neither newest complete, shown nor
-  // waiting for responses
+  // lowest buffer of the parity that is neither newest complete, shown,
+  // waiting nor completing
   always_comb begin
     logic [2:0] candidate;
     free_buffer = wframe_parity ? 3'd5 : 3'd2;
@@ -245,7 +260,7 @@ module field_control (
     for (int i = 2; i >= 0; i--) begin
       candidate = (wframe_parity ? 3'd3 : 3'd0) + 3'(i);
       if (~(newest_valid & (newest == candidate)) & ~(shown_valid & (shown == candidate))
-          & ~waiting[candidate] & ~flushed[candidate]) begin
+          & ~waiting[candidate] & ~completing[candidate] & ~flushed[candidate]) begin
         free_buffer = candidate;
         free_found  = 1'b1;
       end
