@@ -92,6 +92,37 @@ set_max_capacitance [expr {0.064 * (100.0 - $::env(ECO_CAP_MARGIN)) / 100.0}] $r
 puts "capacitance limit less $::env(ECO_CAP_MARGIN)% on [llength $read_data_pins] memory read data pins"
 
 # ----------------------------------------------------------------------------
+# Slew limit with margin
+# ----------------------------------------------------------------------------
+
+# Sign-off read 2.551 ns against the cells' 2.507 ns at max RC on a net that
+# met the limit on the nominal extraction (run 90), so the repair judges the
+# design-wide limit less ECO_SLEW_MARGIN percent.
+proc liberty_default_slew {files} {
+  set limit ""
+  foreach file $files {
+    set handle [open $file r]
+    while {[gets $handle line] >= 0} {
+      if {[regexp {^\s*default_max_transition\s*:\s*"?([0-9.eE+-]+)"?} $line -> value]} {
+        if {$limit eq "" || $value < $limit} {
+          set limit $value
+        }
+      }
+    }
+    close $handle
+  }
+  if {$limit eq ""} {
+    error "no default_max_transition read from $files"
+  }
+  return $limit
+}
+
+set slew_limit [expr {[liberty_default_slew [lsearch -all -inline $::env(ECO_LIBS) *sg13g2_stdcell*]] \
+                      * (100.0 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+set_max_transition $slew_limit [current_design]
+puts "slew limit $slew_limit ns, the cells' default less $::env(ECO_SLEW_MARGIN)%"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

@@ -51,14 +51,16 @@ ECO_SLOW_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_LIB_DIR)
 ECO_FAST_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ECO_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
 
 # Sign-off times the slow corner on the nominal extraction times 1.12, so the
-# repair keeps 15% of each capacitance limit in hand on the nominal one.
+# repair keeps 15% of each capacitance limit and 10% of the slew limit in
+# hand on the nominal one.
 ECO_HOLD_MARGIN ?= 0.05
 ECO_CAP_MARGIN  ?= 15
+ECO_SLEW_MARGIN ?= 10
 
 # One mode and corner; $(call layout_eco,IN,OUT,SDC,LIBS,LOG)
 layout_eco = LAYOUT_IN=$(1) LAYOUT_OUT=$(2) LAYOUT_SDC=$(3) ECO_LIBS="$(4)" \
              ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-             DONT_USE_CELLS="$(ECO_DONT_USE)" \
+             ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) DONT_USE_CELLS="$(ECO_DONT_USE)" \
              $(call layout_script,tools/eco.tcl,$(5))
 
 # ----------------------------------------------------------------------------
