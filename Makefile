@@ -88,6 +88,7 @@ FINAL_DONE     := $(STAMPS)/final.$(final_hash)
 
 include tests/flush.mk
 include tests/power.mk
+include tests/notices.mk
 
 # The scan and reset checks write their netlist from the final database
 sim-netlist: | $(FINAL_DONE)
@@ -512,7 +513,7 @@ ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails ch
     check-route check-route-fails route-slack clock-report-final equivalence equivalence-fold-fails port-buffers-fails \
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
     equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails \
-    flush-bench flush-bench-fails field-control-unit field-control-unit-fails \
+    flush-bench flush-bench-fails field-control-unit field-control-unit-fails notice-bench notice-bench-fails \
     check-floorplan-final power-breakdown-fails load-counts survivor-tests survivor-tests-fails
 
 clean:

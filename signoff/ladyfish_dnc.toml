@@ -54,6 +54,19 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Project bench beside the locked one
+# ----------------------------------------------------------------------------
+
+# Buffer choice, root gate stop, core reset and source reset cases at the ports
+[[extra_bench]]
+top       = "notice_tb"
+files     = ["tests/notices/notice_pkg.sv", "tests/notices/notice_memory.sv", "tests/notices/notice_source.sv",
+             "tests/notices/notice_sink.sv", "tests/notices/notice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=field_pending", "+test=gate_stop_record", "+test=source_reset", "+test=status_events",
+             "+test=core_reset_waiting"]
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,73 @@
+# ============================================================================
+# notices.mk : buffer choice and notice crossing bench runs
+# ============================================================================
+
+NOTICE_DIR     = $(BUILD)/notices
+NOTICE_FILES   = tests/notices/notice_pkg.sv tests/notices/notice_memory.sv tests/notices/notice_source.sv \
+                 tests/notices/notice_sink.sv tests/notices/notice_tb.sv
+NOTICE_TESTS   = field_pending gate_stop_record source_reset status_events core_reset_waiting
+NOTICE_RELEASE = 72719d4
+NOTICE_OLD     = $(NOTICE_DIR)/release_1_3
+
+# What release 1.3 must fail on, one or two lines a test
+NOTICE_PENDING_CHOICE = ^notice_tb: field_pending FAIL: frame 4 writes buffer 1, which holds the field of frame 2 \(
+NOTICE_PENDING_TORN   = ^notice_tb: field_pending FAIL: top output field at [0-9.]+ us shows buffer 1 with words of frames 2 and 4,
+NOTICE_GATE_CHOICE    = ^notice_tb: gate_stop_record FAIL: frame 4 writes buffer 1, which holds the field of frame 2 \(the newest complete and displayed top field\)
+NOTICE_COUNT          = ^notice_tb: source_reset FAIL: case a: FIELD_COUNT reads [0-9]+ 5 us after a [0-9]+ ns mem reset, expected [0-9]+
+NOTICE_RECORD         = ^notice_tb: source_reset FAIL: case b: top output field at [0-9.]+ us shows buffer 0 with words of frame [0-9]+, expected buffer [12] with
+NOTICE_STATUS_CORE    = ^notice_tb: status_events FAIL: VIN_LOST reads 1 [0-9.]+ us after a [0-9]+ ns rst_core_n pulse
+NOTICE_STATUS_MEM     = ^notice_tb: status_events FAIL: AXI_ERROR reads 1 [0-9.]+ us after a [0-9]+ ns rst_mem_n pulse
+NOTICE_WAITING_TORN   = ^notice_tb: core_reset_waiting FAIL: case a: top output field at [0-9.]+ us shows buffer 1 with words of frames 2 and 3, expected buffer 0 with
+NOTICE_WAITING_STALE  = ^notice_tb: core_reset_waiting FAIL: case b: FIELD_COUNT reads 3 [0-9.]+ us after the last response of frame 2, expected 2
+
+.PHONY: notice-bench notice-bench-fails notice-old-sources
+
+# One test on the files given, its log in NOTICE_DIR;
+# $(call notice_run,TEST,RTL,LOG) leaves the exit status to the caller
+notice_run = rm -f $(3); $(call rtl_sim,notice_tb,$(2) $(NOTICE_FILES),+test=$(1),$(3))
+
+# ----------------------------------------------------------------------------
+# Runs on the present RTL
+# ----------------------------------------------------------------------------
+
+notice-bench:
+	mkdir -p $(NOTICE_DIR)
+	status=0; \
+	for test in $(NOTICE_TESTS); do \
+	  log=$(NOTICE_DIR)/$$test.log; \
+	  $(call notice_run,$$test,$(RTL_FILES),$$log) || { tail -20 $$log; status=1; }; \
+	  grep -q "^notice_tb: $$test PASS$$" $$log || { echo "no PASS line in $$log"; status=1; }; \
+	  ! grep -E "^ERROR|^FATAL|FAIL" $$log || status=1; \
+	  grep "^notice_tb: $$test" $$log; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.3 as the bad case
+# ----------------------------------------------------------------------------
+
+# The RTL of release 1.3 and its own file list, from the commit that holds it
+notice-old-sources:
+	rm -rf $(NOTICE_OLD)
+	mkdir -p $(NOTICE_OLD)
+	git archive $(NOTICE_RELEASE) rtl | tar -x -C $(NOTICE_OLD)
+	git show $(NOTICE_RELEASE):signoff/design.json > $(NOTICE_OLD)/design.json
+
+notice_old_files = $$(python3 scripts/design_files.py $(NOTICE_OLD)/design.json | tr ' ' '\n' | sed 's|^|$(NOTICE_OLD)/|')
+
+# Each test must fail there, on its own expected lines;
+# $(call notice_fails,TEST,PATTERNS)
+notice_fails = log=$(NOTICE_DIR)/$(1)_release_1_3.log; \
+  if $(call notice_run,$(1),$(notice_old_files),$$log) || grep -q "^notice_tb: $(1) PASS$$" $$log; then \
+    tail -20 $$log; echo "$(1) passed on release 1.3"; exit 1; fi; \
+  for pattern in $(2); do \
+    grep -m 1 -E "$$pattern" $$log || { tail -20 $$log; echo "$(1) failed on release 1.3, but not as expected"; exit 1; }; \
+  done
+
+notice-bench-fails: notice-old-sources
+	$(call notice_fails,field_pending,"$(NOTICE_PENDING_CHOICE)" "$(NOTICE_PENDING_TORN)")
+	$(call notice_fails,gate_stop_record,"$(NOTICE_GATE_CHOICE)")
+	$(call notice_fails,source_reset,"$(NOTICE_COUNT)" "$(NOTICE_RECORD)")
+	$(call notice_fails,status_events,"$(NOTICE_STATUS_CORE)" "$(NOTICE_STATUS_MEM)")
+	$(call notice_fails,core_reset_waiting,"$(NOTICE_WAITING_TORN)" "$(NOTICE_WAITING_STALE)")
+	echo "field_pending, gate_stop_record, source_reset, status_events and core_reset_waiting reject release 1.3"
