@@ -8,8 +8,8 @@ ladyfish_dnc design review
 The plan was reviewed before design work by reviewers who had no part in it and worked only
 from the requirements and the plan. Each finding below was shown by a concrete failing case,
 and the plan was fixed before the RTL was written. A second reading of the plan added the
-cases of section 2.2. Work that later changed the architecture is listed in sections 3 and
-4 in the same form. The last column names the testbench run (plusarg +test=NAME), script or run
+cases of section 2.2. Work that later changed the architecture is listed in sections 3 to
+5 in the same form. The last column names the testbench run (plusarg +test=NAME), script or run
 record that covers the fix.
 
 2. Findings
@@ -179,4 +179,80 @@ layout of release 1.3 was built. The runs named in the table are in runs/016_clo
    |    | open and a stuck enable, or a fault in   |          | claims that the enables are tested. A    |                          |
    |    | its decode, is never seen by a pattern.  |          | test enable from scan_en, or observe     |                          |
    |    |                                          |          | flops, is an RTL change left open.       |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+
+5. Buffer choice and crossings of release 1.4
+=============================================
+
+Three defects of release 1.3 were found in simulation at the block's ports after its
+sign-off, and one sign-off check was found eased. They are listed first in the table below.
+The mended design (specification, sections 3.1, 3.4, 8.3 and 9.3) was then given, with the
+specification and the interface specification, to one reviewer with no part in it, who
+worked the cases of findings 26 to 29. The fixes of findings 26, 27 and 28 went into the RTL
+and the specification before the layout of release 1.4 was built. The bench runs named in
+the table are those of tests/notices (plusarg +test=NAME).
+
+.. table:: Buffer choice and crossings
+
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | #  | Failing case                             | Severity | Fix                                      | Covered by               |
+   +====+==========================================+==========+==========================================+==========================+
+   | 22 | A top field in buffer 1 waits for its    | Critical | A field waits from its end until the mem | field_pending            |
+   |    | last eight write responses. The next     |          | side's done notice, which comes once all |                          |
+   |    | top frame is activated and takes buffer  |          | responses are in, and a waiting buffer   |                          |
+   |    | 1, since the record holds buffer 0 as    |          | is barred. With every buffer of the      |                          |
+   |    | newest and displayed. The field in       |          | parity barred, the frame is skipped.     |                          |
+   |    | buffer 1 then completes and is shown     |          |                                          |                          |
+   |    | while the new frame overwrites it.       |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 23 | Record loads and the field complete      | Critical | The record and the done notices are      | gate_stop_record         |
+   |    | notice reach the core on its gated       |          | taken on the ungated core_clk, with the  |                          |
+   |    | clock. After a root gate stop the core   |          | buffer bookkeeping that follows them.    |                          |
+   |    | keeps the record of before the stop for  |          |                                          |                          |
+   |    | up to one output line, and a frame       |          |                                          |                          |
+   |    | activated then takes the newest complete |          |                                          |                          |
+   |    | and displayed buffer.                    |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 24 | rst_mem_n held low for 15 ns after one   | Major    | The source reset clears a two-flop chain | source_reset             |
+   |    | field has completed. The toggle of the   |          | on the destination clock at once, and    |                          |
+   |    | field complete event returns to 0, and   |          | the edge detector holds the toggle's     |                          |
+   |    | FIELD_COUNT reads 2. A reset 50 to 80 ns |          | reset value until that chain has         |                          |
+   |    | after the last response of a field also  |          | released. The held word has no reset.    |                          |
+   |    | delivers a cleared word to the output    |          | Every event and bus crossing has the     |                          |
+   |    | side, which records top buffer 0.        |          | same structure.                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 25 | The sign-off configuration lists the     | Major    | Both modes' constraints set 64 fF on the | Sign-off electrical      |
+   |    | memories' A_DOUT pins as macro pins held |          | A_DOUT pins, which the macro-pin entry   | check                    |
+   |    | to the constraints' limit, but neither   |          | holds them to, and the routed repair     |                          |
+   |    | mode sets one, so their 64 fF read data  |          | keeps its 15% margin on them.            |                          |
+   |    | limit is checked nowhere at sign-off.    |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 26 | The done notice reaches the core about   | Critical | A complete field stays barred until the  | Reasoning on the RTL;    |
+   |    | 30 ns after the last response, and the   |          | record shows it as newest complete, or   | no bench run places a    |
+   |    | record that shows the field complete     |          | until the next done notice, a whole      | frame start in that      |
+   |    | 80 to 95 ns after it. A frame activated  |          | field later.                             | window                   |
+   |    | between the two takes the buffer that    |          |                                          |                          |
+   |    | the output has just marked newest.       |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 27 | A short rst_core_n while a field waits   | Critical | The mem side makes an ended field that   | core_reset_waiting       |
+   |    | 3 us for its last response. The core     |          | is not done incomplete when it sees the  |                          |
+   |    | forgets the waiting field and gives the  |          | core's flush request. A response within  |                          |
+   |    | next frame its buffer. The field then    |          | about three mem_clk cycles of the reset  |                          |
+   |    | completes before the new field's first   |          | still completes the field, and a frame   |                          |
+   |    | burst and is shown while it is           |          | activated within about 260 ns could      |                          |
+   |    | overwritten.                             |          | take its buffer. That window is listed   |                          |
+   |    |                                          |          | in the specification, section 8.3.       |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 28 | rst_core_n during the last burst of a    | Major    | As finding 27: the field is made         | core_reset_waiting       |
+   |    | field whose field end the mem side has   |          | incomplete, and no complete notice is    |                          |
+   |    | taken. The burst's remaining beats carry |          | sent while the request is seen.          |                          |
+   |    | stale data, every response is OKAY, and  |          |                                          |                          |
+   |    | the field completes with wrong pixels.   |          |                                          |                          |
+   +----+------------------------------------------+----------+------------------------------------------+--------------------------+
+   | 29 | The interface specification's row for    | Minor    | The row says that each receiver that has | Text only                |
+   |    | rst_mem_n after the last response said   |          | not taken the notice loses it, with each |                          |
+   |    | that only one receiver could lose its    |          | receiver's window.                       |                          |
+   |    | notice, but the windows of 68 and 200 ns |          |                                          |                          |
+   |    | let both the output side and FIELD_COUNT |          |                                          |                          |
+   |    | lose it.                                 |          |                                          |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
