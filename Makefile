@@ -417,13 +417,15 @@ port-buffers-fails: $(FINAL_DONE)
 
 equivalence-fold-fails: $(FINAL_DONE)
 	mkdir -p $(EQUIV_DIR)/fold_bad
-	LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(EQUIV_DIR)/fold_bad/rewired.odb \
-	  $(call layout_script,tests/cases/gate_copy_rewired.tcl,$(EQUIV_DIR)/fold_bad/rewire.log)
-	if LAYOUT_IN=$(EQUIV_DIR)/fold_bad/rewired.odb LAYOUT_OUT=$(EQUIV_DIR)/fold_bad/routed.v FOLD_GATE_COPIES=1 \
-	   $(call layout_run,scripts/write_netlist.tcl,$(EQUIV_DIR)/fold_bad/fold.log); then \
+	rm -f $(EQUIV_DIR)/fold_bad/routed.v
+	if LAYOUT_IN=$(RESULTS)/6_final.odb LAYOUT_OUT=$(EQUIV_DIR)/fold_bad/routed.v FOLD_GATE_COPIES=1 \
+	   NETLIST_SCRIPT=scripts/write_netlist.tcl \
+	   $(call layout_run,tests/cases/gate_copy_rewired.tcl,$(EQUIV_DIR)/fold_bad/fold.log); then \
 	  echo "the fold took a copy with another enable"; exit 1; fi
-	grep -q "^FAIL gate copy .* GATE:" $(EQUIV_DIR)/fold_bad/fold.log
-	rm -f $(EQUIV_DIR)/fold_bad/rewired.odb
+	grep "GATE on" $(EQUIV_DIR)/fold_bad/fold.log \
+	  || { tail -20 $(EQUIV_DIR)/fold_bad/fold.log; echo "the bad case made no edit"; exit 1; }
+	grep -q "^FAIL gate copy .* GATE:" $(EQUIV_DIR)/fold_bad/fold.log \
+	  || { tail -20 $(EQUIV_DIR)/fold_bad/fold.log; echo "the fold failed, but not on the copy"; exit 1; }
 	echo "the fold refuses tests/cases/gate_copy_rewired.tcl"
 
 # Insertion, skew and fanout per domain on the routed, extracted layout

@@ -21,4 +21,12 @@ $foreign setDoNotTouch 0
 $enable disconnect
 $enable connect $foreign
 puts "copy [$copy getName]: GATE on [$foreign getName]"
-write_db $::env(LAYOUT_OUT)
+
+# The netlist writer (NETLIST_SCRIPT) folds the copies of the edited layout in
+# this session. Its read_db would load LAYOUT_IN again, so read_db leaves the
+# edited layout loaded, and no second database is written to disk.
+rename read_db read_db_from_file
+proc read_db {path} {
+  puts "read_db $path: the edited layout stays loaded"
+}
+source $::env(NETLIST_SCRIPT)
