@@ -73,6 +73,9 @@ final_hash     := $(shell $(HASH) =$(eco_hash) "Makefile@Final database, DEF and
 # of a later stage reads (for a build that runs once, as in continuous
 # integration): about 1.3 GB more.
 KEEP_RESTART ?= 1
+# KEEP_GDS=0 drops the final GDS once it has been written and found whole, for
+# a build whose checks read no GDS, as in continuous integration: 290 MB.
+KEEP_GDS ?= 1
 prune = cd $(RESULTS) && rm -f $(1)
 prune_restart = test "$(KEEP_RESTART)" = 1 || { cd $(RESULTS) && rm -f $(1); }
 
@@ -213,6 +216,7 @@ $(FINAL_DONE): | $(ECO_DONE)
 	$(call flow_steps,do-klayout_tech do-klayout do-klayout_wrap do-gds-merged)
 	mv -f $(RESULTS)/6_1_merged.gds $(FINAL_GDS)
 	test -s $(FINAL_DEF) && test -s $(FINAL_GDS)
+	test "$(KEEP_GDS)" = 1 || rm -f $(FINAL_GDS)
 	touch $@
 
 # ----------------------------------------------------------------------------
