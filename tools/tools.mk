@@ -52,8 +52,10 @@ ECO_FAST_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ECO_LIB_DIR)
 
 # Sign-off times the slow corner on the nominal extraction times 1.12, so the
 # repair keeps 15% of each capacitance limit and 10% of the slew limit in
-# hand on the nominal one.
-ECO_HOLD_MARGIN ?= 0.05
+# hand on the nominal one. At the fast corner it takes 0.88 times, which read
+# one memory address pin's hold about 0.11 ns below the flow's extraction
+# (run 92), so hold keeps 0.12 ns in hand.
+ECO_HOLD_MARGIN ?= 0.12
 ECO_CAP_MARGIN  ?= 15
 ECO_SLEW_MARGIN ?= 10
 
