@@ -8,14 +8,14 @@
 
 SURVIVOR_DIR = $(BUILD)/survivors
 
-# tap_weights (survivor 11: tap 4's shape hold, bit 11 inverted)
+# tap_weights (survivor 12, 11 on release 1.3: tap 4's shape hold, bit 11 inverted)
 TAP_WEIGHTS_TB       = tests/survivors/tap_weights_tb.sv
 TAP_WEIGHTS_FILES    = rtl/tap_weights.sv rtl/booth_multiplier.sv rtl/exp_table.sv rtl/clock_gate.sv
 TAP_WEIGHTS_PATCH    = tests/cases/survivor_11_shape_hold.patch
 TAP_WEIGHTS_BAD      = $(SURVIVOR_DIR)/mutant_11
 TAP_WEIGHTS_MISMATCH = gates open: pixel [0-9]+, chroma weight of tap 4 is
 
-# prev_line_stream (survivor 93: pad condition stuck at 1 for the chroma)
+# prev_line_stream (survivor 92, 93 on release 1.3: pad condition stuck at 1 for the chroma)
 PREV_LINE_TB         = tests/survivors/prev_line_stream_tb.sv
 PREV_LINE_FILES      = rtl/prev_line_stream.sv rtl/clock_gate.sv
 PREV_LINE_PATCH      = tests/cases/survivor_93_pad_chroma.patch
