@@ -8,9 +8,9 @@ ladyfish_dnc design review
 The plan was reviewed before design work by reviewers who had no part in it and worked only
 from the requirements and the plan. Each finding below was shown by a concrete failing case,
 and the plan was fixed before the RTL was written. A second reading of the plan added the
-cases of section 2.2. Work that later changed the architecture is listed in sections 3 to
-5 in the same form. The last column names the testbench run (plusarg +test=NAME), script or run
-record that covers the fix.
+cases of section 2.2. Work that later changed the architecture is listed in sections 3 to 5
+in the same form. The last column names the testbench run (plusarg +test=NAME), script or
+run record that covers the fix.
 
 2. Findings
 ===========
@@ -138,8 +138,8 @@ Release 1.3 replaces the clock trees of the tree builder with a structure of the
 own (specification, section 2.2), and the gating of release 1.2 had no review of its own.
 The requirements, the specification's clocking sections and the plan of the change were
 given to one reviewer with no part in them, who worked the cases of the table below and
-stopped at five faults. The fixes went into the specification and the flow before the
-layout of release 1.3 was built. The runs named in the table are in runs/016_clock_structure.rst.
+stopped at five faults. The fixes went into the specification and the flow before the layout
+of release 1.3 was built. The runs named in the table are in runs/016_clock_structure.rst.
 
 .. table:: Review of the clock structure
 
@@ -222,7 +222,7 @@ the table are those of tests/notices (plusarg +test=NAME).
    |    | side, which records top buffer 0.        |          | same structure.                          |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
    | 25 | The sign-off configuration lists the     | Major    | Both modes' constraints set 64 fF on the | Sign-off electrical      |
-   |    | memories' A_DOUT pins as macro pins held |          | A_DOUT pins, which the macro-pin entry   | check                    |
+   |    | memories' A_DOUT pins as macro pins held |          | A_DOUT pins, which the macro-pin entry   | check, run 92            |
    |    | to the constraints' limit, but neither   |          | holds them to, and the routed repair     |                          |
    |    | mode sets one, so their 64 fF read data  |          | keeps its 15% margin on them.            |                          |
    |    | limit is checked nowhere at sign-off.    |          |                                          |                          |

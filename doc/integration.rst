@@ -44,11 +44,12 @@ gates (section 3.2) and spare cells (section 8), and keeps the outline, the pins
 order and their layers, which the sign-off holds against release 1.1's final layout. Release
 1.3 is a new layout of release 1.2's RTL with a clock structure of its own (specification,
 section 2.2), whose gate copies, buffers and chains raise the utilization from 64.3% to
-67.3%. Layout, timing and clock figures in these notes are those of run 76, the routed and
-extracted layout of release 1.3 (commit 72719d4), and drop, power and sign-off slack figures
-are those of its sign-off, run 81, whose final DEF is run 76's byte for byte. Run 76 is run
-69's layout with one port buffer added on the routed database (section 9), and its clock
-trees are run 69's.
+67.3%. Release 1.4 is a new build that mends the buffer choice and the crossings under a
+source reset, with the same outline, pins and clock structure. Layout, timing and clock
+figures in these notes are those of run 98, the routed and extracted layout of release 1.4
+(commit 64f257f). Drop, power and sign-off slack figures are still those of release 1.3's
+sign-off, run 81, where they are so marked, since release 1.4's sign-off (run 99) had not
+ended when these notes were written.
 
 1.2 Signal pins
 ---------------
@@ -121,7 +122,7 @@ and TopMetal2 belongs to the chip. The layers of the grid are listed in the tabl
                                                        centres 37.80 apart
    ======================  ==============  ==========  ==============================  =========================================
 
-In run 76, as in releases 1.0 to 1.2, there are 66 TopMetal1 straps of each net, from
+In run 98, as in releases 1.0 to 1.3, there are 66 TopMetal1 straps of each net, from
 x = 23.2 um (VSS) and x = 61.0 um (VDD) to the east edge. Straps in the west half run the
 full height of the core. Straps in the east half stop one TopMetal1 spacing (1.64 um) short
 of the notch.
@@ -181,10 +182,12 @@ bound of each stop are given in the ladyfish_dnc reset and clock-stop note.
 3.1 Clock trees
 ---------------
 
-The clock trees were measured by the clock report of run 76 at the slow corner, on the
-routed and extracted layout of release 1.3. Insertion is the arrival at the clock pins of
-the flops and latches, from the clock pin of the block, midway between the early and the
-late arrival, as the table below shows. In shift every tree is driven from the cfg_clk pin.
+The clock trees were measured by the clock report of run 91 at the slow corner, on the
+routed and extracted layout of release 1.4 before its last hold repair. Run 98, which adds
+hold buffers on data paths only, reads the same within 0.006 ns. Insertion is the arrival at
+the clock pins of the flops and latches, from the clock pin of the block, midway between the
+early and the late arrival, as the table below shows. In shift every tree is driven from the
+cfg_clk pin.
 
 .. table:: Clock trees
 
@@ -193,20 +196,20 @@ late arrival, as the table below shows. In shift every tree is driven from the c
                                       / max (ns)             (ns)    gates   latches behind
                                                                              gates
    ================  ======  =======  =====================  ======  ======  ==============
-   core_clk          21,628  12       2.144 / 2.391 / 2.586  0.442   6,180   20,453
-   vin_clk           1,647   2        2.202 / 2.379 / 2.541  0.339   643     1,432
-   vout_clk          890     1        2.134 / 2.357 / 2.487  0.353   145     441
-   mem_clk           5,089   4        2.135 / 2.332 / 2.514  0.380   1,520   4,176
-   cfg_clk           322     17       2.318 / 2.406 / 2.518  0.152   0       0
-   cfg_clk, shift    29,576  36       2.184 / 2.430 / 2.636  0.452   --      --
+   core_clk          21,633  12       2.075 / 2.276 / 2.433  0.358   6,149   20,453
+   vin_clk           1,647   2        2.075 / 2.247 / 2.401  0.321   662     1,432
+   vout_clk          891     1        2.042 / 2.259 / 2.396  0.353   145     441
+   mem_clk           5,092   4        2.099 / 2.242 / 2.404  0.304   1,942   4,175
+   cfg_clk           328     17       2.219 / 2.318 / 2.392  0.145   0       0
+   cfg_clk, shift    29,591  36       2.102 / 2.327 / 2.493  0.391   --      --
    ================  ======  =======  =====================  ======  ======  ==============
 
-The leaf gates are the 284 gates of the RTL and their 8,204 copies, each copy beside the
+The leaf gates are the 284 gates of the RTL and their 8,614 copies, each copy beside the
 flops that it clocks, six at most (specification, section 2.2). core_clk also clocks eight
-memories and vout_clk two. The memories' clock pins lead their registers by 0.045 to
-0.201 ns on core_clk and by 0.077 to 0.091 ns on vout_clk. The largest clock slew at a
-sink is 0.211 ns at the slow corner, at a gate copy's flops, and 136.49 ps at the typical
-corner in the sign-off command's clocks check (run 81), within its 150 ps.
+memories and vout_clk two. The memories' clock pins lead their registers by 0.041 to
+0.173 ns on core_clk and by 0.053 to 0.146 ns on vout_clk. The largest clock slew at a
+sink is 0.206 ns at the slow corner, at a gate copy's flops. The sign-off command's clocks
+check at the typical corner read 136.49 ps for release 1.3 (run 81), within its 150 ps.
 
 The targets are 0.6 ns of skew within each domain and over every flop in shift, and 2.7 ns
 of insertion for every clock but core_clk, whose limit is 3.0 ns and which the project holds
@@ -214,20 +217,20 @@ to 2.6 ns for shift. All are met. Every tree is balanced to one window, so the f
 arrive within 0.08 ns of one another on average and a chip clock that meets two of them
 sees about the same latency at both.
 
-The port budgets of section 5 count from the mean arrival of each clock at the block's
-port registers. A chip path that meets the block at its pins must therefore count the
-insertion above when the chip balances that clock with the logic at the other end of the
-interface. The figures of release 1.3 are 0.46 ns earlier than release 1.2's on core_clk
-(mean 2.391 against 2.854 ns) and 0.36 to 0.67 ns later on vin_clk, vout_clk and mem_clk,
-whose trees are padded to the core's window. The exception is video in, whose budget
-counts from the vin_clk pin.
+The port budgets of section 5 count from the mean arrival of each clock at the block's port
+registers. A chip path that meets the block at its pins must therefore count the insertion
+above when the chip balances that clock with the logic at the other end of the interface.
+The figures of release 1.4 are 0.58 ns earlier than release 1.2's on core_clk (mean 2.276
+against 2.854 ns) and 0.12 ns earlier than release 1.3's (2.391), and the trees of vin_clk,
+vout_clk and mem_clk are padded to the core's window. The exception is video in, whose
+budget counts from the vin_clk pin.
 
 3.2 Leaf clock gates
 --------------------
 
 Most register groups are clocked through a leaf clock gate in their own domain's tree, the
 kit's latch-based gate with test enable (sg13g2_slgcp_1). The RTL has 284, and the layout
-copies each so that a gate drives at most six flops within 60 um, 8,488 in all, counted by
+copies each so that a gate drives at most six flops within 60 um, 8,898 in all, counted by
 domain in the table of section 3.1. A copy has the same clock, enable and test enable as its
 gate. The core_clk gates sit behind the core root gate, which is not among them, and cfg_clk
 has none. In the functional mode a gate opens only in the cycles in which its group loads.
@@ -276,6 +279,14 @@ A release close to a clock edge can take one edge more. The chip must meet these
 The paths from the reset pins are bounded to 9.259 ns inside the block, without a hold
 check.
 
+A reset of any length never counts as a status event or a field complete notice, and never
+delivers a field record or notice word (specification, section 3.1). A notice that is still
+crossing when its source is reset is lost. rst_mem_n within about 230 ns after the B
+response that completes a field can therefore lose that field's notices, and the field is
+then shown but not counted, or neither counted nor shown (interface specification, section
+6). A field that still waits for its write responses when rst_core_n is asserted never
+completes.
+
 5. Port budgets
 ===============
 
@@ -309,11 +320,11 @@ requirement. Every input is taken as driven by sg13g2_buf_4 and every output as 
    =====================  ====================================  ========  ===============  ===============
 
 In shift, the tester holds the functional inputs and ignores the functional outputs.
-test_mode is static, 0 in func and 1 in shift. With these budgets, the sign-off of run 81
-gave a worst setup slack of +0.137 ns (recovery included) and a worst hold slack
-of +0.085 ns over both modes and all corners. On the flow's own extraction the
-routed layout has +0.261 ns of setup slack (func, slow corner) and +0.089 ns of hold slack
-(fast corner) at worst (run 76).
+test_mode is static, 0 in func and 1 in shift. With these budgets, the sign-off of release
+1.3 (run 81) gave a worst setup slack of +0.137 ns (recovery included) and a worst hold
+slack of +0.085 ns over both modes and all corners. On the flow's own extraction the
+routed layout of release 1.4 has +0.409 ns of setup slack (func, slow corner) and
++0.126 ns of hold slack (fast corner) at worst (run 98).
 
 6. Test mode
 ============
@@ -507,30 +518,31 @@ memories or in the row store channel. No tile had to drop cells.
    Total                     2,581  26,744
    ======  ================  =====  ===========
 
-The spares take 0.74% of the standard-cell area of 3.637 mm2 in that layout. The layout of
-run 76 holds the same logic spares and low ties, and spare flops in 45 tiles (90 flops, 45
-sg13g2_tiehi). Its spare flops are counted in the clock trees of section 3.1 and the chains
-of section 6.
+The spares take 0.74% of the standard-cell area of 3.637 mm2 in that layout. The layouts of
+runs 76 and 98 hold the same logic spares and low ties, and spare flops in 45 tiles (90
+flops, 45 sg13g2_tiehi). Its spare flops are counted in the clock trees of section 3.1 and
+the chains of section 6.
 
 9. Not checked
 ==============
 
 The items below were not checked or are still open:
 
-* Global routing of run 76 ends 1,061 tracks over the router's adjusted capacity on 644
-  gcell edges (release 1.2: 1,655, release 1.1: 1,068), none of them with more wires than
-  free tracks. Detailed routing is clean.
+* Global routing of run 89, the layout of release 1.4, ends 6,051 tracks over the router's
+  adjusted capacity on 2,153 gcell edges (release 1.3: 1,061, release 1.2: 1,655, release
+  1.1: 1,068), none of them with more wires than free tracks. Detailed routing is clean.
 * Timing repair after the tree had rebuilt axi_wready's port buffer and its load into one
   gate, which the sign-off's electrical check refused (run 70). A step on the routed
   database (flow/port_buffers.tcl) puts a buffer between any such port and the logic and
-  fails if one is left; in release 1.3 it added one buffer. make ci sees it refuse a port
+  fails if one is left; in release 1.3 it added one buffer, in release 1.4 three. make ci sees it refuse a port
   wired past its buffer (tests/cases/port_meets_logic.tcl), which tests its judgement only:
   its mending was exercised by the flow alone (run 76), and on a layout that already holds
   fill cells it finds no room for the buffer, so it must stay ahead of the fill step.
-* Continuous integration in a file system of 3.86 GB peaked at 3,498 and 3,533 MB (runs 83
-  and 85), 98 and 64 MB short of full, in the last seconds of the flat-to-unit proof, whose
-  certificate is written beside it. A job that writes a database beside that proof leaves it without an answer
-  (run 82).
+* Continuous integration in a file system of 3.86 GB peaked at 3,315 MB (run 96), 494 MB
+  short of full, once it no longer kept the final GDS. The flat-to-unit proof writes its
+  certificate beside it, and a job that writes a database beside that proof, or a larger
+  bench folder, leaves it without an answer (runs 82, 93 and 94). The real CI's disk size is
+  not known here.
 * Scan capture with the leaf clock gates open is not simulated. No scan capture mode is
   constrained, and no test patterns were generated.
 * The equivalence of release 1.2's RTL with release 1.1's, unit by unit with the clock gates
@@ -593,9 +605,10 @@ rely on them.
   cycles). 2160p59.94 spends 56.5% of its core cycles on field lines, so at the real format
   the lanes, window feed and temporal stage load nearly twice as often and the saving is
   smaller (runs/014_clock_gating.rst, section 1).
-* The bench's twelve runs take 46 s in Verilator in a sign-off run alone (run 70) and 77 s
-  beside a CI run (run 81), over the 40 s that the sign-off command asks for to keep gatesim
-  and mutants short (release 1.1: 32 s).
+* The bench's seventeen runs (the locked bench's twelve and five at the ports) take 50 s
+  in Verilator in a sign-off run (run 92) and 108 s in a CI run beside a sign-off run
+  (run 96), over the 40 s that the sign-off command asks for to keep gatesim and mutants
+  short (release 1.3's twelve: 46 to 77 s).
 * Sign-off's rtl check compares registers of the lanes' tap normalization by random
   cycles rather than by proof. In make ci the unit-by-unit proof proves the lane unit that
   holds them against the RTL, and the routed netlist is proved against the synthesized one.
@@ -605,14 +618,16 @@ rely on them.
   taken as any value; glitches and clock-domain crossings are not covered by the proof, and
   a fault planted in the flat netlist left the tie undecided after 529 s, so that job has
   no bad case of its own in CI.
-* Mutants that survive the locked bench: the lane filter's clip at 1023, which cannot be
-  reached, one bit of the AXI error spacing, bit 11 of one tap's held shape register
-  (survivor 11), one adder bit behind the window feed's behind_q (survivor 16) and the
-  previous-line stream's pad condition for its chroma (survivor 93). Unit benches of
-  tap_weights and prev_line_stream (``make survivor-tests``) catch 11 and 93, each with its
-  mutant planted by a patch as the bad case. Survivor 16 and the clip are argued equivalent
+* Mutants that survive the bench (the locked runs and those at the ports, run 96): the lane
+  filter's clip at 1023, which cannot be reached (survivor 27), bit 11 of one tap's held
+  shape register (survivor 12), one adder bit behind the window feed's behind_q (survivor
+  17), the previous-line stream's pad condition for its chroma (survivor 92) and field
+  control's line_busy cleared at a field's activation (survivor 108). Unit benches of
+  tap_weights and prev_line_stream (``make survivor-tests``) catch 12 and 92, each with its
+  mutant planted by a patch as the bad case. Survivors 17, 27 and 108 are argued equivalent
   in tests/survivors/equivalent_mutants.txt. The sign-off command's own figure does not
-  count the unit benches.
+  count the unit benches. The inverted toggle of u_vin_lost_event, which the locked bench
+  left, is caught by the run status_events.
 * The scoreboard and model do not model dropped frames; flush_pending states the expected
   outcome itself. A frame start in the cycle of input_lost is not reachable from the ports
   and is tested only in the unit test of field control.
@@ -624,8 +639,15 @@ rely on them.
   the gates open is not simulated.
 * Where the specification lets two outcomes stand (a completion notice close to a line or
   field start, a frame that overruns the row store), the bench accepts either.
-* The memories' Liberty gives A_DOUT an output limit of 0.064 fF, which no wire meets; it
-  is listed as a macro pin in the sign-off configuration with that reason, and the routed
-  repair reads a run-time copy of that Liberty with the limit as 64 fF.
-* The routed repair keeps capacitance 15% under each limit on the flow's nominal
-  extraction, against sign-off's factor of 1.12 at max RC; slew has no such margin.
+* The memories' Liberty gives A_DOUT an output limit of 0.064 fF, which no wire meets. Both
+  modes' constraints give these pins their 64 fF, the sign-off configuration lists them as
+  macro pins held to that limit, and the routed repair reads a run-time copy of that Liberty
+  with the limit as 64 fF.
+* The routed repair keeps capacitance 15% and slew 10% under each limit on the flow's
+  nominal extraction, against sign-off's factor of 1.12 at max RC. Before the slew margin, a
+  net read 2.551 ns against 2.507 at sign-off (run 90).
+* A field whose last write response arrives within about three mem_clk cycles after
+  rst_core_n is asserted still completes, because the mem side has not yet seen the core's
+  flush request, and a frame activated before the record shows it, up to about 260 ns
+  after the reset, could take its buffer (specification, section 8.3). No bench run reaches
+  that window. The buffer bookkeeping's other rules rest on ordering, not on delays.

@@ -9,8 +9,9 @@ Each domain has an active-low reset, asserted asynchronously and released throug
 synchronizer in its domain, with a third stage for the core. Every flop of a domain leaves
 reset on the same edge, or one edge later when the release is close to a clock edge. Resets
 may be asserted and released in any order, and no port accepts a transfer while its logic is
-in reset. A vin, core or mem reset cuts the field in progress. The table below gives the
-first active edge after the pin rises and the effect of each reset alone.
+in reset. A vin, core or mem reset cuts the field in progress. A reset of any length never
+counts as a status event or a field complete notice. The table below gives the first active
+edge after the pin rises and the effect of each reset alone.
 
 .. table:: Effect of one reset alone
 
@@ -21,10 +22,12 @@ first active edge after the pin rises and the effect of each reset alone.
    rst_vin_n   third vin_clk    Input is dropped until the first vin_sof after release, and a
                                 frame waiting to start is dropped, also in its activation cycle.
    rst_core_n  fourth core_clk  The frame parity restarts at 0, and frames are skipped until the
-                                output side's field record arrives.
+                                output side's field record arrives. A field that still waits
+                                for its write responses never completes.
    rst_mem_n   third mem_clk    Outstanding AXI bursts are abandoned, so the DRAM controller's
                                 port must be reset with it as the link's ARESETn. Lines that cannot
-                                be fetched are sent at blank level.
+                                be fetched are sent at blank level. The buffers of abandoned
+                                fields stay barred until two field records have reached the core.
    rst_vout_n  third vout_clk   The raster restarts at a top field and sends blank level until a
                                 new field completes.
    rst_cfg_n   third cfg_clk    The registers return to their reset values. Video continues on
@@ -51,7 +54,8 @@ measured in sign-off run 22.
    core_clk  CTRL.CORE_RUN   The root gate changes on the third core_clk      gate open within  3 core cycles
                              edge after the cfg_clk edge that writes CTRL.    5 core cycles of
                              A stop that overflows the input FIFO cuts the    the write
-                             field.
+                             field. The field record and the done notices
+                             are taken through the stop.
    mem_clk   DRAM            The AXI master stops between handshakes. A stop  no AXI            every burst in order
              recalibration   of up to 2 us loses no pixel.                    transaction lost
                                                                               or repeated

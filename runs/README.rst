@@ -100,6 +100,23 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    83   CI on a clean clone, 3.86 GB        7b24778  routed         +0.261    0.00      +0.089    1,061     0    --
    84   make release-1.3                    72719d4  routed         --        --        --        --        0    --
    85   CI on a clean clone, 3.86 GB        c8b584c  routed         +0.261    0.00      +0.089    1,061     0    --
+   86   First layout of the mended RTL      933bf89  routed         +0.304    0.00      +0.086    4,144     0    --
+   87   Clock wires estimated on Metal4     933bf89  tree stage     --        --        --        --        --   --
+   88   Clock layers set before balancing   2743f7e  routed         +0.359    0.00      +0.091    5,291     0    --
+   89   Layout of the reviewed RTL          997240b  routed         +0.409    0.00      +0.096    6,051     0    --
+   90   Sign-off checks on run 88 (FAIL:    2743f7e  sign-off part  --        --        --        --        --   --
+        slew)
+   91   Routed repair with a slew margin    a79f4a3  routed         +0.410    0.00      +0.095    6,051     0    --
+   92   make signoff (FAIL: hold path)      7c28a88  sign-off       --        --        -0.012    --        0    --
+   93   CI, 3.86 GB (FAIL: disk full)       7c28a88  routed         +0.410    0.00      +0.095    6,051     0    --
+   94   CI, 3.86 GB (FAIL: proof room)      7558211  routed         +0.410    0.00      +0.095    6,051     0    --
+   95   Release 1.4 views of run 91         a79f4a3  views          --        --        --        --        --   --
+   96   CI on a clean clone, 3.86 GB        616f542  routed         +0.410    0.00      +0.095    6,051     0    --
+   97   make release-1.3                    72719d4  routed         --        --        --        --        0    --
+   98   Routed repair with 0.12 ns of hold  64f257f  routed         +0.409    0.00      +0.126    6,051     0    --
+   99   make signoff, release 1.4, running  64f257f  sign-off       --        --        --        --        --   --
+   100  CI on a clean clone, 3.86 GB        64f257f  routed         +0.409    0.00      +0.126    6,051     0    --
+   101  Release 1.4 views of run 98         64f257f  views          --        --        --        --        --   --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -120,6 +137,7 @@ The records are:
 * 014_clock_gating.rst (runs 35 to 38)
 * 015_ci_disk_and_clock_trials.rst (runs 39 to 46)
 * 016_clock_structure.rst (runs 47 to 85)
+* 017_buffer_choice_and_crossings.rst (runs 86 to 101)
 * releases.rst (the releases, their commits and how each builds)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real

@@ -15,17 +15,19 @@ releases are listed in the table below with the runs that signed them off.
    1.2      3b60217  leaf clock gates, spare cells (new build)      37, 45          86.0
    1.3      72719d4  clock structure of the project's own (new      81              151.6
                      layout of release 1.2's RTL)
+   1.4      64f257f  buffer choice and crossing repairs (new        99, running     --
+                     build)
    =======  =======  ============================================  ==============  ==========
 
 1. Building an earlier release
 ==============================
 
-Each release builds from its own commit. ``make release-1.3`` (or ``release-1.2``,
-``release-1.1``, ``release-1.0``) checks the commit out of the repository's history into
-build/releases/1.3 (1.2, 1.1, 1.0) and runs that tree's own ``make final`` there (``make
-final eco-final`` for release 1.1, whose layout is release 1.0's with the ECO). ``make
-signoff-1.3`` and ``make handoff-1.3`` (and the same for each earlier release) run its
-sign-off and hand-off views the same way. ``make signoff``
+Each release builds from its own commit. ``make release-1.4`` (or ``release-1.3``,
+``release-1.2``, ``release-1.1``, ``release-1.0``) checks the commit out of the repository's
+history into build/releases/1.4 (1.3, 1.2, 1.1, 1.0) and runs that tree's own ``make final``
+there (``make final eco-final`` for release 1.1, whose layout is release 1.0's with the
+ECO). ``make signoff-1.4`` and ``make handoff-1.4`` (and the same for each earlier release)
+run its sign-off and hand-off views the same way. ``make signoff``
 builds release 1.1 so, for the frozen check of the outline, pins and pin order.
 
 Run 64 is ``make release-1.2`` with four threads in the working copy: it checked release 1.2
@@ -35,7 +37,29 @@ release 1.1 in 10 min 33 s with run 33's final DEF. ``make signoff-1.1`` and
 ``make signoff-1.2`` were not run again after runs 33 and 45, nor ``make signoff-1.3``
 after run 81, which is ``make signoff`` on a clean clone of that commit.
 
-2. Release 1.3
+2. Release 1.4
+==============
+
+Release 1.4 mends three defects of release 1.3's RTL and one eased sign-off check (design
+review, section 5). The buffer choice bars a field that waits for its write responses and a
+complete field that the record does not show yet, and a frame whose parity has every buffer
+barred is skipped. The core takes the field record and the done notices on the ungated
+core_clk, so a root gate stop loses none of them. Every event and bus crossing ignores a
+source reset of any length. The mem side makes a field that waits across a core reset
+incomplete. The memories' read data pins are held to 64 fF in both modes' constraints. It
+is a new build: rtl/ changed in place, the locked bench passes on it unchanged, and five
+bench runs at the ports (tests/notices) fail on release 1.3 and pass on it. The outline,
+the pins and the clock structure are release 1.3's. Balancing now estimates the clock wires
+on their routing layers, and the routed repair keeps a slew margin.
+
+Run 92, ``make signoff`` on a clean clone of commit 7c28a88, passed every check that it
+reached but one hold path at the fast corner (-0.012 ns at a memory address pin), which
+commit 64f257f mends in the routed repair (run 98). Release 1.4's sign-off, run 99 on a
+clean clone of commit 64f257f, had not ended when this was written, so release 1.4 is not
+signed off yet. Its clock report meets every limit (core_clk 2.434 ns, every flop in shift
+2.494 ns with a spread of 0.391 ns). The record is runs/017_buffer_choice_and_crossings.rst.
+
+3. Release 1.3
 ==============
 
 Release 1.3 is a new layout of release 1.2's RTL: the flow builds the clock trees itself
@@ -59,7 +83,7 @@ threads in the working copy: it checked commit 72719d4 out of the history and bu
 7 min 58 s, with run 76's final DEF byte for byte. The record is
 runs/016_clock_structure.rst.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 recovers power at the workload by clock gating. Release 1.1 clocked every flop
@@ -79,7 +103,7 @@ insertion limits (core_clk 3.123 ns, cfg_clk and all flops in shift 3.548 ns), w
 1.3 closes. The run records are runs/014_clock_gating.rst and
 runs/015_ci_disk_and_clock_trials.rst.
 
-4. Releases 1.0 and 1.1
+5. Releases 1.0 and 1.1
 =======================
 
 Release 1.0 is the first full build at the fixed outline (runs/008 to 011). Release 1.1 is
