@@ -47,9 +47,8 @@ section 2.2), whose gate copies, buffers and chains raise the utilization from 6
 67.3%. Release 1.4 is a new build that mends the buffer choice and the crossings under a
 source reset, with the same outline, pins and clock structure. Layout, timing and clock
 figures in these notes are those of run 98, the routed and extracted layout of release 1.4
-(commit 64f257f). Drop, power and sign-off slack figures are still those of release 1.3's
-sign-off, run 81, where they are so marked, since release 1.4's sign-off (run 99) had not
-ended when these notes were written.
+(commit 64f257f), and drop, power and sign-off slack figures are those of its sign-off,
+run 99, on a clean clone of that commit, whose final DEF is run 98's byte for byte.
 
 1.2 Signal pins
 ---------------
@@ -142,17 +141,18 @@ net at least every 100 um along the strap, over both arms of the L.
 The specification limits the static drop to 3% of the supply on each rail. Drops in the
 block and in the chip's grid add, so the limit is shared between the two levels, and the
 chip's drop from its supply to the TopMetal2 feed points must stay within what the block
-leaves. The sign-off of run 81 computed the block's drop at the typical corner (1.20 V) with
-the power of the workload run of the testbench, 151.6 mW, against 86.0 mW in release 1.2
-and 190.2 mW in release 1.1. The share left to the chip is given in the table below.
+leaves. The sign-off of run 99 computed the block's drop at the typical corner (1.20 V) with
+the power of the workload run of the testbench, 156.9 mW, against 151.6 mW in release 1.3,
+86.0 mW in release 1.2 and 190.2 mW in release 1.1. The share left to the chip is given in
+the table below.
 
 .. table:: Static drop per rail
 
    ====  ===================  ==========  =================
-   Rail  Block drop (run 81)  Limit       Left to the chip
+   Rail  Block drop (run 99)  Limit       Left to the chip
    ====  ===================  ==========  =================
-   VDD   0.161% (1.93 mV)     3% (36 mV)  2.839% (34.07 mV)
-   VSS   0.107% (1.28 mV)     3% (36 mV)  2.893% (34.72 mV)
+   VDD   0.135% (1.62 mV)     3% (36 mV)  2.865% (34.38 mV)
+   VSS   0.112% (1.34 mV)     3% (36 mV)  2.888% (34.66 mV)
    ====  ===================  ==========  =================
 
 3. Clocks
@@ -209,7 +209,7 @@ flops that it clocks, six at most (specification, section 2.2). core_clk also cl
 memories and vout_clk two. The memories' clock pins lead their registers by 0.041 to
 0.173 ns on core_clk and by 0.053 to 0.146 ns on vout_clk. The largest clock slew at a
 sink is 0.206 ns at the slow corner, at a gate copy's flops. The sign-off command's clocks
-check at the typical corner read 136.49 ps for release 1.3 (run 81), within its 150 ps.
+check at the typical corner read 133.75 ps (run 99), within its 150 ps.
 
 The targets are 0.6 ns of skew within each domain and over every flop in shift, and 2.7 ns
 of insertion for every clock but core_clk, whose limit is 3.0 ns and which the project holds
@@ -321,8 +321,8 @@ requirement. Every input is taken as driven by sg13g2_buf_4 and every output as 
 
 In shift, the tester holds the functional inputs and ignores the functional outputs.
 test_mode is static, 0 in func and 1 in shift. With these budgets, the sign-off of release
-1.3 (run 81) gave a worst setup slack of +0.137 ns (recovery included) and a worst hold
-slack of +0.085 ns over both modes and all corners. On the flow's own extraction the
+1.4 (run 99) gave a worst setup slack of +0.332 ns (recovery included) and a worst hold
+slack of +0.055 ns over both modes and all corners. On the flow's own extraction the
 routed layout of release 1.4 has +0.409 ns of setup slack (func, slow corner) and
 +0.126 ns of hold slack (fast corner) at worst (run 98).
 
@@ -584,9 +584,9 @@ rely on them.
   whose estimate and extraction part further could spread wider; the clock report in make
   ci and make signoff would show it.
 * The project's clock report judges no slew limit. The largest clock slew at a sink is
-  0.211 ns at the slow corner (release 1.2: 0.173 ns), at a gate copy's flops, and the
-  sign-off command's clocks check reads 136.49 ps at the typical corner against its 150 ps
-  (run 81). Copies of eight flops within 80 um had read 179.86 ps and failed it (run 63).
+  0.206 ns at the slow corner (release 1.2: 0.173 ns), at a gate copy's flops, and the
+  sign-off command's clocks check reads 133.75 ps at the typical corner against its 150 ps
+  (run 99). Copies of eight flops within 80 um had read 179.86 ps and failed it (run 63).
 * Release 1.2 is proved against release 1.1 unit by unit, register by register with the
   clock gates read as enables (``make equivalence-release``): 14 units proved, 9 the same
   text, output_fetch and prev_field_store differ only in registers listed with their

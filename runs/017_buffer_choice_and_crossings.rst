@@ -147,8 +147,39 @@ repair's hold margin to 0.12 ns. Run 98 is that repair on run 89's routed databa
 buffers more in the func fast pass (+0.7% cell area), the pin at +0.17 ns, routed hold
 +0.293 and +0.126 ns in func, +0.391 and +0.126 ns in shift, setup and clocks unchanged
 within 0.006 ns, no router DRC violation (final DEF md5 f792f1d7f1f2426954b2f289792ba1ad).
-Run 99 is ``make signoff`` on a clean clone of commit 64f257f. It had not ended when this
-record was written.
+Run 99 is ``make signoff`` on a clean clone of commit 64f257f, which rebuilt run 98's final
+DEF byte for byte, and took 2 h 42 min with at most 25.1 GB in one process::
+
+   SIGNOFF PASS ladyfish_dnc: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   figures: ... power_mw=156.87 period_ns=9.259 setup_slack_ns=0.33202 hold_slack_ns=0.055407 ...
+
+Lock was not applicable there, having no lock beside the clone; ``signoff lock`` in the
+working copy passed. Every project check after the command passed (scan shift of 16 chains,
+reset check, clock report, floorplan checks, power breakdown, load counts).
+
+.. table:: Sign-off of release 1.4 (run 99) against release 1.3 (run 81)
+
+   ==============================  ======================  ======================
+   Figure                          Release 1.3 (run 81)    Release 1.4 (run 99)
+   ==============================  ======================  ======================
+   Power at the workload           151.63 mW               156.87 mW
+   Clock group                     79.68 mW                82.80 mW
+   Setup / hold, func slow         +0.137 / +0.213 ns      +0.332 / +0.291 ns
+   Setup / hold, func typ          +2.357 / +0.139 ns      +2.694 / +0.171 ns
+   Setup / hold, func fast         +3.059 / +0.085 ns      +3.290 / +0.055 ns
+   Setup / hold, shift slow        +1.882 / +0.286 ns      +1.349 / +0.403 ns
+   Setup / hold, shift typ         +4.777 / +0.168 ns      +4.484 / +0.231 ns
+   Setup / hold, shift fast        +6.370 / +0.092 ns      +6.195 / +0.126 ns
+   Clock slew at a sink, typical   136.49 ps               133.75 ps
+   Capacitance, worst at max RC    276.5 of 300 fF         270.3 of 300 fF
+   IR drop VDD / VSS               0.161% / 0.107%         0.135% / 0.112%
+   Cell area                       4.033 mm2               4.122 mm2
+   Bench runs, time                12, 77 s                17, 47 s
+   ==============================  ======================  ======================
+
+The power rises by 5.2 mW, 3.1 mW of it in the clock group; the hold buffers of the larger
+margin add 0.7% of cell area. The mutant check left survivors 12, 17, 27, 92 and 108, as in
+run 96.
 
 6. Continuous integration
 =========================

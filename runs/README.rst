@@ -114,7 +114,7 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    96   CI on a clean clone, 3.86 GB        616f542  routed         +0.410    0.00      +0.095    6,051     0    --
    97   make release-1.3                    72719d4  routed         --        --        --        --        0    --
    98   Routed repair with 0.12 ns of hold  64f257f  routed         +0.409    0.00      +0.126    6,051     0    --
-   99   make signoff, release 1.4, running  64f257f  sign-off       --        --        --        --        --   --
+   99   make signoff, release 1.4           64f257f  sign-off       +0.332    0.00      +0.055    --        0    4.12
    100  CI on a clean clone, 3.86 GB        64f257f  routed         +0.409    0.00      +0.126    6,051     0    --
    101  Release 1.4 views of run 98         64f257f  views          --        --        --        --        --   --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========

@@ -15,7 +15,7 @@ releases are listed in the table below with the runs that signed them off.
    1.2      3b60217  leaf clock gates, spare cells (new build)      37, 45          86.0
    1.3      72719d4  clock structure of the project's own (new      81              151.6
                      layout of release 1.2's RTL)
-   1.4      64f257f  buffer choice and crossing repairs (new        99, running     --
+   1.4      64f257f  buffer choice and crossing repairs (new        99              156.9
                      build)
    =======  =======  ============================================  ==============  ==========
 
@@ -54,10 +54,12 @@ on their routing layers, and the routed repair keeps a slew margin.
 
 Run 92, ``make signoff`` on a clean clone of commit 7c28a88, passed every check that it
 reached but one hold path at the fast corner (-0.012 ns at a memory address pin), which
-commit 64f257f mends in the routed repair (run 98). Release 1.4's sign-off, run 99 on a
-clean clone of commit 64f257f, had not ended when this was written, so release 1.4 is not
-signed off yet. Its clock report meets every limit (core_clk 2.434 ns, every flop in shift
-2.494 ns with a spread of 0.391 ns). The record is runs/017_buffer_choice_and_crossings.rst.
+commit 64f257f mends in the routed repair (run 98). Its figures come from run 99, ``make
+signoff`` on a clean clone of commit 64f257f: SIGNOFF PASS, 29 checks passed, 156.9 mW at
+the workload (clock group 82.80 mW), setup +0.332 ns and hold +0.055 ns, clock slew 133.75
+ps at the typical corner. Its clock report meets every limit (core_clk 2.434 ns, every flop
+in shift 2.494 ns with a spread of 0.391 ns). The record is
+runs/017_buffer_choice_and_crossings.rst.
 
 3. Release 1.3
 ==============
