@@ -62,9 +62,10 @@ module field_control (
   input  logic [2:0]  done_buffer,
   input  logic        done_parity,
 
-  // mem flush seen by the write FIFOs
+  // mem flush seen by the write FIFOs, and both write FIFOs active
   input  logic        wdata_flush,
   input  logic        wcmd_flush,
+  input  logic        write_active,
 
   output logic        field_dropped_pulse
 );
@@ -161,6 +162,7 @@ module field_control (
   // Field record and buffer choice
   // ==========================================================================
 
+  logic [4:0]  record_wait;
   logic        record_seen;
   logic [5:0]  waiting;
   logic [5:0]  completing;
@@ -194,11 +196,25 @@ module field_control (
   // newest complete buffers as the record shows them
   assign recorded_mask = (record[3] ? 6'(1) << record[2:0] : '0) | (record[7] ? 6'(1) << record[6:4] : '0);
 
+  // A core reset loses the waiting and completing fields and a done notice
+  // that is crossing. Frames are therefore taken only from the first record
+  // load that arrives 31 cycles or more after both write FIFOs have ended
+  // their flush handshake. The mem side completes no field of before the
+  // reset once it has seen the flush request. Such a load left the output
+  // side at least 25 cycles after that, and a complete notice reaches the
+  // record within six vout_clk cycles, so the load shows every complete
+  // field of before the reset.
   always_ff @(posedge free_clk or negedge free_rst_n) begin
     if (!free_rst_n) begin
+      record_wait <= '1;
       record_seen <= 1'b0;
-    end else if (record_update) begin
-      record_seen <= 1'b1;
+    end else begin
+      if ((record_wait != '0) & (write_active | (record_wait != '1))) begin
+        record_wait <= record_wait - 5'd1;
+      end
+      if ((record_wait == '0) & record_update) begin
+        record_seen <= 1'b1;
+      end
     end
   end
 
@@ -322,8 +338,9 @@ module field_control (
   assign cut      = active & (flush_break | stale | overrun | (early_end & current));
   assign activate = ~active & frame_pending & ~frame_begin & ~input_lost;
 
-  // A frame is skipped while it is disabled, before the first record, and
-  // when every buffer of its parity is barred.
+  // A frame is skipped while it is disabled, after a core reset until the
+  // record is known to be whole, and when every buffer of its parity is
+  // barred.
   assign accepted = wframe_enable & record_seen & free_found;
 
   // Window rows of the next line. Only the last line of a bottom field is

@@ -614,6 +614,7 @@ module ladyfish_dnc #(
     .done_parity         (done_data_core[3]),
     .wdata_flush         (wdata_wr_flush),
     .wcmd_flush          (wcmd_wr_flush),
+    .write_active        (wdata_wr_active & wcmd_wr_active),
     .field_dropped_pulse (field_dropped_pulse)
   );
 

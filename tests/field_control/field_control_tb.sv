@@ -6,9 +6,10 @@
 
 module field_control_tb;
 
-  localparam int ROWS      = 4;
-  localparam int QUIET     = 20;
-  localparam int START_MAX = 8;
+  localparam int ROWS        = 4;
+  localparam int QUIET       = 20;
+  localparam int START_MAX   = 8;
+  localparam int RECORD_WAIT = 33;
 
   logic        clk;
   logic        rst_n;
@@ -95,6 +96,7 @@ module field_control_tb;
     .done_parity         (1'b0),
     .wdata_flush         (1'b0),
     .wcmd_flush          (1'b0),
+    .write_active        (1'b1),
     .field_dropped_pulse (field_dropped_pulse)
   );
 
@@ -218,7 +220,8 @@ module field_control_tb;
   task automatic bottom_in_progress(string name);
     rst_n = 1'b0;
     tick(2);
-    rst_n         = 1'b1;
+    rst_n = 1'b1;
+    tick(RECORD_WAIT);
     record_update = 1'b1;
     tick();
     record_update = 1'b0;
