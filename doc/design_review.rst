@@ -234,14 +234,14 @@ the table are those of tests/notices (plusarg +test=NAME).
    |    | between the two takes the buffer that    |          |                                          |                          |
    |    | the output has just marked newest.       |          |                                          |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
-   | 27 | A short rst_core_n while a field waits   | Critical | The mem side makes an ended field that   | core_reset_waiting       |
-   |    | 3 us for its last response. The core     |          | is not done incomplete when it sees the  |                          |
-   |    | forgets the waiting field and gives the  |          | core's flush request. A response within  |                          |
-   |    | next frame its buffer. The field then    |          | about three mem_clk cycles of the reset  |                          |
-   |    | completes before the new field's first   |          | still completes the field, and a frame   |                          |
-   |    | burst and is shown while it is           |          | activated within about 260 ns could      |                          |
-   |    | overwritten.                             |          | take its buffer. That window is listed   |                          |
-   |    |                                          |          | in the specification, section 8.3.       |                          |
+   | 27 | A short rst_core_n while a field waits   | Critical | The mem side makes an ended field that   | core_reset_waiting,      |
+   |    | 3 us for its last response. The core     |          | is not done incomplete when it sees the  | core_reset_complete      |
+   |    | forgets the waiting field and gives the  |          | core's flush request. After a core       |                          |
+   |    | next frame its buffer. The field then    |          | reset, frames are taken only from a      |                          |
+   |    | completes before the new field's first   |          | record load that arrives 31 or more      |                          |
+   |    | burst and is shown while it is           |          | core_clk cycles after the write FIFOs'   |                          |
+   |    | overwritten.                             |          | flush handshake, which shows every field |                          |
+   |    |                                          |          | that completed before the request.       |                          |
    +----+------------------------------------------+----------+------------------------------------------+--------------------------+
    | 28 | rst_core_n during the last burst of a    | Major    | As finding 27: the field is made         | core_reset_waiting       |
    |    | field whose field end the mem side has   |          | incomplete, and no complete notice is    |                          |

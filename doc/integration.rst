@@ -284,8 +284,10 @@ delivers a field record or notice word (specification, section 3.1). A notice th
 crossing when its source is reset is lost. rst_mem_n within about 230 ns after the B
 response that completes a field can therefore lose that field's notices, and the field is
 then shown but not counted, or neither counted nor shown (interface specification, section
-6). A field that still waits for its write responses when rst_core_n is asserted never
-completes.
+6). A field that still waits for its write responses when the mem side sees rst_core_n
+never completes, and one whose last response came before that is counted and shown. After
+rst_core_n the core writes no field until it holds a record that shows every field completed
+before the reset.
 
 5. Port budgets
 ===============
@@ -643,11 +645,11 @@ rely on them.
   modes' constraints give these pins their 64 fF, the sign-off configuration lists them as
   macro pins held to that limit, and the routed repair reads a run-time copy of that Liberty
   with the limit as 64 fF.
+* After rst_core_n, field control takes the record only from a load that arrives 31 or more
+  core_clk cycles after the write FIFOs' flush handshake. This rule rests on delays, not on
+  ordering: such a load leaves the output side at least 231 ns after the mem side saw the
+  reset, and a complete notice sent before then is in the record within six vout_clk edges
+  (81 ns at 74.25 MHz). It holds for a vout_clk of 26 MHz or more.
 * The routed repair keeps capacitance 15% and slew 10% under each limit on the flow's
   nominal extraction, against sign-off's factor of 1.12 at max RC. Before the slew margin, a
   net read 2.551 ns against 2.507 at sign-off (run 90).
-* A field whose last write response arrives within about three mem_clk cycles after
-  rst_core_n is asserted still completes, because the mem side has not yet seen the core's
-  flush request, and a frame activated before the record shows it, up to about 260 ns
-  after the reset, could take its buffer (specification, section 8.3). No bench run reaches
-  that window. The buffer bookkeeping's other rules rest on ordering, not on delays.

@@ -258,10 +258,11 @@ A reset of any length has the same effect, with or without a running clock.
                in which the frame would be activated (section 8.2).
    rst_core_n  The field in progress is cut, including the open write burst. A burst that the
                mem side has already started is completed with stale data (section 9.3). The
-               frame parity restarts at 0, and frames are skipped until the output side's field
-               record has arrived (section 8.3). The output keeps repeating its last complete
-               fields. A field that still waits for its write responses never completes
-               (section 8.3).
+               frame parity restarts at 0, and frames are skipped until a field record that
+               shows every field completed before the reset has arrived (section 8.3). The
+               output keeps repeating its last complete fields. A field that still waits for
+               its write responses when the mem side sees the reset never completes (section
+               8.3).
    rst_mem_n   This is also the AXI link's ARESETn, and the DRAM controller's port must be
                reset with it. Outstanding bursts are abandoned. The core and the output side
                treat the mem flush as a break. The field in progress is cut, and lines that the
@@ -890,16 +891,23 @@ complete field of the parity.
 The output side keeps the record of the newest complete and the displayed buffer for each
 parity, and sends it to the core whenever it changes and at every output line start. The
 core takes the record and the done notices on the ungated core_clk, so a root gate stop
-loses none of them. A frame that starts before any record has arrived since the core's
-reset is skipped, so a core reset never overwrites a field that the output side still uses.
-A core reset loses the list of waiting fields. The mem side therefore makes a field that
-is ended but not done incomplete when it sees the flush request of the core's write path
-(section 9.3), so that field is never shown and its buffer may be chosen again. A field
-whose last response arrives within about three mem_clk cycles after rst_core_n is asserted,
-before the mem side sees the request, still completes. Its buffer is then barred only by
-the record, which reaches the core up to about 260 ns after the reset, so a frame activated
-before that could choose it. After a vout reset the record is empty, and the core may
-choose any buffer of the parity that is not barred otherwise.
+loses none of them.
+
+A core reset loses the lists of waiting and completing fields, and a done notice that is
+crossing. The mem side therefore makes a field that is ended but not done incomplete when it
+sees the flush request of the core's write path (section 9.3), so that field is never shown
+and its buffer may be chosen again. A field whose last response comes before the mem side
+sees the request, two or three mem_clk edges after rst_core_n is asserted, still completes,
+and its complete notice can reach the record after the reset. After a core reset the core
+therefore skips every frame until it takes a record load 31 or more core_clk cycles after
+both write FIFOs have ended their flush handshake (section 3.2). The mem side has seen the
+request before the handshake ends. Such a load left the output side at least 25 core_clk
+cycles (231 ns) after that, because a load reaches field control within six core_clk edges,
+while a complete notice sent before the request is in the record within six vout_clk edges
+(81 ns). The record that the core then holds shows every field completed before the reset,
+so a core reset never lets a frame overwrite a field that the output side shows or may still
+take. After a vout reset the record is empty, and the core may choose any buffer of the
+parity that is not barred otherwise.
 
 8.4 Cuts in the pipeline
 ------------------------
