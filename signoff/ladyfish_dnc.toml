@@ -64,7 +64,7 @@ files     = ["tests/notices/notice_pkg.sv", "tests/notices/notice_memory.sv", "t
              "tests/notices/notice_sink.sv", "tests/notices/notice_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=field_pending", "+test=gate_stop_record", "+test=source_reset", "+test=status_events",
-             "+test=core_reset_waiting"]
+             "+test=core_reset_waiting", "+test=core_reset_complete"]
 
 # ----------------------------------------------------------------------------
 # Memories

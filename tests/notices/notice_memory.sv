@@ -105,6 +105,9 @@ module notice_memory
   int              stall_left  = 0;
   realtime         stall_start = 0;
 
+  // Edge of the last write response taken
+  realtime         response_time = 0;
+
   function automatic void complain(string text);
     complaints.push_back(text);
   endfunction
@@ -281,6 +284,7 @@ module notice_memory
     entry.okay       = bresp == 2'b00;
     entry.time_taken = $realtime;
     response_log.push_back(entry);
+    response_time = $realtime;
     bvalid <= 1'b0;
   endtask
 

@@ -25,6 +25,10 @@ module notice_sink
   int           fields_seen     = 0;
   int           column          = -1;
 
+  // Edge on which the pins began clock 0 of the latest line
+  realtime      clock_zero_time = 0;
+  realtime      last_edge       = 0;
+
   shown_field_t shown[$];
   shown_field_t current;
   bit           open       = 0;
@@ -76,8 +80,10 @@ module notice_sink
         lines_seen++;
         column = HSYNC_COLUMN;
       end
-      if (column == 0)
+      if (column == 0) begin
         line_starts++;
+        clock_zero_time = last_edge;
+      end
       if (vsync === 1'b1 && !vsync_last) begin
         if (open)
           end_field();
@@ -95,6 +101,7 @@ module notice_sink
       hsync_last = hsync === 1'b1;
       vsync_last = vsync === 1'b1;
     end
+    last_edge = $realtime;
   end
 
 endmodule

@@ -728,6 +728,43 @@ module notice_tb;
   endtask
 
   // ==========================================================================
+  // Phase of core_clk
+  // ==========================================================================
+
+  localparam realtime PHASE_TOLERANCE = 0.5;
+  localparam int      RASTER_CYCLES   = 12;
+
+  // Last core_clk rising edge and the period as simulated
+  realtime core_edge    = 0;
+  realtime core_spacing = 0;
+
+  always @(posedge core_clk) begin
+    core_spacing = $realtime - core_edge;
+    core_edge    = $realtime;
+  end
+
+  // Time from a moment to the next core_clk rising edge
+  function automatic realtime core_lag_at(realtime moment);
+    realtime span = moment - core_edge;
+    return core_spacing * $ceil(span / core_spacing) - span;
+  endfunction
+
+  function automatic realtime phase_distance(realtime first, realtime second);
+    realtime span = (first > second) ? first - second : second - first;
+    span -= core_spacing * $floor(span / core_spacing);
+    return (span > core_spacing / 2) ? core_spacing - span : span;
+  endfunction
+
+  // Start-up holds rst_vout_n for raster_hold more vout_clk cycles. While
+  // raster_reach is set, it holds it up to RASTER_CYCLES more, until the
+  // next core_clk edge after the time raster_reach past the release comes
+  // raster_phase later. Each cycle moves that phase by 4.2 ns.
+  int      raster_hold  = 0;
+  realtime raster_reach = -1.0;
+  realtime raster_phase = 0.0;
+  realtime vout_release = 0.0;
+
+  // ==========================================================================
   // Start-up
   // ==========================================================================
 
@@ -757,7 +794,11 @@ module notice_tb;
     reg_write(ADDR_CTRL, CTRL_RUN);
     reg_write(ADDR_COMMIT, 1);
 
-    @(posedge vout_clk);
+    repeat (1 + raster_hold) @(posedge vout_clk);
+    for (int cycle = 0; raster_reach >= 0.0 && cycle < RASTER_CYCLES &&
+                        phase_distance(core_lag_at($realtime + raster_reach), raster_phase) > PHASE_TOLERANCE; cycle++)
+      @(posedge vout_clk);
+    vout_release = $realtime;
     #2.0 rst_vout_n = 1;
     do begin
       reg_read(ADDR_STATUS, value);
@@ -1462,28 +1503,33 @@ module notice_tb;
       fail($sformatf("%s: FIELD_COUNT reads %0d %s, expected %0d", label, count, moment, expected));
   endtask
 
+  // Output fields of one parity that start between two times show one
+  // buffer and frame
+  task automatic expect_parity_shown(string label, int parity, realtime first, realtime last, int buffer,
+                                     int frame);
+    shown_field_t shown;
+    bit           found;
+    realtime      after = first;
+    forever begin
+      next_shown(parity, after, 200_000.0, shown, found);
+      if (!found) begin
+        fail($sformatf("%s: no %s output field after %s", label, parity_name(parity), microseconds(after)));
+        break;
+      end
+      if (shown.start > last)
+        break;
+      if (!shows_only(shown, buffer, frame))
+        fail($sformatf("%s: %s, expected buffer %0d with words of frame %0d only", label, describe(shown), buffer,
+                       frame));
+      after = shown.start;
+    end
+  endtask
+
   // Output fields of each parity that start between two times show the
   // buffer and frame given for that parity
   task automatic expect_shown_between(string label, realtime first, realtime last, int buffer[2], int frame[2]);
-    shown_field_t shown;
-    bit           found;
-    realtime      after;
-    for (int parity = 0; parity < 2; parity++) begin
-      after = first;
-      forever begin
-        next_shown(parity, after, 200_000.0, shown, found);
-        if (!found) begin
-          fail($sformatf("%s: no %s output field after %s", label, parity_name(parity), microseconds(after)));
-          break;
-        end
-        if (shown.start > last)
-          break;
-        if (!shows_only(shown, buffer[parity], frame[parity]))
-          fail($sformatf("%s: %s, expected buffer %0d with words of frame %0d only", label, describe(shown),
-                         buffer[parity], frame[parity]));
-        after = shown.start;
-      end
-    end
+    for (int parity = 0; parity < 2; parity++)
+      expect_parity_shown(label, parity, first, last, buffer[parity], frame[parity]);
   endtask
 
   // First top output field start after a time, and the line period, from
@@ -1683,6 +1729,362 @@ module notice_tb;
   endtask
 
   // ==========================================================================
+  // Test core_reset_complete
+  // ==========================================================================
+
+  // Each case gives rst_core_n's fall and an output line start after the
+  // handshake of frame 2's last write response, frame 3's vin_sof after
+  // that line start, and the time from the handshake to the next core_clk
+  // rising edge. Near 53 ns from line start to vin_sof a wrong buffer
+  // choice shows at some phases only, so every case sets the phase.
+  realtime complete_resets[3] = '{10.0, 15.0, 22.0};
+  realtime complete_lines[3]  = '{62.0, 58.0, 66.0};
+  realtime complete_sofs[3]   = '{53.0, 47.0, 45.0};
+  realtime complete_phases[3] = '{8.5, 2.0, 5.0};
+
+  localparam realtime COMPLETE_PULSE   = 5.0;
+  localparam realtime TIMING_TOLERANCE = 1.0;
+  localparam realtime ALIGN_LEAD       = 3000.0;
+  localparam realtime SEND_MARGIN      = 1000.0;
+
+  // The output side starts each line three vout_clk edges before the pins
+  // show its clock 0, and the sink takes clock 0 one edge after the pins
+  localparam int      RASTER_LEAD      = 3;
+
+  // Distance from the release of rst_vout_n to the planned line start
+  realtime release_reach = -1.0;
+
+  // Stretch one low phase of vin_clk or mem_clk so that its rising edges
+  // fall on a planned time. The stretch is under one period, far below the
+  // input clock monitor's 32 core cycles and the 2 us a mem_clk stop may last.
+  task automatic align_clock(domain_t domain, realtime moment);
+    realtime period = (domain == VIN_DOMAIN) ? vin_period : mem_period;
+    realtime rise;
+    realtime stretch;
+    if (domain == VIN_DOMAIN)
+      @(negedge vin_clk);
+    else
+      @(negedge mem_clk);
+    rise    = $realtime + period / 2;
+    stretch = (moment - rise) - period * $floor((moment - rise) / period);
+    stop_clock(domain, 1);
+    #(period / 2 + stretch);
+    stop_clock(domain, 0);
+  endtask
+
+  task automatic check_offset(string label, string what, realtime measured, realtime planned);
+    if (measured < planned - TIMING_TOLERANCE || measured > planned + TIMING_TOLERANCE)
+      fail($sformatf("%s: %s %0.1f ns, planned %0.1f ns", label, what, measured, planned));
+  endtask
+
+  // Frame 2 sent so that its field waits for its held last response, with
+  // the input idle, by the time given
+  task automatic hold_last_response(string label, realtime ready, output int frame, output int held);
+    wait_until(ready - FRAME_CYCLES * vin_period - SEND_MARGIN);
+    u_memory.hold_code = next_frame % CODES;
+    u_memory.hold_from = FIELD_BURSTS - 1;
+    frame = send_frame();
+    wait_sof(frame, 1000.0);
+    held = -1;
+    while ((held < 0 || fields[held].state != WAITING || !u_source.idle()) && $realtime < ready) begin
+      @(posedge mem_clk);
+      held = field_of_frame(frame);
+    end
+    if (held < 0 || fields[held].state != WAITING || u_memory.held_pending() != 1 || !u_source.idle())
+      fail($sformatf("%s: the field of frame %0d did not reach its held last response", label, frame));
+  endtask
+
+  // Field 2 counted, frame 3 skipped or written to the one free top buffer,
+  // and fields 1 and 2 shown from the reset until a later field of their
+  // parity completes
+  task automatic expect_complete_kept(string label, int frame[6], int held);
+    int      restart;
+    int      bottom_restart;
+    int      free_top;
+    int      expected;
+    realtime frame_time = FRAME_CYCLES * vin_period;
+
+    // field 2 counted
+    #(COUNT_SETTLE);
+    expect_count(label, 3, $sformatf("%s after the last response of frame %0d", microseconds(COUNT_SETTLE),
+                                     frame[2]));
+
+    // Frame 3 may take only the top buffer that holds neither field 0
+    // nor field 2, or be skipped
+    free_top = 0;
+    while (free_top == fields[field_of_frame(frame[0])].buffer || free_top == fields[held].buffer)
+      free_top++;
+    wait_until(u_source.sof_time[frame[3]] + frame_time);
+    restart = field_of_frame(frame[3]);
+    if (restart >= 0) begin
+      if (fields[restart].buffer == fields[held].buffer)
+        fail($sformatf("%s: field of frame %0d in buffer %0d, which holds the complete field of frame %0d, expected buffer %0d or none",
+                       label, frame[3], fields[restart].buffer, frame[2], free_top));
+      else if (fields[restart].buffer != free_top)
+        fail($sformatf("%s: field of frame %0d in buffer %0d, expected buffer %0d or none", label, frame[3],
+                       fields[restart].buffer, free_top));
+      wait_complete(frame[3], 120_000.0);
+      if (fields[restart].state != COMPLETE)
+        return;
+      note($sformatf("%s: field of frame %0d in buffer %0d", label, frame[3], fields[restart].buffer));
+      bottom_restart = restart;
+      expected       = 4;
+    end else begin
+      // a bottom and a top frame after the skipped one
+      note($sformatf("%s: frame %0d skipped", label, frame[3]));
+      frame[4] = send_frame();
+      frame[5] = send_frame();
+      wait_complete(frame[4], 150_000.0);
+      wait_complete(frame[5], 150_000.0);
+      if (!frame_complete(frame[4]) || !frame_complete(frame[5]))
+        return;
+      bottom_restart = field_of_frame(frame[4]);
+      restart        = field_of_frame(frame[5]);
+      note($sformatf("%s: field of frame %0d in buffer %0d, field of frame %0d in buffer %0d", label, frame[4],
+                     fields[bottom_restart].buffer, frame[5], fields[restart].buffer));
+      expected = 5;
+    end
+    #(COUNT_SETTLE);
+    expect_count(label, expected, $sformatf("after the field of frame %0d completed", fields[restart].frame));
+
+    // field 2 shown whole from the reset until a later top field completes
+    expect_parity_shown(label, 0, core_reset_time, fields[restart].completed, fields[held].buffer, frame[2]);
+    expect_parity_shown(label, 1, core_reset_time, fields[bottom_restart].completed,
+                        fields[field_of_frame(frame[1])].buffer, frame[1]);
+    wait_shown(fields[restart].frame, 0);
+  endtask
+
+  // Fields 0 and 1 shown, field 2 complete just before a short core reset,
+  // and frame 3 activated by the first record after the reset
+  task automatic complete_case(int index);
+    string   label = $sformatf("case %c", 8'h61 + index);
+    int      frame[6];
+    int      held;
+    realtime line;
+    realtime top_start;
+    realtime response;
+    realtime sof;
+    realtime line_start;
+    realtime reset_offset;
+    realtime line_offset;
+    realtime sof_offset;
+    realtime core_lag;
+    realtime frame_time = FRAME_CYCLES * vin_period;
+    int      earlier    = failures;
+
+    // The line start is one line ahead of a top output field, so that a
+    // field of frame 3 written to buffer 1 meets that field's read. The
+    // start-up places the raster for the case's core_clk phase once the
+    // first case has measured how far that line start lies from the release
+    // of rst_vout_n, and is repeated once where the phase is missed.
+    raster_hold  = 4;
+    raster_phase = complete_phases[index];
+    raster_reach = (release_reach >= 0.0) ? release_reach - complete_lines[index] : -1.0;
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      two_fields_shown(label, frame[0], frame[1]);
+      if (failures > earlier)
+        break;
+      if (!top_start_after($realtime, top_start, line) ||
+          !top_start_after($realtime + line + ALIGN_LEAD + frame_time + 2 * SEND_MARGIN, top_start, line)) begin
+        fail($sformatf("%s: fewer than two top output fields shown", label));
+        break;
+      end
+      line_start    = top_start - line - (RASTER_LEAD + 1) * vout_period;
+      response      = line_start - complete_lines[index];
+      core_lag      = core_lag_at(response);
+      release_reach = line_start - vout_release;
+      if (phase_distance(core_lag, complete_phases[index]) <= PHASE_TOLERANCE)
+        break;
+      note($sformatf("%s: core_clk would rise %0.1f ns after the last response, start-up repeated", label,
+                     core_lag));
+      raster_reach = release_reach - complete_lines[index];
+    end
+    raster_hold  = 0;
+    raster_reach = -1.0;
+    if (failures > earlier)
+      return;
+    if (phase_distance(core_lag, complete_phases[index]) > PHASE_TOLERANCE) begin
+      fail($sformatf("%s: core_clk rises %0.1f ns after the planned last response, planned %0.1f ns", label,
+                     core_lag, complete_phases[index]));
+      return;
+    end
+    sof = line_start + complete_sofs[index];
+
+    // field 2 with its last response held, the input idle after it
+    hold_last_response(label, response - ALIGN_LEAD, frame[2], held);
+    if (failures > earlier)
+      return;
+
+    // mem_clk and vin_clk edges on the planned times
+    align_clock(MEM_DOMAIN, response);
+    align_clock(VIN_DOMAIN, sof - u_source.DRIVE_DELAY);
+
+    // last response, core reset and frame 3
+    wait_until(response - 1.5 * mem_period);
+    u_memory.release_held();
+    wait_until(response);
+    @(posedge core_clk);
+    core_lag = $realtime - response;
+    wait_until(response + complete_resets[index]);
+    pulse_core_reset(COMPLETE_PULSE);
+    wait_until(sof - vin_period / 2);
+    frame[3] = send_frame();
+    wait_sof(frame[3], 1000.0);
+    if (failures > earlier)
+      return;
+
+    // offsets as the ports saw them
+    wait_until(line_start + (RASTER_LEAD + 2) * vout_period);
+    line_start   = u_sink.clock_zero_time - RASTER_LEAD * vout_period;
+    reset_offset = core_reset_time - u_memory.response_time;
+    line_offset  = line_start - u_memory.response_time;
+    sof_offset   = u_source.sof_time[frame[3]] - line_start;
+    note($sformatf("%s: last response of frame %0d (buffer %0d) at %s, then core_clk rises after %0.1f ns, rst_core_n falls after %0.1f ns and a line starts after %0.1f ns, vin_sof of frame %0d %0.1f ns after the line start",
+                   label, frame[2], fields[held].buffer, microseconds(u_memory.response_time), core_lag,
+                   reset_offset, line_offset, frame[3], sof_offset));
+    check_offset(label, "rst_core_n fell after the last response by", reset_offset, complete_resets[index]);
+    check_offset(label, "the line started after the last response by", line_offset, complete_lines[index]);
+    check_offset(label, "vin_sof came after the line start by", sof_offset, complete_sofs[index]);
+    if (phase_distance(core_lag, complete_phases[index]) > TIMING_TOLERANCE)
+      fail($sformatf("%s: core_clk rose %0.1f ns after the last response, planned %0.1f ns", label, core_lag,
+                     complete_phases[index]));
+    if (fields[held].state != COMPLETE)
+      fail($sformatf("%s: the field of frame %0d did not complete on its last response", label, frame[2]));
+    if (failures > earlier)
+      return;
+
+    expect_complete_kept(label, frame, held);
+  endtask
+
+  // ==========================================================================
+  // Core reset inside a mem_clk stop
+  // ==========================================================================
+
+  // Case d holds mem_clk low from the edge that takes frame 2's last
+  // response, so the mem side counts that response only after the restart.
+  // Until then the core cannot end its flush handshake, and the record that
+  // an output line start sends meanwhile does not show field 2 yet. The
+  // line start comes 54 core_clk cycles after the reset's release, so a
+  // record wait that counted its 31 cycles from the release alone would
+  // take that record. Frame 3 starts while mem_clk is still stopped.
+  //
+  // The stop must not begin one edge earlier. The response would then be
+  // taken on the first edge after the restart, which also samples the flush
+  // request, and the mem side would make field 2 incomplete.
+  localparam realtime STOP_RESET   = 20.0;
+  localparam realtime STOP_PULSE   = 10.0;
+  localparam realtime STOP_RECORD  = 500.0;
+  localparam realtime STOP_SOF     = 150.0;
+  localparam realtime STOP_RESTART = 500.0;
+  localparam realtime STOP_LIMIT   = 2000.0;
+
+  // Last mem_clk rising edge
+  realtime mem_edge = 0;
+
+  always @(posedge mem_clk)
+    mem_edge = $realtime;
+
+  task automatic stopped_case();
+    string   label = "case d";
+    int      frame[6];
+    int      held;
+    realtime line;
+    realtime top_start;
+    realtime line_start;
+    realtime response;
+    realtime sof;
+    realtime restart;
+    realtime stop_edge;
+    realtime restart_edge;
+    realtime reset_offset;
+    realtime line_offset;
+    realtime sof_offset;
+    realtime restart_offset;
+    realtime frame_time = FRAME_CYCLES * vin_period;
+    int      earlier    = failures;
+
+    // line start one line ahead of a top output field
+    two_fields_shown(label, frame[0], frame[1]);
+    if (failures > earlier)
+      return;
+    if (!top_start_after($realtime, top_start, line) ||
+        !top_start_after($realtime + line + ALIGN_LEAD + frame_time + 2 * SEND_MARGIN, top_start, line)) begin
+      fail($sformatf("%s: fewer than two top output fields shown", label));
+      return;
+    end
+    line_start = top_start - line - (RASTER_LEAD + 1) * vout_period;
+    response   = line_start - STOP_RECORD - STOP_PULSE - STOP_RESET;
+    sof        = line_start + STOP_SOF;
+    restart    = sof + STOP_RESTART;
+
+    // field 2 with its last response held, the input idle after it
+    hold_last_response(label, response - ALIGN_LEAD, frame[2], held);
+    if (failures > earlier)
+      return;
+
+    // mem_clk and vin_clk edges on the planned times
+    align_clock(MEM_DOMAIN, response);
+    align_clock(VIN_DOMAIN, sof - u_source.DRIVE_DELAY);
+
+    // BVALID up one edge ahead, taken on the planned edge, then mem_clk held low
+    wait_until(response - 1.5 * mem_period);
+    u_memory.release_held();
+    wait_until(response + 1.0);
+    stop_clock(MEM_DOMAIN, 1);
+    stop_edge = mem_edge;
+
+    // core reset and line start inside the stop
+    wait_until(response + STOP_RESET);
+    pulse_core_reset(STOP_PULSE);
+    wait_until(line_start + (RASTER_LEAD + 2) * vout_period);
+    line_start = u_sink.clock_zero_time - RASTER_LEAD * vout_period;
+
+    // frame 3, then the restart
+    wait_until(sof - vin_period / 2);
+    frame[3] = send_frame();
+    wait_sof(frame[3], 1000.0);
+    wait_until(restart);
+    stop_clock(MEM_DOMAIN, 0);
+    @(posedge mem_clk);
+    restart_edge = $realtime;
+    if (failures > earlier)
+      return;
+
+    // offsets as the ports saw them
+    reset_offset   = core_reset_time - stop_edge;
+    line_offset    = line_start - (core_reset_time + STOP_PULSE);
+    sof_offset     = u_source.sof_time[frame[3]] - line_start;
+    restart_offset = restart_edge - u_source.sof_time[frame[3]];
+    note($sformatf("%s: last response of frame %0d (buffer %0d) taken at %s on the last mem_clk edge before the stop, and mem_clk rises again %0.1f ns later",
+                   label, frame[2], fields[held].buffer, microseconds(u_memory.response_time),
+                   restart_edge - u_memory.response_time));
+    note($sformatf("%s: rst_core_n falls %0.1f ns after that edge for %0.1f ns, a line starts %0.1f ns (%0.0f core_clk cycles) after its release, and vin_sof of frame %0d comes %0.1f ns after the line start, %0.1f ns before the restart",
+                   label, reset_offset, STOP_PULSE, line_offset, line_offset / core_period, frame[3], sof_offset,
+                   restart_offset));
+    if (u_memory.response_time != stop_edge)
+      fail($sformatf("%s: last response of frame %0d taken at %s, not on the last mem_clk edge before the stop at %s",
+                     label, frame[2], microseconds(u_memory.response_time), microseconds(stop_edge)));
+    if (restart_edge - stop_edge > STOP_LIMIT)
+      fail($sformatf("%s: mem_clk stopped for %0.1f ns, longer than %0.1f ns", label, restart_edge - stop_edge,
+                     STOP_LIMIT));
+    check_offset(label, "rst_core_n fell after the last mem_clk edge by", reset_offset, STOP_RESET);
+    check_offset(label, "the line started after rst_core_n rose by", line_offset, STOP_RECORD);
+    check_offset(label, "vin_sof came after the line start by", sof_offset, STOP_SOF);
+    check_offset(label, "mem_clk restarted after vin_sof by", restart_offset, STOP_RESTART);
+    if (fields[held].state != COMPLETE)
+      fail($sformatf("%s: the field of frame %0d did not complete on its last response", label, frame[2]));
+    if (failures > earlier)
+      return;
+
+    expect_complete_kept(label, frame, held);
+  endtask
+
+  task automatic test_core_reset_complete();
+    foreach (complete_resets[index])
+      complete_case(index);
+    stopped_case();
+  endtask
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -1690,12 +2092,13 @@ module notice_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
     case (test_name)
-      "field_pending":      test_field_pending();
-      "gate_stop_record":   test_gate_stop_record();
-      "source_reset":       test_source_reset();
-      "status_events":      test_status_events();
-      "core_reset_waiting": test_core_reset_waiting();
-      default:              fail($sformatf("unknown test %s", test_name));
+      "field_pending":       test_field_pending();
+      "gate_stop_record":    test_gate_stop_record();
+      "source_reset":        test_source_reset();
+      "status_events":       test_status_events();
+      "core_reset_waiting":  test_core_reset_waiting();
+      "core_reset_complete": test_core_reset_complete();
+      default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
   end
