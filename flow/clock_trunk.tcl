@@ -380,6 +380,35 @@ proc clock_trunk::clone_gates {} {
 # 2 to 4. Levels and trunk of each root
 # ----------------------------------------------------------------------------
 
+# Levels that a count of first-level nodes needs above it, with the given
+# fanouts of the second and third levels
+proc clock_trunk::levels_above {count second third} {
+  variable node_fanout
+  set levels 0
+  while {$count > 1} {
+    incr levels
+    set fanout [expr {$levels == 1 ? $second : $levels == 2 ? $third : $node_fanout}]
+    set count [expr {($count + $fanout - 1) / $fanout}]
+  }
+  return $levels
+}
+
+# The third level takes more than upper_fanout loads only where that saves a
+# whole level. A further level of sg13g2_buf_16 delays every sink of its
+# root, and the balancing then delays every other root as much.
+proc clock_trunk::third_fanout {count} {
+  variable upper_fanout
+  variable node_fanout
+  set fanout $upper_fanout
+  set levels [levels_above $count $upper_fanout $upper_fanout]
+  for {set wider [expr {$upper_fanout + 1}]} {$wider <= $node_fanout} {incr wider} {
+    if {[levels_above $count $upper_fanout $wider] < $levels} {
+      return $wider
+    }
+  }
+  return $fanout
+}
+
 proc clock_trunk::build_root {name net driver kept} {
   variable leaf_fanout
   variable node_fanout
@@ -434,9 +463,10 @@ proc clock_trunk::build_root {name net driver kept} {
       foreach group [leaf_groups $level_items $node_fanout $clock_trunk::level1_span] {
         lappend next [drive $level1_cell clock_node_${name}_l${level}_[incr k] $group]
       }
+      set third_fanout [third_fanout [llength $next]]
     } else {
       # Near the root, where the nodes crowd together, the full fanout
-      set fanout [expr {$level <= 3 ? $clock_trunk::upper_fanout : $node_fanout}]
+      set fanout [expr {$level == 2 ? $clock_trunk::upper_fanout : $level == 3 ? $third_fanout : $node_fanout}]
       foreach group [groups_of $level_items $fanout] {
         lappend next [drive $upper_cell clock_node_${name}_l${level}_[incr k] $group [list $rx $ry]]
       }
