@@ -128,6 +128,7 @@ puts "slew limit $slew_limit ns, the cells' default less $::env(ECO_SLEW_MARGIN)
 
 set_routing_layers -signal Metal2-Metal5
 repair_routed_timing \
+  -setup_margin $::env(ECO_SETUP_MARGIN) \
   -hold_margin  $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
   -route_args   [list -droute_end_iter 64]

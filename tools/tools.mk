@@ -59,8 +59,9 @@ ECO_HOLD_MARGIN ?= 0.12
 ECO_CAP_MARGIN  ?= 15
 ECO_SLEW_MARGIN ?= 10
 
-# One mode and corner; $(call layout_eco,IN,OUT,SDC,LIBS,LOG)
-layout_eco = LAYOUT_IN=$(1) LAYOUT_OUT=$(2) LAYOUT_SDC=$(3) ECO_LIBS="$(4)" \
+# One mode and corner, with the setup slack to keep in hand (ns);
+# $(call layout_eco,IN,OUT,SDC,LIBS,LOG,SETUP_MARGIN)
+layout_eco = LAYOUT_IN=$(1) LAYOUT_OUT=$(2) LAYOUT_SDC=$(3) ECO_LIBS="$(4)" ECO_SETUP_MARGIN=$(6) \
              ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
              ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) DONT_USE_CELLS="$(ECO_DONT_USE)" \
              $(call layout_script,tools/eco.tcl,$(5))
