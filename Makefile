@@ -179,6 +179,12 @@ $(ROUTE_DONE): | $(GRT_DONE)
 # Each mode and corner is repaired in a session of its own; shift joins
 # the domains on cfg_clk and times their crossings for hold
 
+# Setup slack kept in hand at the slow corner of shift (ns). Its longest
+# paths are the reset trees from rst_cfg_n, about 9 ns of buffer chains
+# across the block, and sign-off's derating and max RC take up to 5% of
+# them; the repair left one at +0.11 ns (run 104).
+SHIFT_SETUP_MARGIN := 0.5
+
 eco: $(ECO_DONE)
 
 $(ECO_DONE): | $(ROUTE_DONE)
@@ -189,10 +195,10 @@ $(ECO_DONE): | $(ROUTE_DONE)
 	done
 	LAYOUT_IN=$(RESULTS)/5_2_route_router.odb LAYOUT_OUT=$(RESULTS)/5_2_route_eco.odb ECO_LIBS="$(ECO_SLOW_LIBS)" \
 	  $(call layout_script,flow/port_buffers.tcl,$(RESULTS)/5_2_route_port_buffers.log)
-	for pass in func:slow func:fast shift:fast shift:slow; do \
-	  mode=$${pass%:*}; corner=$${pass#*:}; \
+	for pass in func:slow:0 func:fast:0 shift:fast:0 shift:slow:$(SHIFT_SETUP_MARGIN); do \
+	  mode=$${pass%%:*}; corner=$${pass#*:}; corner=$${corner%:*}; margin=$${pass##*:}; \
 	  libs="$(ECO_SLOW_LIBS)"; test $$corner = slow || libs="$(ECO_FAST_LIBS)"; \
-	  $(call layout_eco,$(RESULTS)/5_2_route_eco.odb,$(RESULTS)/5_2_route_eco.odb,constraints/$$mode.sdc,$$libs,$(RESULTS)/5_2_route_eco_$${mode}_$$corner.log); \
+	  $(call layout_eco,$(RESULTS)/5_2_route_eco.odb,$(RESULTS)/5_2_route_eco.odb,constraints/$$mode.sdc,$$libs,$(RESULTS)/5_2_route_eco_$${mode}_$$corner.log,$$margin); \
 	done
 	mv -f $(RESULTS)/5_2_route_eco.odb $(RESULTS)/5_2_route.odb
 	$(call prune_restart,2_floorplan.odb 4_cts.odb 5_1_grt.odb route.guide 5_2_route_router.odb)
