@@ -45,10 +45,11 @@ order and their layers, which the sign-off holds against release 1.1's final lay
 1.3 is a new layout of release 1.2's RTL with a clock structure of its own (specification,
 section 2.2), whose gate copies, buffers and chains raise the utilization from 64.3% to
 67.3%. Release 1.4 is a new build that mends the buffer choice and the crossings under a
-source reset, with the same outline, pins and clock structure. Layout, timing and clock
-figures in these notes are those of run 98, the routed and extracted layout of release 1.4
-(commit 64f257f), and drop, power and sign-off slack figures are those of its sign-off,
-run 99, on a clean clone of that commit, whose final DEF is run 98's byte for byte.
+source reset, and release 1.5 a new build that mends the buffer choice after a core reset,
+both with the same outline, pins and clock structure. Layout, timing and clock figures in
+these notes are those of run 105, the routed and extracted layout of release 1.5 (commit
+0548446), and drop, power and sign-off slack figures are those of its sign-off, run 106, on
+a clean clone of that commit, whose final DEF is run 105's byte for byte.
 
 1.2 Signal pins
 ---------------
@@ -121,7 +122,7 @@ and TopMetal2 belongs to the chip. The layers of the grid are listed in the tabl
                                                        centres 37.80 apart
    ======================  ==============  ==========  ==============================  =========================================
 
-In run 98, as in releases 1.0 to 1.3, there are 66 TopMetal1 straps of each net, from
+In run 105, as in releases 1.0 to 1.4, there are 66 TopMetal1 straps of each net, from
 x = 23.2 um (VSS) and x = 61.0 um (VDD) to the east edge. Straps in the west half run the
 full height of the core. Straps in the east half stop one TopMetal1 spacing (1.64 um) short
 of the notch.
@@ -182,9 +183,8 @@ bound of each stop are given in the ladyfish_dnc reset and clock-stop note.
 3.1 Clock trees
 ---------------
 
-The clock trees were measured by the clock report of run 91 at the slow corner, on the
-routed and extracted layout of release 1.4 before its last hold repair. Run 98, which adds
-hold buffers on data paths only, reads the same within 0.006 ns. Insertion is the arrival at
+The clock trees were measured by the clock report of run 105 at the slow corner, on the
+routed and extracted layout of release 1.5. Insertion is the arrival at
 the clock pins of the flops and latches, from the clock pin of the block, midway between the
 early and the late arrival, as the table below shows. In shift every tree is driven from the
 cfg_clk pin.
@@ -196,19 +196,19 @@ cfg_clk pin.
                                       / max (ns)             (ns)    gates   latches behind
                                                                              gates
    ================  ======  =======  =====================  ======  ======  ==============
-   core_clk          21,633  12       2.075 / 2.276 / 2.433  0.358   6,149   20,453
-   vin_clk           1,647   2        2.075 / 2.247 / 2.401  0.321   662     1,432
-   vout_clk          891     1        2.042 / 2.259 / 2.396  0.353   145     441
-   mem_clk           5,092   4        2.099 / 2.242 / 2.404  0.304   1,942   4,175
-   cfg_clk           328     17       2.219 / 2.318 / 2.392  0.145   0       0
-   cfg_clk, shift    29,591  36       2.102 / 2.327 / 2.493  0.391   --      --
+   core_clk          21,638  12       2.132 / 2.349 / 2.512  0.381   6,414   20,453
+   vin_clk           1,647   2        2.196 / 2.387 / 2.470  0.274   612     1,432
+   vout_clk          891     1        2.133 / 2.342 / 2.481  0.331   145     441
+   mem_clk           5,092   4        2.111 / 2.313 / 2.473  0.362   1,550   4,174
+   cfg_clk           328     17       2.297 / 2.356 / 2.471  0.162   0       0
+   cfg_clk, shift    29,596  36       2.170 / 2.404 / 2.572  0.402   --      --
    ================  ======  =======  =====================  ======  ======  ==============
 
-The leaf gates are the 284 gates of the RTL and their 8,614 copies, each copy beside the
+The leaf gates are the 284 gates of the RTL and their 8,437 copies, each copy beside the
 flops that it clocks, six at most (specification, section 2.2). core_clk also clocks eight
-memories and vout_clk two. The memories' clock pins lead their registers by 0.041 to
-0.173 ns on core_clk and by 0.053 to 0.146 ns on vout_clk. The largest clock slew at a
-sink is 0.206 ns at the slow corner, at a gate copy's flops. The sign-off command's clocks
+memories and vout_clk two. The memories' clock pins lead their registers by 0.075 to
+0.183 ns on core_clk and by 0.084 to 0.170 ns on vout_clk. The largest clock slew at a
+sink is 0.205 ns at the slow corner, at a gate copy's flops. The sign-off command's clocks
 check at the typical corner read 133.75 ps (run 99), within its 150 ps.
 
 The targets are 0.6 ns of skew within each domain and over every flop in shift, and 2.7 ns
@@ -220,10 +220,10 @@ sees about the same latency at both.
 The port budgets of section 5 count from the mean arrival of each clock at the block's port
 registers. A chip path that meets the block at its pins must therefore count the insertion
 above when the chip balances that clock with the logic at the other end of the interface.
-The figures of release 1.4 are 0.58 ns earlier than release 1.2's on core_clk (mean 2.276
-against 2.854 ns) and 0.12 ns earlier than release 1.3's (2.391), and the trees of vin_clk,
-vout_clk and mem_clk are padded to the core's window. The exception is video in, whose
-budget counts from the vin_clk pin.
+The figures of release 1.5 are 0.51 ns earlier than release 1.2's on core_clk (mean 2.349
+against 2.854 ns), 0.04 ns earlier than release 1.3's (2.391) and 0.07 ns later than release
+1.4's (2.276), and the trees of vin_clk, vout_clk and mem_clk are padded to the core's
+window. The exception is video in, whose budget counts from the vin_clk pin.
 
 3.2 Leaf clock gates
 --------------------
@@ -530,16 +530,18 @@ the chains of section 6.
 
 The items below were not checked or are still open:
 
-* Global routing of run 89, the layout of release 1.4, ends 6,051 tracks over the router's
-  adjusted capacity on 2,153 gcell edges (release 1.3: 1,061, release 1.2: 1,655, release
-  1.1: 1,068), none of them with more wires than free tracks. Detailed routing is clean.
+* Global routing of run 104, the layout of release 1.5, ends 2,041 tracks over the router's
+  adjusted capacity on 1,169 gcell edges (release 1.4: 6,051, release 1.3: 1,061, release
+  1.2: 1,655, release 1.1: 1,068), none of them with more wires than free tracks. Detailed
+  routing is clean.
 * Timing repair after the tree had rebuilt axi_wready's port buffer and its load into one
   gate, which the sign-off's electrical check refused (run 70). A step on the routed
   database (flow/port_buffers.tcl) puts a buffer between any such port and the logic and
-  fails if one is left; in release 1.3 it added one buffer, in release 1.4 three. make ci sees it refuse a port
-  wired past its buffer (tests/cases/port_meets_logic.tcl), which tests its judgement only:
-  its mending was exercised by the flow alone (run 76), and on a layout that already holds
-  fill cells it finds no room for the buffer, so it must stay ahead of the fill step.
+  fails if one is left; in release 1.3 it added one buffer, in release 1.4 three and in
+  release 1.5 two. make ci sees it refuse a port wired past its buffer
+  (tests/cases/port_meets_logic.tcl), which tests its judgement only: its mending was
+  exercised by the flow alone (run 76), and on a layout that already holds fill cells it
+  finds no room for the buffer, so it must stay ahead of the fill step.
 * Continuous integration in a file system of 3.86 GB peaked at 3,315 MB (run 96), 494 MB
   short of full, once it no longer kept the final GDS. The flat-to-unit proof writes its
   certificate beside it, and a job that writes a database beside that proof, or a larger

@@ -835,10 +835,10 @@ frame start that the core sees toggles the parity, also for a frame that is skip
 disabled or cut. The core's configuration (section 11) is sampled at each frame start and
 applies to that frame.
 
-A frame is skipped when CTRL.ENABLE is 0 in the core's configuration, when no field record
-has arrived from the output side since the core's reset, or when every buffer of its parity
-is barred (section 8.3). Its words are still written to the row store, but no line is
-issued and no field is written.
+A frame is skipped when CTRL.ENABLE is 0 in the core's configuration, when the core has not
+yet taken a field record after its reset by the rule of section 8.3, or when every buffer of
+its parity is barred (section 8.3). Its words are still written to the row store, but no
+line is issued and no field is written.
 
 A frame's field is activated when no other field is active. A frame that starts while the
 previous field is still issuing is held pending and activated when that field ends. The
