@@ -1,19 +1,19 @@
 name,figure,value
 ladyfish_dnc,bench_cycles,51357
 ladyfish_dnc,bench_field_line_cycles,1885
-ladyfish_dnc,cell_area_um2,4.12217e+06
+ladyfish_dnc,cell_area_um2,4.10997e+06
 ladyfish_dnc,core_area_um2,1.35549e+07
 ladyfish_dnc,die_area_um2,1.37024e+07
-ladyfish_dnc,excepted_endpoints,39374
+ladyfish_dnc,excepted_endpoints,39384
 ladyfish_dnc,exceptions,14
-ladyfish_dnc,hold_slack_ns,0.055407
+ladyfish_dnc,hold_slack_ns,0.11003
 ladyfish_dnc,max_delays_ns,9.259
 ladyfish_dnc,period_ns,9.259
-ladyfish_dnc,power_mw,156.87
-ladyfish_dnc,setup_slack_ns,0.33202
-ladyfish_dnc,synth_cells,178330
-ladyfish_dnc,timed_endpoints,174114
-ladyfish_dnc,wire_length_um,1.49949e+07
+ladyfish_dnc,power_mw,153.12
+ladyfish_dnc,setup_slack_ns,0.311535
+ladyfish_dnc,synth_cells,178604
+ladyfish_dnc,timed_endpoints,173790
+ladyfish_dnc,wire_length_um,1.45991e+07
 ladyfish_dnc-eco1,bench_cycles,51357
 ladyfish_dnc-eco1,bench_field_line_cycles,1885
 ladyfish_dnc-eco1,cell_area_um2,3.64415e+06
