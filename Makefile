@@ -467,14 +467,16 @@ RELEASE_1.1     := b0323d1
 RELEASE_1.2     := 3b60217
 RELEASE_1.3     := 72719d4
 RELEASE_1.4     := 64f257f
+RELEASE_1.5     := 0548446
 RELEASE_1.1_DEF := $(RELEASES)/1.1/src/build/eco1/orfs/results/ihp-sg13g2/$(DESIGN)/base/6_final.def
 
 .PHONY: release-sources-1.0 release-sources-1.1 release-sources-1.2 release-sources-1.3 release-sources-1.4 \
-        release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 \
-        signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 \
-        handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4
+        release-sources-1.5 release-1.0 release-1.1 release-1.2 release-1.3 release-1.4 release-1.5 \
+        signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 \
+        handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5
 
-release-sources-1.0 release-sources-1.1 release-sources-1.2 release-sources-1.3 release-sources-1.4: release-sources-%:
+release-sources-1.0 release-sources-1.1 release-sources-1.2 release-sources-1.3 release-sources-1.4 \
+release-sources-1.5: release-sources-%:
 	git rev-parse --verify -q "$(RELEASE_$*)^{commit}" > /dev/null \
 	  || { echo "commit $(RELEASE_$*) of release $* is not in this repository's history"; exit 1; }
 	test "$$(cat $(RELEASES)/$*/commit 2>/dev/null)" = "$$(git rev-parse $(RELEASE_$*))" || { \
@@ -499,11 +501,14 @@ release-1.3: release-sources-1.3
 release-1.4: release-sources-1.4
 	$(MAKE) --no-print-directory -C $(RELEASES)/1.4/src final THREADS=$(THREADS)
 
+release-1.5: release-sources-1.5
+	$(MAKE) --no-print-directory -C $(RELEASES)/1.5/src final THREADS=$(THREADS)
+
 # Sign-off and hand-off views, as each release's own Makefile makes them
-signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4: signoff-%: release-%
+signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5: signoff-%: release-%
 	$(MAKE) --no-print-directory -C $(RELEASES)/$*/src signoff THREADS=$(THREADS)
 
-handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4: handoff-%: release-%
+handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-1.4 handoff-1.5: handoff-%: release-%
 	$(MAKE) --no-print-directory -C $(RELEASES)/$*/src handoff THREADS=$(THREADS)
 
 # ----------------------------------------------------------------------------
