@@ -117,6 +117,14 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    99   make signoff, release 1.4           64f257f  sign-off       +0.332    0.00      +0.055    --        0    4.12
    100  CI on a clean clone, 3.86 GB        64f257f  routed         +0.409    0.00      +0.126    6,051     0    --
    101  Release 1.4 views of run 98         64f257f  views          --        --        --        --        --   --
+   102  make bench on the mended RTL        8667a44  bench          --        --        --        --        --   --
+   103  First layout of the mended RTL      8667a44  routed         +0.404    0.00      +0.123    2,407     0    --
+        (FAIL: clock insertion)
+   104  Third tree level of five loads      8727ef6  routed         +0.110    0.00      +0.121    2,041     0    --
+   105  Setup margin in shift slow          0548446  routed         +0.442    0.00      +0.121    2,041     0    --
+   106  make signoff, release 1.5           0548446  sign-off       +0.312    0.00      +0.110    --        0    4.11
+   107  CI on a clean clone, 3.86 GB        0548446  routed         +0.442    0.00      +0.121    2,041     0    --
+   108  Release 1.5 views of run 105        0548446  views          --        --        --        --        --   --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -138,6 +146,7 @@ The records are:
 * 015_ci_disk_and_clock_trials.rst (runs 39 to 46)
 * 016_clock_structure.rst (runs 47 to 85)
 * 017_buffer_choice_and_crossings.rst (runs 86 to 101)
+* 018_core_reset_record.rst (runs 102 to 108)
 * releases.rst (the releases, their commits and how each builds)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
