@@ -142,19 +142,19 @@ net at least every 100 um along the strap, over both arms of the L.
 The specification limits the static drop to 3% of the supply on each rail. Drops in the
 block and in the chip's grid add, so the limit is shared between the two levels, and the
 chip's drop from its supply to the TopMetal2 feed points must stay within what the block
-leaves. The sign-off of run 99 computed the block's drop at the typical corner (1.20 V) with
-the power of the workload run of the testbench, 156.9 mW, against 151.6 mW in release 1.3,
-86.0 mW in release 1.2 and 190.2 mW in release 1.1. The share left to the chip is given in
-the table below.
+leaves. The sign-off of run 106 computed the block's drop at the typical corner (1.20 V)
+with the power of the workload run of the testbench, 153.1 mW, against 156.9 mW in release
+1.4, 151.6 mW in release 1.3, 86.0 mW in release 1.2 and 190.2 mW in release 1.1. The share
+left to the chip is given in the table below.
 
 .. table:: Static drop per rail
 
-   ====  ===================  ==========  =================
-   Rail  Block drop (run 99)  Limit       Left to the chip
-   ====  ===================  ==========  =================
-   VDD   0.135% (1.62 mV)     3% (36 mV)  2.865% (34.38 mV)
-   VSS   0.112% (1.34 mV)     3% (36 mV)  2.888% (34.66 mV)
-   ====  ===================  ==========  =================
+   ====  ====================  ==========  =================
+   Rail  Block drop (run 106)  Limit       Left to the chip
+   ====  ====================  ==========  =================
+   VDD   0.288% (3.46 mV)      3% (36 mV)  2.712% (32.54 mV)
+   VSS   0.215% (2.58 mV)      3% (36 mV)  2.785% (33.42 mV)
+   ====  ====================  ==========  =================
 
 3. Clocks
 =========
@@ -209,7 +209,7 @@ flops that it clocks, six at most (specification, section 2.2). core_clk also cl
 memories and vout_clk two. The memories' clock pins lead their registers by 0.075 to
 0.183 ns on core_clk and by 0.084 to 0.170 ns on vout_clk. The largest clock slew at a
 sink is 0.205 ns at the slow corner, at a gate copy's flops. The sign-off command's clocks
-check at the typical corner read 133.75 ps (run 99), within its 150 ps.
+check at the typical corner read 132 ps (run 106), within its 150 ps.
 
 The targets are 0.6 ns of skew within each domain and over every flop in shift, and 2.7 ns
 of insertion for every clock but core_clk, whose limit is 3.0 ns and which the project holds
@@ -323,10 +323,11 @@ requirement. Every input is taken as driven by sg13g2_buf_4 and every output as 
 
 In shift, the tester holds the functional inputs and ignores the functional outputs.
 test_mode is static, 0 in func and 1 in shift. With these budgets, the sign-off of release
-1.4 (run 99) gave a worst setup slack of +0.332 ns (recovery included) and a worst hold
-slack of +0.055 ns over both modes and all corners. On the flow's own extraction the
-routed layout of release 1.4 has +0.409 ns of setup slack (func, slow corner) and
-+0.126 ns of hold slack (fast corner) at worst (run 98).
+1.5 (run 106) gave a worst setup slack of +0.312 ns (recovery included) and a worst hold
+slack of +0.110 ns over both modes and all corners. The reset paths from rst_cfg_n in shift
+read +0.326 ns there. On the flow's own extraction the routed layout of release 1.5 has
++0.442 ns of setup slack (func, slow corner) and +0.121 ns of hold slack (fast corner) at
+worst (run 105).
 
 6. Test mode
 ============
@@ -542,7 +543,7 @@ The items below were not checked or are still open:
   (tests/cases/port_meets_logic.tcl), which tests its judgement only: its mending was
   exercised by the flow alone (run 76), and on a layout that already holds fill cells it
   finds no room for the buffer, so it must stay ahead of the fill step.
-* Continuous integration in a file system of 3.86 GB peaked at 3,315 MB (run 96), 494 MB
+* Continuous integration in a file system of 3.86 GB peaked at 3,265 MB (run 107), 544 MB
   short of full, once it no longer kept the final GDS. The flat-to-unit proof writes its
   certificate beside it, and a job that writes a database beside that proof, or a larger
   bench folder, leaves it without an answer (runs 82, 93 and 94). The real CI's disk size is
@@ -588,9 +589,9 @@ rely on them.
   whose estimate and extraction part further could spread wider; the clock report in make
   ci and make signoff would show it.
 * The project's clock report judges no slew limit. The largest clock slew at a sink is
-  0.206 ns at the slow corner (release 1.2: 0.173 ns), at a gate copy's flops, and the
-  sign-off command's clocks check reads 133.75 ps at the typical corner against its 150 ps
-  (run 99). Copies of eight flops within 80 um had read 179.86 ps and failed it (run 63).
+  0.205 ns at the slow corner (release 1.2: 0.173 ns), at a gate copy's flops, and the
+  sign-off command's clocks check reads 132 ps at the typical corner against its 150 ps
+  (run 106). Copies of eight flops within 80 um had read 179.86 ps and failed it (run 63).
 * Release 1.2 is proved against release 1.1 unit by unit, register by register with the
   clock gates read as enables (``make equivalence-release``): 14 units proved, 9 the same
   text, output_fetch and prev_field_store differ only in registers listed with their
@@ -609,10 +610,11 @@ rely on them.
   cycles). 2160p59.94 spends 56.5% of its core cycles on field lines, so at the real format
   the lanes, window feed and temporal stage load nearly twice as often and the saving is
   smaller (runs/014_clock_gating.rst, section 1).
-* The bench's seventeen runs (the locked bench's twelve and five at the ports) take 50 s
-  in Verilator in a sign-off run (run 92) and 108 s in a CI run beside a sign-off run
-  (run 96), over the 40 s that the sign-off command asks for to keep gatesim and mutants
-  short (release 1.3's twelve: 46 to 77 s).
+* The locked bench's twelve runs take 50 s in Verilator in a sign-off run (run 106), 57 s
+  in a CI run beside a sign-off run (run 107) and 68 s in run 102, over the 40 s that the
+  sign-off command asks for to keep gatesim and mutants short (release 1.3: 46 to 77 s).
+  The sign-off command's bench check times these twelve only. The six runs at the ports
+  run in its coverage and mutant checks, where they passed (run 106).
 * Sign-off's rtl check compares registers of the lanes' tap normalization by random
   cycles rather than by proof. In make ci the unit-by-unit proof proves the lane unit that
   holds them against the RTL, and the routed netlist is proved against the synthesized one.
@@ -622,7 +624,7 @@ rely on them.
   taken as any value; glitches and clock-domain crossings are not covered by the proof, and
   a fault planted in the flat netlist left the tie undecided after 529 s, so that job has
   no bad case of its own in CI.
-* Mutants that survive the bench (the locked runs and those at the ports, run 96): the lane
+* Mutants that survive the bench (the locked runs and those at the ports, run 106): the lane
   filter's clip at 1023, which cannot be reached (survivor 27), bit 11 of one tap's held
   shape register (survivor 12), one adder bit behind the window feed's behind_q (survivor
   17), the previous-line stream's pad condition for its chroma (survivor 92) and field
@@ -647,6 +649,10 @@ rely on them.
   modes' constraints give these pins their 64 fF, the sign-off configuration lists them as
   macro pins held to that limit, and the routed repair reads a run-time copy of that Liberty
   with the limit as 64 fF.
+* The run core_reset_complete never reaches the outcome in which the frame after the reset
+  takes another buffer of its parity: the present RTL skips that frame in all four cases,
+  and the checks of that outcome have not run. Case d runs at one timing only, and in it
+  no bottom output field starts inside the window that its bottom-field check reads.
 * After rst_core_n, field control takes the record only from a load that arrives 31 or more
   core_clk cycles after the write FIFOs' flush handshake. This rule rests on delays, not on
   ordering: such a load leaves the output side at least 231 ns after the mem side saw the

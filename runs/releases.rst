@@ -17,17 +17,18 @@ releases are listed in the table below with the runs that signed them off.
                      layout of release 1.2's RTL)
    1.4      64f257f  buffer choice and crossing repairs (new        99              156.9
                      build)
+   1.5      0548446  buffer choice after a core reset (new build)   106             153.1
    =======  =======  ============================================  ==============  ==========
 
 1. Building an earlier release
 ==============================
 
-Each release builds from its own commit. ``make release-1.4`` (or ``release-1.3``,
-``release-1.2``, ``release-1.1``, ``release-1.0``) checks the commit out of the repository's
-history into build/releases/1.4 (1.3, 1.2, 1.1, 1.0) and runs that tree's own ``make final``
-there (``make final eco-final`` for release 1.1, whose layout is release 1.0's with the
-ECO). ``make signoff-1.4`` and ``make handoff-1.4`` (and the same for each earlier release)
-run its sign-off and hand-off views the same way. ``make signoff``
+Each release builds from its own commit. ``make release-1.5`` (or ``release-1.4``,
+``release-1.3``, ``release-1.2``, ``release-1.1``, ``release-1.0``) checks the commit out of
+the repository's history into build/releases/1.5 (1.4, 1.3, 1.2, 1.1, 1.0) and runs that
+tree's own ``make final`` there (``make final eco-final`` for release 1.1, whose layout is
+release 1.0's with the ECO). ``make signoff-1.5`` and ``make handoff-1.5`` (and the same for
+each earlier release) run its sign-off and hand-off views the same way. ``make signoff``
 builds release 1.1 so, for the frozen check of the outline, pins and pin order.
 
 Run 64 is ``make release-1.2`` with four threads in the working copy: it checked release 1.2
@@ -37,7 +38,26 @@ release 1.1 in 10 min 33 s with run 33's final DEF. ``make signoff-1.1`` and
 ``make signoff-1.2`` were not run again after runs 33 and 45, nor ``make signoff-1.3``
 after run 81, which is ``make signoff`` on a clean clone of that commit.
 
-2. Release 1.4
+2. Release 1.5
+==============
+
+Release 1.5 mends the buffer choice after a core reset (specification, section 8.3). After
+rst_core_n the core takes frames only from a field record that arrives 31 or more core_clk
+cycles after its write FIFOs have ended their flush handshake, by when the record shows
+every field that completed before the reset. It is a new build: rtl/ changed in place, the
+locked bench passes on it unchanged, and the bench run core_reset_complete (tests/notices)
+fails on release 1.4 and passes on it. The outline, the pins and the clock structure are
+release 1.4's. The clock structure's third level may take more than four loads where that
+saves a level, and the routed repair keeps 0.5 ns of setup slack in shift at the slow
+corner.
+
+Its figures come from run 106, ``make signoff`` on a clean clone of commit 0548446: SIGNOFF
+PASS, 29 checks passed, 153.1 mW at the workload (clock group 81.02 mW), setup +0.312 ns
+and hold +0.110 ns, clock slew 132 ps at the typical corner. Its clock report meets every
+limit (core_clk 2.512 ns, every flop in shift 2.572 ns with a spread of 0.402 ns). The
+record is runs/018_core_reset_record.rst.
+
+3. Release 1.4
 ==============
 
 Release 1.4 mends three defects of release 1.3's RTL and one eased sign-off check (design
@@ -61,7 +81,7 @@ ps at the typical corner. Its clock report meets every limit (core_clk 2.434 ns,
 in shift 2.494 ns with a spread of 0.391 ns). The record is
 runs/017_buffer_choice_and_crossings.rst.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is a new layout of release 1.2's RTL: the flow builds the clock trees itself
@@ -85,7 +105,7 @@ threads in the working copy: it checked commit 72719d4 out of the history and bu
 7 min 58 s, with run 76's final DEF byte for byte. The record is
 runs/016_clock_structure.rst.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 recovers power at the workload by clock gating. Release 1.1 clocked every flop
@@ -105,7 +125,7 @@ insertion limits (core_clk 3.123 ns, cfg_clk and all flops in shift 3.548 ns), w
 1.3 closes. The run records are runs/014_clock_gating.rst and
 runs/015_ci_disk_and_clock_trials.rst.
 
-5. Releases 1.0 and 1.1
+6. Releases 1.0 and 1.1
 =======================
 
 Release 1.0 is the first full build at the fixed outline (runs/008 to 011). Release 1.1 is
