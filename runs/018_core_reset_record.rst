@@ -1,5 +1,5 @@
 ================================================================
-Runs 102 to 108: release 1.5, the record wait after a core reset
+Runs 102 to 109: release 1.5, the record wait after a core reset
 ================================================================
 
 Release 1.4's RTL let a frame take the buffer of a field that had just completed when
@@ -150,5 +150,6 @@ looked for. The mutant check left survivors 12, 17, 27, 92 and 108, as in releas
 Run 107, .ci/run on a clean clone of commit 0548446 with an empty HOME in a file system of
 3.86 GB, passed in 21 min 12 s beside the sign-off run, with at most 3.85 GB in one process
 and a disk peak of 3,265 MB (read every 20 s), and built run 105's final DEF byte for byte.
-Run 108 wrote release 1.5's hand-off views from run 105's layout, and ``make
-check-handoff`` passed (2 min).
+Run 108 wrote release 1.5's hand-off views from run 105's layout, and ``make check-handoff``
+passed (2 min). Run 109 is ``make release-1.5`` with eight threads: it built release 1.5
+from commit 0548446 in 5 min 17 s with run 105's final DEF byte for byte.

@@ -55,7 +55,9 @@ Its figures come from run 106, ``make signoff`` on a clean clone of commit 05484
 PASS, 29 checks passed, 153.1 mW at the workload (clock group 81.02 mW), setup +0.312 ns
 and hold +0.110 ns, clock slew 132 ps at the typical corner. Its clock report meets every
 limit (core_clk 2.512 ns, every flop in shift 2.572 ns with a spread of 0.402 ns). The
-record is runs/018_core_reset_record.rst.
+record is runs/018_core_reset_record.rst. Run 109 is ``make release-1.5`` with eight threads
+in the working copy: it built release 1.5 from commit 0548446 in 5 min 17 s with run 105's
+final DEF byte for byte.
 
 3. Release 1.4
 ==============
