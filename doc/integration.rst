@@ -284,10 +284,11 @@ delivers a field record or notice word (specification, section 3.1). A notice th
 crossing when its source is reset is lost. rst_mem_n within about 230 ns after the B
 response that completes a field can therefore lose that field's notices, and the field is
 then shown but not counted, or neither counted nor shown (interface specification, section
-6). A field that still waits for its write responses when the mem side sees rst_core_n
-never completes, and one whose last response came before that is counted and shown. After
-rst_core_n the core writes no field until it holds a record that shows every field completed
-before the reset.
+6). A field whose last write response is taken before rst_core_n is asserted is counted and
+shown. One whose last response is taken on the second mem_clk edge after the assertion or
+later never completes, and on the first edge either can happen. After rst_core_n the core
+skips frames until the record load that the specification names (section 8.3), which needs
+core_clk to pass the root gate after the release.
 
 5. Port budgets
 ===============
@@ -653,6 +654,10 @@ rely on them.
   takes another buffer of its parity: the present RTL skips that frame in all four cases,
   and the checks of that outcome have not run. Case d runs at one timing only, and in it
   no bottom output field starts inside the window that its bottom-field check reads.
+* No bench run takes a field's last response on the first or a later mem_clk edge after
+  rst_core_n is asserted, and none resets the core while CTRL.CORE_RUN is 0 and times when
+  frames are taken again. What the specification states for these cases (section 8.3) rests
+  on reading the RTL of the mem side's field accounting and of field control's record wait.
 * After rst_core_n, field control takes the record only from a load that arrives 31 or more
   core_clk cycles after the write FIFOs' flush handshake. This rule rests on delays, not on
   ordering: such a load leaves the output side at least 231 ns after the mem side saw the

@@ -356,14 +356,18 @@ table below, or the table states that the order is free.
    |                                              | shown but not counted, or neither shown nor        |
    |                                              | counted. A later reset changes nothing.            |
    +----------------------------------------------+----------------------------------------------------+
-   | rst_core_n shortly before or after the B     | The field completes when its last response comes   |
-   | response that completes a field              | before the mem side sees the core's flush request, |
-   |                                              | two or three mem_clk edges after the assertion,    |
-   |                                              | and is counted and shown as usual. The core takes  |
-   |                                              | no frame until a field record that shows it has    |
-   |                                              | arrived, so no frame is written to its buffer      |
-   |                                              | while the output side shows it or may still take   |
-   |                                              | it.                                                |
+   | rst_core_n shortly before or after the B     | A field whose last response is taken before the    |
+   | response that completes a field              | assertion completes and is counted and shown as    |
+   |                                              | usual. One whose last response is taken on the     |
+   |                                              | second mem_clk edge after the assertion or later   |
+   |                                              | never completes: it is not counted, the output     |
+   |                                              | keeps showing the older field of its parity, and   |
+   |                                              | its buffer may be written again. On the first edge |
+   |                                              | either can happen. After the reset the core takes  |
+   |                                              | frames as the specification states (section 8.3),  |
+   |                                              | so no frame is written to the buffer of a complete |
+   |                                              | field while the output side shows it or may still  |
+   |                                              | take it.                                           |
    +----------------------------------------------+----------------------------------------------------+
    | Resets of several domains, asserted or       | The order is free. Each FIFO restarts once both of |
    | released together or in any order            | its sides are out of reset and have finished the   |

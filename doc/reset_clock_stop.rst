@@ -21,10 +21,10 @@ edge after the pin rises and the effect of each reset alone.
    ==========  ===============  ==================================================================
    rst_vin_n   third vin_clk    Input is dropped until the first vin_sof after release, and a
                                 frame waiting to start is dropped, also in its activation cycle.
-   rst_core_n  fourth core_clk  The frame parity restarts at 0, and frames are skipped until a
-                                field record that left the output side after the mem side saw
-                                the reset arrives. A field that still waits for its write
-                                responses when the mem side sees the reset never completes.
+   rst_core_n  fourth core_clk  The frame parity restarts at 0, and frames are skipped until the
+                                record load named in the specification (section 8.3) arrives,
+                                which needs core_clk to pass the root gate after the release.
+                                The same section gives which waiting field still completes.
    rst_mem_n   third mem_clk    Outstanding AXI bursts are abandoned, so the DRAM controller's
                                 port must be reset with it as the link's ARESETn. Lines that cannot
                                 be fetched are sent at blank level. The buffers of abandoned

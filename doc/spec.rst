@@ -258,11 +258,10 @@ A reset of any length has the same effect, with or without a running clock.
                in which the frame would be activated (section 8.2).
    rst_core_n  The field in progress is cut, including the open write burst. A burst that the
                mem side has already started is completed with stale data (section 9.3). The
-               frame parity restarts at 0, and frames are skipped until a field record that
-               shows every field completed before the reset has arrived (section 8.3). The
-               output keeps repeating its last complete fields. A field that still waits for
-               its write responses when the mem side sees the reset never completes (section
-               8.3).
+               frame parity restarts at 0, and frames are skipped until the record load of
+               section 8.3 arrives, which needs core_clk to pass the root gate after the
+               release. The output keeps repeating its last complete fields. Section 8.3 also
+               gives which field that waits for its write responses still completes.
    rst_mem_n   This is also the AXI link's ARESETn, and the DRAM controller's port must be
                reset with it. Outstanding bursts are abandoned. The core and the output side
                treat the mem flush as a break. The field in progress is cut, and lines that the
@@ -330,7 +329,8 @@ open during the reset and closes again within five core_clk edges of the release
 does not stop the monitor, the enable synchronizer, the root gate, or the receivers of the
 field record and the field done notice with field control's buffer bookkeeping (section
 8.3). A record or notice that arrives during a stop is therefore taken at once, and the
-field that the core activates after the restart chooses its buffer from it.
+field that the core activates after the restart chooses its buffer from it, except after a
+core reset, when section 8.3 names the record load that frames wait for.
 
 3.5 Breaks and complete fields
 ------------------------------
@@ -896,18 +896,23 @@ loses none of them.
 A core reset loses the lists of waiting and completing fields, and a done notice that is
 crossing. The mem side therefore makes a field that is ended but not done incomplete when it
 sees the flush request of the core's write path (section 9.3), so that field is never shown
-and its buffer may be chosen again. A field whose last response comes before the mem side
-sees the request, two or three mem_clk edges after rst_core_n is asserted, still completes,
-and its complete notice can reach the record after the reset. After a core reset the core
-therefore skips every frame until it takes a record load 31 or more core_clk cycles after
-both write FIFOs have ended their flush handshake (section 3.2). The mem side has seen the
-request before the handshake ends. Such a load left the output side at least 25 core_clk
-cycles (231 ns) after that, because a load reaches field control within six core_clk edges,
-while a complete notice sent before the request is in the record within six vout_clk edges
-(81 ns). The record that the core then holds shows every field completed before the reset,
-so a core reset never lets a frame overwrite a field that the output side shows or may still
-take. After a vout reset the record is empty, and the core may choose any buffer of the
-parity that is not barred otherwise.
+and its buffer may be chosen again. The mem side decides that a field is complete two
+mem_clk edges after it takes the field's last response, and the request reaches it through a
+two-flop synchronizer. A field whose last response is taken before rst_core_n is asserted
+therefore completes, and its complete notice can reach the record after the reset. One whose
+last response is taken on the second mem_clk edge after the assertion or later never
+completes. On the first edge either can happen. After a core reset the core therefore skips
+every frame until it takes a record load 31 or more core_clk cycles after both write FIFOs
+have ended their flush handshake (section 3.2). The FIFOs' core side runs on the gated
+core_clk, so the handshake ends, and frames are taken again, only once core_clk passes the
+root gate after the release (section 3.4). The mem side has seen the request before the
+handshake ends. Such a load left the output side at least 25 core_clk cycles (231 ns) after
+that, because a load reaches field control within six core_clk edges, while a complete
+notice sent no later than the mem_clk edge on which the mem side sees the request is in the
+record within six vout_clk edges (81 ns). The record that the core then holds shows every
+field completed before the reset, so a core reset never lets a frame overwrite a field that
+the output side shows or may still take. After a vout reset the record is empty, and the
+core may choose any buffer of the parity that is not barred otherwise.
 
 8.4 Cuts in the pipeline
 ------------------------
