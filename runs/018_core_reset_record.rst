@@ -153,3 +153,7 @@ and a disk peak of 3,265 MB (read every 20 s), and built run 105's final DEF byt
 Run 108 wrote release 1.5's hand-off views from run 105's layout, and ``make check-handoff``
 passed (2 min). Run 109 is ``make release-1.5`` with eight threads: it built release 1.5
 from commit 0548446 in 5 min 17 s with run 105's final DEF byte for byte.
+
+Run 110 is .ci/run on a clean clone of commit f895cd6, which changes documents only: it
+passed alone in 16 min 33 s, with at most 3.93 GB in one process and a disk peak of 3,310 MB
+(read every 10 s), and built run 105's final DEF byte for byte.
