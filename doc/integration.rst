@@ -661,8 +661,8 @@ rely on them.
 * After rst_core_n, field control takes the record only from a load that arrives 31 or more
   core_clk cycles after the write FIFOs' flush handshake. This rule rests on delays, not on
   ordering: such a load leaves the output side at least 231 ns after the mem side saw the
-  reset, and a complete notice sent before then is in the record within six vout_clk edges
-  (81 ns at 74.25 MHz). It holds for a vout_clk of 26 MHz or more.
+  core's flush request, and a complete notice sent no later than that is in the record
+  within six vout_clk edges (81 ns at 74.25 MHz). It holds for a vout_clk of 26 MHz or more.
 * The routed repair keeps capacitance 15% and slew 10% under each limit on the flow's
   nominal extraction, against sign-off's factor of 1.12 at max RC. Before the slew margin, a
   net read 2.551 ns against 2.507 at sign-off (run 90).
