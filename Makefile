@@ -32,6 +32,7 @@ include tests/cases/clock_bounds.mk
 include tests/units.mk
 include tests/release_equivalence.mk
 include tests/survivors.mk
+include tests/lanes_one.mk
 
 .PHONY: all synth floorplan place cts grt route eco final early equivalence-fold-fails port-buffers-fails clock-report-final check-route check-route-fails route-slack power-sources picture-routed check-floorplan check-floorplan-final check-floorplan-fails slack check-slack-fails picture equivalence tools-present bench signoff handoff check-handoff check-handoff-fails memory-liberty-fails ci clean
 all: final
@@ -536,7 +537,8 @@ ci: bench early check-floorplan check-floorplan-fails slack check-slack-fails ch
     scan-shift scan-shift-fails reset-x reset-x-fails check-clock-bounds check-clock-bounds-fails \
     equivalence-units equivalence-units-fails check-handoff-fails memory-liberty-fails \
     flush-bench flush-bench-fails field-control-unit field-control-unit-fails notice-bench notice-bench-fails \
-    check-floorplan-final power-breakdown-fails load-counts survivor-tests survivor-tests-fails
+    check-floorplan-final power-breakdown-fails load-counts survivor-tests survivor-tests-fails \
+    lanes-one-bench lanes-one-bench-fails
 
 clean:
 	rm -rf $(BUILD) $(RELEASES) $(SIGNOFF_DIR)/bench $(SIGNOFF_DIR)/early
