@@ -9,10 +9,10 @@
 // (section 2.1): rows of 1,100 vin_clk cycles, and a vertical blank that
 // keeps the least gap of the specification (section 5.5) with margin.
 //
-// Every field is checked word by word in memory against the model, and
-// every field line that the output shows is checked pixel by pixel at
-// vout_data. The slowest field line is held to the 3,840 core_clk cycles of
-// a line with one lane (specification, section 1.3).
+// Every field is compared with the model word by word as it is written to
+// memory, and vout_data is compared pixel by pixel with the fields in memory
+// that the output may show. The slowest field line is held to the 3,840
+// core_clk cycles of a line with one lane (specification, section 1.3).
 
 `timescale 1ns / 1ps
 
