@@ -641,9 +641,20 @@ rely on them.
 * The floorplan check's inverted-chain count has never seen an inverted chain: the
   inverters on the scan paths sit in pairs, and no bad case has one.
 * The spare flops are tested by the scan shift only; no metal ECO has used a spare yet.
-* Not exercised in the RTL bench: LANES = 1, and the output start with no valid committed
-  set. Scan and test mode are simulated on the final netlist only, and scan capture with
-  the gates open is not simulated.
+* LANES = 1 runs in one project bench run only (``make lanes-one-bench``, tests/lanes_one):
+  four frames of eight rows at the 2160p30 input raster of the interface specification
+  (section 2.1), with each field compared with the model word by word as it is written, the
+  output compared pixel by pixel with the fields in memory, and the slowest field line held
+  to 3,840 core_clk cycles (3,745.5 in run 111). It fails on a copy of the RTL whose
+  one-lane pair register is never loaded (tests/cases/lanes_one_half_pixel_kept.patch). It
+  has no reset, clock stop, register change, back-pressure, cut or dropped field, and one
+  seed. The sign-off command's bench, coverage and mutant checks run LANES = 2 only, since
+  their benches may not set a parameter, so the one-lane code is not in the RTL that they
+  elaborate. LANES = 1 was synthesized in the first synthesis only (run 1) and never laid
+  out.
+* Not exercised in the RTL bench: the output start with no valid committed set. Scan and
+  test mode are simulated on the final netlist only, and scan capture with the gates open is
+  not simulated.
 * Where the specification lets two outcomes stand (a completion notice close to a line or
   field start, a frame that overruns the row store), the bench accepts either.
 * The memories' Liberty gives A_DOUT an output limit of 0.064 fF, which no wire meets. Both
