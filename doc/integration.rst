@@ -544,8 +544,8 @@ The items below were not checked or are still open:
   (tests/cases/port_meets_logic.tcl), which tests its judgement only: its mending was
   exercised by the flow alone (run 76), and on a layout that already holds fill cells it
   finds no room for the buffer, so it must stay ahead of the fill step.
-* Continuous integration in a file system of 3.86 GB peaked at 3,265 MB (run 107), 544 MB
-  short of full, once it no longer kept the final GDS. The flat-to-unit proof writes its
+* Continuous integration in a file system of 3.86 GB peaked at 3,386 MB (run 112; run 107:
+  3,265 MB), 423 MB short of full, once it no longer kept the final GDS. The flat-to-unit proof writes its
   certificate beside it, and a job that writes a database beside that proof, or a larger
   bench folder, leaves it without an answer (runs 82, 93 and 94). The real CI's disk size is
   not known here.

@@ -1,6 +1,6 @@
-==================================
-Run 111: a bench run with one lane
-==================================
+==========================================
+Runs 111 to 113: a bench run with one lane
+==========================================
 
 Every bench in make ci instantiated the block with its default LANES = 2, and the sign-off
 command's benches may not set a parameter. The one-lane code was therefore run by no test:
@@ -54,3 +54,15 @@ with 20 errors::
 
 No other fault of the one-lane code was tried. The run has no reset, clock stop, register
 change, back-pressure, cut or dropped field, and one seed (integration notes, section 10).
+
+3. Continuous integration
+=========================
+
+Run 112 is .ci/run on a clean clone of commit 52e76d4 with an empty HOME in a file system of
+3.86 GB: it passed alone in 28 min 58 s, with at most 3.56 GB in one process and a disk peak
+of 3,386 MB (read every 10 s), and built run 105's final DEF byte for byte. Both lanes_one
+targets passed in it. Run 113 is the same on commit 219ee7e, which has no lanes_one targets,
+on the same machine: it passed in 29 min 04 s, with at most 3.76 GB in one process and a
+disk peak of 3,383 MB, with the same final DEF. The machine of these two runs is slower than
+that of run 110 (16 min 33 s on commit f895cd6); the two targets add about 10 s beside the
+other checks.

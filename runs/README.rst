@@ -128,6 +128,8 @@ there on the flow's extracted wires, and run 11 its full sign-off.
    109  make release-1.5                    0548446  routed         --        --        --        --        0    --
    110  CI on a clean clone, 3.86 GB        f895cd6  routed         +0.442    0.00      +0.121    2,041     0    --
    111  make lanes-one-bench, LANES = 1     27d5dbd  bench          --        --        --        --        --   --
+   112  CI on a clean clone, 3.86 GB        52e76d4  routed         +0.442    0.00      +0.121    2,041     0    --
+   113  CI on a clean clone, 3.86 GB        219ee7e  routed         +0.442    0.00      +0.121    2,041     0    --
    ===  ==================================  =======  =============  ========  ========  ========  ========  ===  =========
 
 The records are:
@@ -150,7 +152,7 @@ The records are:
 * 016_clock_structure.rst (runs 47 to 85)
 * 017_buffer_choice_and_crossings.rst (runs 86 to 101)
 * 018_core_reset_record.rst (runs 102 to 110)
-* 019_lanes_one.rst (run 111)
+* 019_lanes_one.rst (runs 111 to 113)
 * releases.rst (the releases, their commits and how each builds)
 
 (*) Tracks over the global router's adjusted capacity; no gcell edge is short of real
