@@ -545,10 +545,10 @@ The items below were not checked or are still open:
   exercised by the flow alone (run 76), and on a layout that already holds fill cells it
   finds no room for the buffer, so it must stay ahead of the fill step.
 * Continuous integration in a file system of 3.86 GB peaked at 3,386 MB (run 112; run 107:
-  3,265 MB), 423 MB short of full, once it no longer kept the final GDS. The flat-to-unit proof writes its
-  certificate beside it, and a job that writes a database beside that proof, or a larger
-  bench folder, leaves it without an answer (runs 82, 93 and 94). The real CI's disk size is
-  not known here.
+  3,265 MB), 423 MB short of full, once it no longer kept the final GDS. The flat-to-unit
+  proof writes its certificate beside it, and a job that writes a database beside that
+  proof, or a larger bench folder, leaves it without an answer (runs 82, 93 and 94). The
+  real CI's disk size is not known here.
 * Scan capture with the leaf clock gates open is not simulated. No scan capture mode is
   constrained, and no test patterns were generated.
 * The equivalence of release 1.2's RTL with release 1.1's, unit by unit with the clock gates
