@@ -24,10 +24,10 @@ fields in memory. The slowest field line is held to the 3,840 core_clk cycles of
 one lane (specification, section 1.3), and STATUS must show no overflow, dropped field, AXI
 error or underrun.
 
-The testbench itself could not serve: run with LANES = 1 set from outside, its workload sends
-its frames at the 2160p59.94 raster, faster than one lane can take them, and three of the
-four fields were cut (a probe, not kept). Its waits are counted in core_clk cycles (40,000 for
-four frames), which a slower input raster does not fit.
+The testbench itself could not serve: run with LANES = 1 set from outside, its workload
+sends its frames at the 2160p59.94 raster, faster than one lane can take them, and three of
+the four fields were cut (a probe, not kept). Its waits are counted in core_clk cycles
+(40,000 for four frames), which a slower input raster does not fit.
 
 2. Run 111
 ==========
@@ -46,8 +46,8 @@ with the field before), six output fields were shown whole, and the slowest fiel
 
 On a copy of the RTL with tests/cases/lanes_one_half_pixel_kept.patch applied, which drops
 the load of half_pixel, all 1,280 words of each of the four fields differ from the model,
-with every even pixel of the words printed written as 0, and the run ends in BENCH FAIL
-with 20 errors::
+with every even pixel of the words printed written as 0, and the run ends in BENCH FAIL with
+20 errors::
 
    ERROR 142021 ns: frame 0 line 0 word 0 (pixels 0..2): DRAM 000008a12c00000, model 8012c8a12c8012c
    ERROR 142021 ns: field of frame 0: 1280 of 1280 words differ from the model
