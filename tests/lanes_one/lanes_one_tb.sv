@@ -345,7 +345,7 @@ module lanes_one_tb;
       board.error($sformatf("scan_out 0x%04h in functional mode", scan_out));
 
   // ==========================================================================
-  // Settings and register helpers
+  // Settings and register access
   // ==========================================================================
 
   localparam int       VBLANK_LINES = 2;
